@@ -1,0 +1,384 @@
+Stencil filter array interface
+==============================
+
+The stencil filter array (``stencil_array``) filters two AXI4-Stream pixel
+inputs with ``NUM_STAGES`` 5x5 filter stages and returns two filtered
+streams. Everything seen at the ports is synchronous to ``core_clk``. This
+document specifies the ports, the beat and packet formats, the registers and
+every rule that decides which beat goes where, fully enough to verify the
+block from. Cycle numbers count rising edges of ``core_clk``. A beat that is
+"presented in cycle n" is on the input pins before edge n and is sampled by
+edge n. An output beat "in cycle n" is on the output pins after edge n-1 and
+is sampled by the consumer at edge n.
+
+Ports
+-----
+
+===================  ====  =====  ======  ==================================================
+Port                 Dir   Width  Edge    Description
+===================  ====  =====  ======  ==================================================
+core_clk             in    1      south   clock, 680 ps
+rst_n                in    1      south   synchronous reset, active low
+s0_axis_tdata        in    16     west    pixel in bits 11:0, or a configuration word
+s0_axis_tuser        in    2      west    bit 0 start of frame, bit 1 configuration beat
+s0_axis_tlast        in    1      west    end of line, or end of packet
+s0_axis_tvalid       in    1      west    beat valid
+s1_axis_*            in           west    as s0
+m0_axis_tdata        out   16     east    filtered pixel in bits 11:0, bits 15:12 zero
+m0_axis_tuser        out   2      east    bit 0 start of frame, bit 1 always zero
+m0_axis_tlast        out   1      east    end of line
+m0_axis_tvalid       out   1      east    beat valid
+m1_axis_*            out          east    as m0
+scan_en              in    1      south   scan shift enable, 0 in functional operation
+scan_in              in    12     south   scan chain inputs
+scan_out             out   12     south   scan chain outputs
+===================  ====  =====  ======  ==================================================
+
+There is no TREADY. Every output beat is sampled by the consumer in the cycle
+it is presented. Bits 15:12 of a pixel beat's TDATA are ignored.
+
+Beats
+-----
+
+Every beat with TVALID high is one of the following, decided by TUSER.
+
+=========  ===================  ==============================================
+TUSER      Beat                 Meaning
+=========  ===================  ==============================================
+00         pixel                pixel in TDATA[11:0], TLAST marks the end of a line
+01         start-of-frame pixel the first pixel of a frame (row 0, column 0)
+11         configuration header opens a packet, TLAST set if the packet has no data
+10         configuration data   one register value, TLAST on the last beat of a packet
+=========  ===================  ==============================================
+
+Configuration beats are consumed by the configuration decoder and never reach
+a stage or an output.
+
+Reset
+-----
+
+``rst_n`` is registered once beside its pin and once more in each branch of
+the reset tree, so it acts two cycles after it is sampled. If ``rst_n`` is
+first sampled low at edge a, and first sampled high again at edge n, the
+logic is in reset from edge a+2 through edge n+1:
+
+- Input beats presented in cycles a+2 to n+1 are dropped. The first beat
+  accepted after reset is the one presented in cycle n+2.
+- Beats presented in cycles a and a+1 enter the block and are cut by the
+  reset like every other beat in flight.
+- Output beats may still appear in cycles a+1 and a+2. From cycle a+3 every
+  output has TVALID low until a beat accepted after reset has passed a
+  configured stage or output.
+
+The reset returns every stage and output to its reset state: disabled, idle,
+not armed, no packet open, every shadow and active register zero. A reset
+therefore cuts every frame and packet in flight. The datapath registers are
+not reset. They are only read when qualified by a valid bit, so their
+content never reaches a port.
+
+Frames and lines
+----------------
+
+A frame is a start-of-frame pixel followed by pixel beats. Lines end with
+TLAST. A stage learns each line's length from TLAST and its frame height
+from its ``height`` register. The block's limits and timing rules are:
+
+=====================  ===============================================================
+Item                   Rule
+=====================  ===============================================================
+line length L          1 to 2,560 pixels
+frame height H         1 to 4,095 rows (``height`` register; 0 is taken as 1)
+horizontal blanking    at least 8 cycles with no pixel beat between a TLAST and the next
+                       line's first pixel, on the stream a stage or output receives
+vertical blanking      at least F x (L + 8) + 32 cycles between the last TLAST of a frame
+                       and the next start of frame, where F is 2 for a single stage and
+                       4 for a stitched pair
+gaps inside a line     allowed (TVALID low between two pixels of one line)
+=====================  ===============================================================
+
+Every line of a frame should have the same length. Where lengths differ, the
+output frame has the input's lines and TLAST positions, and the pixels whose
+window reaches past a shorter neighbouring line are undefined.
+
+Violations have these outcomes:
+
+- A pixel beat presented less than 9 cycles after a TLAST on the same stream
+  (inside the minimum horizontal blanking) is dropped by a stage that takes
+  that stream.
+- Pixels in column 2,560 and beyond of a line are processed, but their
+  line-buffer rows are not stored. Output pixels whose window reaches such a
+  column are undefined. Columns below 2,560 are not affected.
+- A start-of-frame pixel that arrives while the stage is busy (see
+  `Commit rules`_) is dropped. It is also not counted as a row pixel once the
+  stage has received its H rows (the stage then drops every beat until it is
+  idle). Before that point, a start-of-frame beat is counted as an ordinary
+  pixel of the current frame.
+
+Filter
+------
+
+Each stage filters one frame at a time. With ``P(r, c)`` the input pixel and
+coordinates clamped to the frame (rows 0 to H-1, columns 0 to L-1), a single
+stage with coefficients ``K[0..24]`` computes for every input pixel
+
+.. code-block:: text
+
+   sum(r, c) = SUM over y = 0..4, x = 0..4 of K[5y + x] * P(r + y - 2, c + x - 2)
+
+``K[5y + x]`` is the coefficient for row offset y-2 and column offset x-2, so
+``K[0]`` is the top left tap and ``K[24]`` the bottom right.
+
+A stitched pair of an upstream stage U and its downstream stage D (the next
+higher index) computes a 9x5 window
+
+.. code-block:: text
+
+   sum(r, c) = SUM over y = 0..3, x = 0..4 of D[5y + x] * P(r + y - 4, c + x - 2)
+             + SUM over y = 0..4, x = 0..4 of U[5y + x] * P(r + y,     c + x - 2)
+
+so D's first 20 coefficients are rows -4 to -1, U's 25 coefficients are rows
+0 to +4, and D's last five coefficients (``D[20..24]``) are not used.
+
+Post-processing takes the sum (signed, 26 bits wide, which holds every value
+a pair can produce), the shift s (0 to 15) and the signed offset o (-4,096 to
+4,095):
+
+.. code-block:: text
+
+   rounded = (sum + (s > 0 ? 2^(s-1) : 0)) >> s      arithmetic shift, round half up
+   pixel   = clamp(rounded + o, 0, 4095)
+
+For a pair, s and o are D's.
+
+An output frame has the same number of rows and the same line lengths as the
+input frame. Its first pixel carries start of frame and each line's last
+pixel carries TLAST. A stage has no output while it is the upstream stage of
+a pair.
+
+Latency and throughput
+----------------------
+
+Each stage accepts one pixel per cycle and emits one output pixel per input
+pixel. The latency is fixed. It is counted from the cycle in which the input
+beat of pixel (r + 2, c) is presented at an input port to the cycle in which
+output pixel (r, c) is presented at an output port, through one stage and two
+network hops, with back-to-back pixels:
+
+=========================  ===========  =====
+Route                      Latency      Limit
+=========================  ===========  =====
+single stage               12 cycles    13
+stitched pair (r + 4, c)   14 cycles    16
+=========================  ===========  =====
+
+In general an output pixel (r, c) of a single stage is presented 10 cycles
+after the beat of pixel (r + 2, min(c + 2, L - 1)), plus ``c + 2 - (L - 1)``
+cycles when c + 2 is past the line's last column. The last two output pixels
+of a line thus follow the line's TLAST beat by 11 and 12 cycles. For a pair
+every figure grows by 2 and the row is r + 4. Each further hop through
+another stage adds that stage's latency.
+
+After the last line of a frame, a stage produces the rows that are still
+owed (two for a single stage, four for the upstream stage of a pair) from its
+line buffers. These flush rows behave exactly as if input rows had arrived at
+the stage's source register with the last line's length, back-to-back pixels
+and exactly 8 idle cycles after each previous TLAST. The first flush row
+starts 8 idle cycles after the frame's last TLAST.
+
+Configuration packets
+---------------------
+
+A packet is a header beat followed by zero or more data beats, the last beat
+carrying TLAST. It can arrive on either input.
+
+Header (TUSER = 11):
+
+=======  ========  ==================================================================
+Bits     Field     Meaning
+=======  ========  ==================================================================
+15:12    target    0 to NUM_STAGES-1: that stage, 8: output m0, 9: output m1, other: none
+11       abort     1: end the target's frame at once and arm it immediately
+10:5     -         reserved, written as zero, ignored
+4:0      index     register index written by the first data beat
+=======  ========  ==================================================================
+
+Each data beat (TUSER = 10) writes the next register, starting with
+``index``. The value is taken from the low bits of TDATA as wide as the
+register. Data beats past the target's last register are ignored. A packet
+for no target writes nothing and arms nothing.
+
+Stage registers:
+
+=====  ============  =====  =========================================================
+Index  Register      Bits   Description
+=====  ============  =====  =========================================================
+0-24   coefficient   7:0    K[index], signed
+25     shift         3:0    right shift s
+26     offset        12:0   signed offset o
+27     height        11:0   frame height H (0 is taken as 1)
+28     route         4:0    bits 2:0 source select, bit 3 join, bit 4 enable
+=====  ============  =====  =========================================================
+
+Output registers (m0, m1):
+
+=====  ============  =====  =========================================================
+Index  Register      Bits   Description
+=====  ============  =====  =========================================================
+0      route         3:0    bits 2:0 source select, bit 3 enable
+1      height        11:0   frame height in rows (0 is taken as 1)
+=====  ============  =====  =========================================================
+
+Source select codes are the same for stages and outputs:
+
+========================  ======================================
+Code                      Source
+========================  ======================================
+0                         input s0
+1                         input s1
+2 to NUM_STAGES+1         output of stage (code - 2)
+other                     none: the sink never receives a beat
+========================  ======================================
+
+All registers are write-only. After reset every register is zero, so every
+stage and output is disabled and selects input s0.
+
+Packet collection
+-----------------
+
+Each input collects a packet in its own staging register and writes the
+target's shadow registers in the cycle of the packet's last beat (the beat
+with TLAST). Only the registers that the packet names are written. The rules
+that decide which beats form a packet are:
+
+- A header opens a packet. A header that arrives while a packet is open
+  discards the open packet and opens a new one.
+- A data beat that arrives while no packet is open is ignored.
+- A pixel beat (TUSER bit 1 clear) that arrives while a packet is open
+  discards the packet. The pixel itself is processed as usual.
+- A reset discards every open packet.
+
+A discarded packet writes nothing and arms nothing.
+
+When both inputs finish a packet for the same target in the same cycle, both
+are written. Where both name the same register, the value from s1 is kept.
+
+Commit rules
+------------
+
+Every stage and output has shadow registers, which packets write, and active
+registers, which the datapath uses. The shadow values take effect at a
+commit, which copies every shadow register into its active register. Each
+target also has an arm request flag, the input that set it, and an armed
+flag.
+
+Arming:
+
+- A packet without abort sets the target's arm request, tied to the input
+  that carried it. The target becomes armed in the cycle in which the next
+  start-of-frame pixel beat from that input is in the input's port register,
+  in time for that beat to commit.
+- A packet with abort, in the cycle of its last beat, ends the target's
+  current frame at once and arms the target immediately. For a stage, every
+  valid beat inside the stage is dropped, its counters return to their
+  idle values, and no further output beat of that frame appears. If the
+  stage is part of a stitched pair, both stages of the pair are ended. For an
+  output, the current frame ends and the row count is cleared. A beat that is
+  already in the output register still appears.
+- When both inputs finish a packet for the same target in the same cycle, the
+  arm request is tied to s1. A packet that finishes while the target is
+  already armed leaves it armed.
+- A commit clears the armed flag and the arm request, except that a packet
+  finishing in the commit cycle sets them again. That packet's values are not
+  part of this commit: the commit copies the shadow registers as they were
+  before the cycle.
+
+Busy and idle:
+
+- A stage is busy from the cycle it accepts a start of frame until its
+  frame's last output beat has left the stage. In exact terms, a start of
+  frame presented to the stage from its source register in cycle n is
+  accepted only if the stage's output register held no beat of the old frame
+  in cycle n and the stage has finished its rows and flush rows. For a
+  stitched pair, the upstream stage is busy while either stage of the pair
+  is.
+- An output is busy from the cycle it passes a start of frame until it has
+  passed H TLAST beats (its own height register), and idle otherwise.
+
+Frame start and commit for a stage that is not joined (join bit clear in its
+active route, or stage 0):
+
+- Not armed, enabled, idle: a start-of-frame pixel from the active source
+  starts a frame. The beat is row 0, column 0.
+- Armed: no frame under the old values starts any more. Once the current
+  frame has ended, the stage waits idle and drops every beat. It commits in
+  the first cycle in which it is idle and its pending source (the source
+  select in its shadow route register) presents a start-of-frame pixel. In
+  that cycle the stage's source select and valid qualification come from the
+  pending registers, so the start-of-frame beat is taken as row 0 of the new
+  frame if the pending enable is set. A commit with the enable clear leaves
+  the stage disabled and idle.
+- A stage that selects its own output, or a code with no source, never sees
+  a start of frame. It stays idle, and, if armed, it stays armed until a new
+  packet names another source.
+
+Stitching:
+
+- Stage k (k at least 1) with the join bit set in its active route is the
+  downstream stage of the pair (k-1, k). Stage k-1 is then its upstream stage
+  and ignores its own join state for the pair's frames. A stage's join bit is
+  ignored while stage k-1 itself is the downstream stage of a pair (join bit
+  of stage k-1 set): stage k is then idle, and no stage is ever upstream and
+  downstream at once.
+- The downstream stage takes its rows from the upstream stage only. Its
+  source select, height and enable are not used while it is joined. The
+  upstream stage's height and source are the pair's. The upstream stage must
+  be enabled for the pair to run.
+- Joining, or changing the values of a joined stage: a stage armed with the
+  join bit set in its pending route commits in the first cycle in which the
+  upstream stage starts a frame while the armed stage is idle. The pair's
+  frame then starts with both stages on their new values.
+- Splitting: a joined stage armed with the join bit clear in its pending
+  route clears its active join bit (and nothing else) in the first cycle in
+  which the upstream stage starts a frame while the joined stage is idle. It
+  stays armed, and then commits by the rule for a stage that is not joined,
+  at the first start of frame of its pending source. That can be the same
+  beat when its pending source presents a start of frame in that cycle.
+- A stage's role for a frame (single, upstream or downstream) is fixed when
+  the frame starts.
+
+Outputs:
+
+- Not armed, enabled, idle: a start-of-frame pixel from the active source
+  starts a frame, and the output passes that beat and every later beat of
+  the source until it has passed H TLAST beats. Beats that arrive while the
+  output is idle are dropped.
+- Armed: after the current frame has ended, the output commits in the first
+  cycle in which its pending source presents a start-of-frame pixel, and
+  passes that beat if the pending enable is set.
+
+Contention outcomes
+-------------------
+
+=================================================  ============================================================
+Case                                               Outcome
+=================================================  ============================================================
+Both inputs finish a packet for one target         Both written, s1's value kept where both name a register,
+in one cycle                                       arm request tied to s1
+A packet finishes in a commit cycle                The commit takes the shadow values from before the cycle.
+                                                   The packet's values are written and re-arm the target
+A packet finishes while the target is armed        The new values join the pending set and commit with it
+A stage is configured as upstream and downstream   Impossible: the lower pair wins and the stage above it is
+(join bits of stages k and k+1 both set)           idle
+A stage is fed by its own output                   It never sees a start of frame and stays idle
+A start of frame reaches a busy stage              Dropped, with no effect on the current frame
+Two sinks select one source                        Both receive every beat (broadcast)
+A frame of fewer than 5 rows (9 for a pair)        Edge rows are replicated as for any frame, H output rows
+=================================================  ============================================================
+
+Scan
+----
+
+In functional operation ``scan_en`` must be 0. With ``scan_en`` at 1 every
+flip-flop shifts on its chain from ``scan_in[i]`` to ``scan_out[i]`` and every
+clock gate is open. The chains are balanced within one flop. The chain
+order is written by the flow and used by the scan shift simulation.

@@ -1,0 +1,215 @@
+Stencil filter array specification
+==================================
+
+The stencil filter array takes two pixel streams from the sensor interface,
+filters them with ``NUM_STAGES`` (4) 5x5 windows, and returns two filtered
+streams to the vision DMA. Each stage holds four previous rows in SRAM line
+buffers, builds a 5x5 window with edge replication, multiplies it by signed
+8-bit coefficients and normalizes the sum. Two neighbouring stages can be
+joined into one 9x5 filter. A network of registered 14-bit links routes any
+input or stage output to any stage input or output. The block runs on one
+clock, ``core_clk``, at 680 ps (1.47 GHz) in ASAP7 at SS, 0.63 V, 100 C, and
+is closed flat as one hard partition with an L-shaped outline.
+
+What is seen at the ports and registers, with every rule that verification
+needs, is in the interface specification (doc/interface.rst). This document
+describes how the block implements it.
+
+Units
+-----
+
+=================  =========  ============================================================
+Module             Per        Contents
+=================  =========  ============================================================
+stencil_array      top        ports, reset tree, stages in a generate loop
+stream_input       input      port registers, splits configuration beats from pixels
+config_decoder     block      packet staging per input, shadow and active route registers,
+                              arm flags, busy tracking and commit detection (ungated clock)
+stream_network     block      one registered source select per sink
+filter_stage       stage      the stage units below and the stage clock gate
+stage_control      stage      column, slot and row counters, flush, tail, stitch control
+line_buffer        stage      four sram_256x128 wrappers, packing, capture and unpack
+window             stage      5x5 pixel registers with border replication
+mac_array          stage      coefficient registers, 25 two-cycle multipliers, products
+adder_tree         stage      three levels of partial sums, stitched-sum merge
+post_process       stage      round, shift, offset, clamp
+stream_output      output     output port registers
+sram_256x128       wrapper    fakeram_256x128 and its clock gate
+clock_gate         wrapper    ICGx2_ASAP7_75t_R with scan_en on its test input
+=================  =========  ============================================================
+
+Pixel link
+----------
+
+A pixel link carries 12 data bits, start of frame (``sof``) and end of line
+(``eol``), qualified by ``valid``. Sources are the two stream_input port
+registers and every stage output register. Sinks are every stage input
+register and both output port registers. A hop is a source register, wire,
+the sink's select multiplexer and the sink's register, so every hop costs
+exactly one cycle, whatever the route.
+
+Pipeline
+--------
+
+Cycle numbers below count from the edge at which a beat enters the input
+port register (edge 0).
+
+=====  ===========================================  =========================
+Edge   Register                                     Unit
+=====  ===========================================  =========================
+0      input port register                          stream_input
+1      stage input register (hop)                   stream_network
+2      window column (border multiplexer)           window
+3      partial products                             mac_array
+4      product register                             mac_array
+5      level 1 sums (five row sums)                 adder_tree
+6      level 2 sums                                 adder_tree
+7      stage sum                                    adder_tree
+8      stage output register (post-processing)      post_process
+9      output port register (hop)                   stream_output
+=====  ===========================================  =========================
+
+The output beat leaves the output port register in the cycle after edge 9,
+so a pixel takes 10 cycles from the input pins to the output pins. With the
+two columns of lookahead the single-stage latency is 12 cycles (limit 13).
+
+A stitched pair adds two edges. The downstream stage loads its stage input
+register at edge 2 from the upstream stage's oldest row, one edge later than
+a stage fed by the network, so its sum is ready at edge 8. The upstream sum
+is held one cycle in the stitch register (edge 8) and added to the
+downstream sum in the merge register (edge 9). Post-processing then loads
+the stage output register at edge 10 and the output port register at edge
+11, which gives 14 cycles (limit 16). A single stage bypasses the merge
+register.
+
+Line buffers
+------------
+
+Line buffer b (0 to 3) of a stage holds row r-1-b while row r arrives. A
+128-bit word holds 10 pixels of 12 bits. Column c is slot ``c mod 10`` of
+word ``c / 10``, and bits 127:120 are written as zero. 256 words hold 2,560
+pixels.
+
+Each buffer is read and written in fixed slots of the pixel count, so the
+single port never sees two accesses in one cycle:
+
+=================  =========================================  ========================
+Access             When                                       Data
+=================  =========================================  ========================
+prefetch read      pixel with ``c mod 10`` = 2, all buffers,   captured the next cycle
+                   word ``c/10 + 1`` if that is at most 255
+buffer 0 write     pixel with ``c mod 10`` = 0 and c > 0,     packing register (the
+                   word ``c/10 - 1``, and tail cycle 0         completed word)
+buffers 1-3 write  pixel with ``c mod 10`` = 5, word ``c/10``, unpack register of
+                   and tail cycle 0 if the line ended with     buffer b-1
+                   ``c mod 10`` below 5
+line-start read    tail cycle 1, word 0, all buffers           captured in tail cycle 2
+=================  =========================================  ========================
+
+The read data is valid only in the cycle after the read. A load-enabled
+capture register beside each macro takes it, which gives the SRAM's 218 ps
+read its own cycle. The unpack register loads from the capture register at
+the last pixel of each group of ten (``c mod 10`` = 9) and in tail cycle 3,
+and the window reads its pixel through a 10:1 multiplexer. A prefetched word
+reaches the next buffer only through the unpack register, which is loaded
+only when the next pixel shows that the line goes on, so no word past 255
+is read and a 2,551 to 2,560 pixel line never overwrites word 0. The word
+count is 9 bits wide.
+
+In row 0 of a frame (rows 0 to 4 for a downstream stage) all four buffers
+take buffer 0's packed word at buffer 0's write slot, so that the rows above
+the frame read as copies of row 0 when they are needed. During flush rows
+the newest row is taken from buffer 0's unpack register (row H-1), and the
+cascade runs as usual, so the rows below the frame read as copies of row
+H-1.
+
+Each macro's clock passes through its own clock gate, enabled only in the
+macro's access cycles, because the macro's Liberty charges 1.345 pJ on every
+clock edge.
+
+The kit's simulation model of the macro ORs each write into the stored word
+and returns X on an idle clock. Every simulation of the project uses the
+project's model (tb/models/fakeram_256x128.v), whose write replaces the word
+and whose output holds the last read word. Results that rest on it are
+results of a behavioural SRAM model.
+
+Window and borders
+------------------
+
+The window holds five rows (ages 0 to 4, age 0 the newest row, age a in
+coefficient row y = 4 - a) of five columns. A column enters at x = 4 and
+moves toward x = 0 at every window shift. The window shifts at every pixel
+beat of the stage and in two tail cycles after each line's last pixel.
+
+- When column 0 of a line enters, the two older column positions (x = 3 and
+  x = 2) are loaded with it as well, so the columns left of the line read
+  as copies of column 0.
+- In the two tail cycles the entering column is a copy of the newest column
+  already in the window, so the columns right of the line read as copies of
+  column L-1.
+
+An output is produced at every shift from the one that brings column 2 in
+(or the second tail cycle, for a line of one pixel), for every row once the
+stage has received 2 rows (4 for a downstream stage). The outputs of a line
+are exactly L pixels, and its last carries TLAST.
+
+Stitching
+---------
+
+The stitch link from stage k-1 to stage k is registered at stage k and
+carries, per shift of stage k-1: the oldest-row pixel as it enters stage
+k-1's window (row r-4), ``valid``, ``sof``, ``eol``, a ``fill`` flag (row
+index at most 4) and an ``emit`` flag (row index at least 4), and, one cycle
+later, stage k-1's 26-bit stage sum. The downstream stage uses its own
+column counter and tail logic on these beats. It writes all four buffers
+while ``fill`` is set, produces output while ``emit`` is set, zeroes its
+newest row's products, and adds the upstream sum in its merge register. The
+upstream stage flushes four rows and produces no output of its own.
+
+Busy, commit and clock gating
+-----------------------------
+
+A stage is busy from the start of frame it accepts until its last flush row
+has been shifted through the window and its pipeline holds no valid beat of
+the frame. This waits a few cycles longer than the plan's rule of loading
+new values in pipeline order, and needs no second copy of the values: every
+active value can change at the commit, because no beat of the previous
+frame is left in the stage. The minimum vertical blanking in the interface
+specification keeps that wait inside the blanking.
+
+Commit detection is combinational in the sink's hop: an armed, idle target
+whose pending source presents a start of frame commits in that cycle, and
+its input register takes the beat through the pending select. The stage's
+coefficient, shift, offset and height registers load from the shadow
+registers at the commit edge.
+
+Each stage has one clock gate for its datapath and stage control. Its enable
+is the OR of the stage's active enable, its arm request or armed flag, its
+reset branch, and its busy flag. The gate is therefore open in the cycle
+before the start of frame that commits, a synchronous reset always reaches
+the stage, and no valid beat is frozen inside a stopped stage. The shadow
+registers, arm flags, active route registers and commit detection run on
+the ungated clock in config_decoder.
+
+Reset
+-----
+
+``rst_n`` is sampled by one register beside its pin (``rst_pin_q``), and
+fanned out by one register per branch (``rst_branch_q``): one branch for
+each stage and one for the inputs, outputs, network and configuration
+decoder. Only control state is reset: valid bits, counters, state, arm flags
+and configuration registers. Datapath registers have no reset and are
+qualified by valid bits.
+
+Clocks and modes
+----------------
+
+=====  ========  =======  =================================
+Mode   core_clk  scan_en  Purpose
+=====  ========  =======  =================================
+func   680 ps    0        functional operation
+shift  10 ns     1        scan shift on 12 chains
+=====  ========  =======  =================================
+
+Every clock gate, the stage gates and the SRAM gates alike, has scan_en on
+its test input, so every register and macro is clocked in shift mode.
