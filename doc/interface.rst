@@ -90,9 +90,9 @@ line length L          1 to 2,560 pixels
 frame height H         1 to 4,095 rows (``height`` register; 0 is taken as 1)
 horizontal blanking    at least 8 cycles with no pixel beat between a TLAST and the next
                        line's first pixel, on the stream a stage or output receives
-vertical blanking      at least F x (L + 8) + 32 cycles between the last TLAST of a frame
-                       and the next start of frame, where F is 2 for a single stage and
-                       4 for a stitched pair
+vertical blanking      at least F x (L + 8) + 32 idle cycles between the last TLAST of a
+                       frame and the next start of frame, where F is 2 for a single stage
+                       and 4 for a stitched pair
 gaps inside a line     allowed (TVALID low between two pixels of one line)
 =====================  ===============================================================
 
@@ -108,11 +108,11 @@ Violations have these outcomes:
 - Pixels in column 2,560 and beyond of a line are processed, but their
   line-buffer rows are not stored. Output pixels whose window reaches such a
   column are undefined. Columns below 2,560 are not affected.
-- A start-of-frame pixel that arrives while the stage is busy (see
-  `Commit rules`_) is dropped. It is also not counted as a row pixel once the
-  stage has received its H rows (the stage then drops every beat until it is
-  idle). Before that point, a start-of-frame beat is counted as an ordinary
-  pixel of the current frame.
+- A start-of-frame pixel that arrives while a stage is still receiving the
+  rows of its frame is taken as an ordinary pixel of that frame. One that
+  arrives after the stage has received its H rows, while it is still busy
+  (see `Commit rules`_), is dropped, as is every other beat until the stage
+  is idle.
 
 Filter
 ------
@@ -175,8 +175,10 @@ In general an output pixel (r, c) of a single stage is presented 10 cycles
 after the beat of pixel (r + 2, min(c + 2, L - 1)), plus ``c + 2 - (L - 1)``
 cycles when c + 2 is past the line's last column. The last two output pixels
 of a line thus follow the line's TLAST beat by 11 and 12 cycles. For a pair
-every figure grows by 2 and the row is r + 4. Each further hop through
-another stage adds that stage's latency.
+every figure grows by 2 and the row is r + 4. Every hop costs one cycle, so
+a second stage in a chain adds 8 cycles of its own and one hop, 10 in all
+(22 through two chained stages), and an input routed straight to an output
+takes 2 cycles.
 
 After the last line of a frame, a stage produces the rows that are still
 owed (two for a single stage, four for the upstream stage of a pair) from its
@@ -246,8 +248,10 @@ Packet collection
 -----------------
 
 Each input collects a packet in its own staging register and writes the
-target's shadow registers in the cycle of the packet's last beat (the beat
-with TLAST). Only the registers that the packet names are written. The rules
+target's shadow registers in the cycle in which the packet's last beat (the
+beat with TLAST) is in the input's port register, one cycle after it was
+presented at the pins. "The cycle of a beat" below always means that
+cycle. Only the registers that the packet names are written. The rules
 that decide which beats form a packet are:
 
 - A header opens a packet. A header that arrives while a packet is open
@@ -280,13 +284,16 @@ Arming:
 - A packet with abort, in the cycle of its last beat, ends the target's
   current frame at once and arms the target immediately. For a stage, every
   valid beat inside the stage is dropped, its counters return to their
-  idle values, and no further output beat of that frame appears. If the
+  idle values, and no further output beat of that frame appears. A beat
+  that is already in the stage output register in the abort cycle still
+  leaves. If the
   stage is part of a stitched pair, both stages of the pair are ended. For an
   output, the current frame ends and the row count is cleared. A beat that is
   already in the output register still appears.
 - When both inputs finish a packet for the same target in the same cycle, the
-  arm request is tied to s1. A packet that finishes while the target is
-  already armed leaves it armed.
+  arm request is tied to s1. Otherwise it is tied to the input of the latest
+  packet. A packet that finishes while the target is already armed leaves it
+  armed.
 - A commit clears the armed flag and the arm request, except that a packet
   finishing in the commit cycle sets them again. That packet's values are not
   part of this commit: the commit copies the shadow registers as they were

@@ -1,0 +1,192 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, and
+the specification was then reviewed again for the cases below. Each row
+gives the failing case, its severity, the fix (or the reason for none) and
+the test or run that covers it. Bench cases are named as in
+doc/test_plan.rst.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - After reset every stage is disabled and its clock gate shut, so the
+       commit and the synchronous reset behind the gate never see an edge,
+       and a stage disabled in mid-stream freezes a valid beat.
+     - high
+     - The gate enable is the OR of active enable, arm request or armed
+       flag, reset branch and busy (which includes the stage input
+       register). Shadow, arm, active route and commit logic run on the
+       ungated clock.
+     - Bench cases ``enable_abort``, ``latency`` and ``workload`` (reset, packets, frames
+       checked). Sign-off gate-level runs from random starts.
+   * - DR-2
+     - A route change commits, but the sink still follows the old select in
+       the commit cycle, so the start-of-frame beat is lost.
+     - high
+     - In the commit cycle the sink takes its select and valid from the
+       pending registers (combinational inside the hop).
+     - Bench case ``phase_switch``.
+   * - DR-3
+     - On a 2,551 to 2,560 pixel line the prefetch reads word 256, which
+       wraps to word 0 and is copied down the cascade.
+     - high
+     - 9-bit word count, no read past word 255, prefetched words reach the
+       next buffer only through the unpack register, which loads only when
+       the line goes on.
+     - Bench case ``long_lines`` (2,550, 2,551, 2,559 and 2,560 pixels).
+   * - DR-4
+     - The kit's SRAM model ORs writes and returns X after an idle cycle, and
+       a capture register without a load enable captures that X.
+     - high
+     - Project SRAM model whose write replaces the word, named as the
+       macro's model in the sign-off configuration. Load-enabled capture
+       register beside each macro.
+     - Every bench case on RTL and netlists. Four-state run after reset.
+   * - DR-5
+     - Clocked every cycle, 16 macros draw 81 mW and the static drop
+       reaches 3.5%.
+     - high
+     - Each SRAM clock gated by its own access enable. Supply fed at bump
+       points under 16 um openings at a 50 um pitch.
+     - Sign-off power and ir checks, run record of the first full pass.
+   * - DR-6
+     - A reset in mid-packet makes the next beat of the old packet a header.
+     - high
+     - Header marked by TUSER = 11. Data beats with no packet open are
+       ignored.
+     - Bench case ``reset_traffic``.
+   * - DR-7
+     - A locked goal of 100 MACs per cycle cannot be met at three stages, and
+       a figure over a whole frame stays under 100.
+     - medium
+     - The throughput figure is per stage, over the cycles in which the
+       inputs present pixels.
+     - Bench case ``workload`` prints FIGURE stage_macs_per_cycle.
+   * - DR-8
+     - A source change commits in the middle of the old frame or its flush.
+     - medium
+     - Commit only once the current frame, flush included, has ended.
+     - Bench case ``phase_switch``.
+   * - DR-9
+     - The join rule and the pending-source rule disagree when a pair is
+       split.
+     - medium
+     - A join or split takes effect at the upstream stage's start of frame
+       once both are idle. A split stage then waits for its own source.
+     - Bench case ``join_split``.
+   * - DR-10
+     - A second packet still open at the commit gives a mixed kernel.
+     - medium
+     - Whole packets are staged per input and written in the cycle of the
+       last beat. A cut packet writes nothing.
+     - Bench case ``packet_rules``.
+   * - DR-11
+     - New shift and offset reach the last flushed pixels of the previous
+       frame.
+     - medium
+     - A stage stays busy until its pipeline holds no beat of the frame, so
+       every value can change at the commit. The minimum vertical blanking
+       covers that wait. This replaces the plan's loading in pipeline order.
+     - Bench case ``cascade_commit``.
+   * - DR-12
+     - Flush rows back to back corrupt a stage fed by the flushing stage.
+     - medium
+     - Flush rows keep the last line's length and exactly the minimum
+       horizontal blanking of 8 cycles.
+     - Bench case ``cascade_commit``.
+   * - DR-13
+     - Stage 3's SRAM pairs back to back leave pins facing obstructions.
+     - medium
+     - Two sandwiches: MY macro, logic, R0 macro, twice.
+     - First placement and global route, run record.
+   * - DR-14
+     - A pair's sum needs 26 bits, the centre row must still be loaded, and
+       shift 0 must add no rounding.
+     - medium
+     - Newest row loaded but its products zeroed, 26-bit sums into every
+       post-processing unit, rounding constant 0 at shift 0.
+     - Bench case ``latency``.
+   * - DR-15
+     - The cells limit of 160,000 lets a netlist above what one level fits
+       pass the size check.
+     - medium
+     - Not adopted: the limit is a ceiling at twice the plan. The count is
+       measured at the first synthesis.
+     - Cell count in the trial-synthesis run record.
+
+Review of the specification
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - Two sensors at a fixed phase: a stage that keeps its old source until
+       the commit restarts on every old-source frame, and the new source's
+       starts always fall inside one, so the change never commits.
+     - high
+     - An armed target finishes its current frame, then drops every beat and
+       waits idle for its pending source's start of frame.
+     - Bench case ``phase_switch``.
+   * - SR-2
+     - A frame that never completes (source stopped, or height too large)
+       keeps the stage busy, so no packet can ever commit.
+     - high
+     - Abort bit in the header: the target's frame ends at once and the
+       target is armed immediately.
+     - Bench case ``enable_abort``.
+   * - SR-3
+     - An output fed directly by an input cannot tell the end of its frame.
+     - medium
+     - Each output has its own height register and counts TLAST beats.
+     - Bench case ``phase_switch``.
+   * - SR-4
+     - Packets sent early in a frame change cascaded stages on different
+       frames.
+     - medium
+     - A packet arms its target only at the next start-of-frame pixel on the
+       input that carried it, in time for that beat to commit. This holds
+       only while the downstream stage is not still armed from an earlier
+       packet: a packet that joins a pending set commits with it, one frame
+       ahead of the upstream stage. Software must not send a second
+       packet before the first has committed.
+     - Bench case ``cascade_commit`` (which shows the remaining case).
+   * - SR-5
+     - Splitting a pair can start the downstream stage in mid-frame of its
+       new source.
+     - medium
+     - At the upstream start of frame the join is cleared and the stage
+       stays idle and armed. It commits at its new source's start of frame.
+     - Bench case ``join_split``.
+   * - SR-6
+     - Join bits of stages k and k+1 both set would make stage k upstream
+       and downstream at once.
+     - medium
+     - The lower pair wins. Stage k+1 stays idle.
+     - Bench case ``join_split``.
+   * - SR-7
+     - The commit loads every stage register from the shadow registers in
+       one cycle, so the commit signal fans out to about 230 registers
+       inside the hop's cycle.
+     - low
+     - Kept, because a delayed load could take a value from a packet that
+       finishes in the commit cycle. The path is in the placed timing
+       report.
+     - Placement run record.
