@@ -128,8 +128,40 @@ are those of the Design review.
        as a header. An s1 frame sent before stage 2 is configured again
        produces no output.
      - Reset, Packet collection. DR-6.
+   * - ``packet_slots``
+     - 6,322
+     - s0 through stages 0 and 1 to m0 and s1 through stages 2 and 3 to
+       m1, ten frames of 5 rows of 12 pixels on both inputs in the same
+       cycles. Between frames every stage takes new coefficients in runs
+       of 1 to 7 registers at varied start indexes, highest run first,
+       each run after a packet for a target that does not exist. Each
+       stage is written from s0 and from s1 in turn. Over the case an s0
+       run ends at every coefficient index with an odd value, and data
+       beats carry other bits in 15:8. Then an m0 packet carried on s1
+       (stage 3, height 0): m0 still passes two s0 frames, commits only
+       after the next s1 start of frame and passes row 0 of stage 3's
+       frame beside m1.
+     - Configuration packets, Packet collection, Commit rules (arm
+       request tied to the carrying input), Outputs, Contention outcomes
+       (two sinks select one source). DR-10, SR-4.
+   * - ``gaps_rearm``
+     - 3,076
+     - s0 through stage 1 to m0 and s1 through stages 2 and 3 to m1,
+       frames of 6 rows of 14 pixels with pauses of 1, 2, 3, 5 and 7
+       cycles inside lines. Stage 1 takes a new kernel for each of eight
+       frames, so that each of its taps sees all eight patterns of the
+       upper three radix-4 digits of its coefficient. Stage 3 is written
+       from s0. Stage 2 is moved to s0 by a packet on s0 whose arming
+       start of frame falls inside an s1 frame that stage 2 is still
+       taking. It finishes that frame, drops the next s1 frame, waits idle
+       through the rest of the s0 frame and commits at the next s0 start
+       of frame. Reset while m1 is armed by an s1 packet, after which m1
+       is configured from s0 to pass s1 directly: the s1 frame before the
+       next s0 start of frame is dropped and the one after it passes.
+     - Frames and lines (gaps inside a line), Filter, Commit rules,
+       Reset. DR-1, DR-8, SR-1.
 
-The cases take 48,288 cycles together. Every output beat of every case is
+The cases take 57,686 cycles together. Every output beat of every case is
 checked, so each case also checks the output format (start of frame on the
 first pixel, TLAST on the last pixel of each line, bits 15:12 zero).
 
@@ -177,5 +209,61 @@ Not covered
   from a split as soon as the pair is idle.
 - A second packet from the other input while an arm request is pending but
   not yet armed is not exercised.
-- The cases were checked against the model and the whole-frame filter. They
-  were not run here on the RTL or a netlist.
+- No case has a line of more than 5,120 pixels, so the branch that holds a
+  stage's word count at 511 is never taken. Such a line is twice the line
+  length limit, and its output is undefined.
+
+Results on the RTL
+------------------
+
+All twelve cases pass on the RTL in Verilator with
+``scripts/run_bench.sh``, in under 1 s together. ``packet_slots`` and
+``gaps_rearm`` were also run in four states in the simulator and pass. The
+sign-off coverage and mutant checks were run on the RTL of commit e7913bf
+with ``signoff run signoff/stencil_array.toml --only coverage,mutants -j 3``
+(sign-off 1.6d), once with the first ten cases and once with all twelve:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Check
+     - Ten cases
+     - Twelve cases
+     - Required
+   * - Lines reached
+     - 448 of 448
+     - 448 of 448
+     - 90%
+   * - Branches reached
+     - 225 of 227
+     - 226 of 227
+     - 90%
+   * - Mutants caught, all modules
+     - 25 of 30
+     - 29 of 30
+     - 26 of 30
+   * - Mutants caught, control logic
+     - 18 of 20
+     - 20 of 20
+     - 14 of 20
+
+``packet_slots`` catches the index range of a packet's written registers,
+the input that an m0 packet arms on and stage 3 coefficients written from
+s0. ``gaps_rearm`` catches a stage 1 window tap that changes during a pause
+inside a line, a lost +2 digit in a stage 1 multiplier, and an m1 arm
+request tied to s1 when the packet came on s0.
+
+One mutant survives: the reset term of stage 0's clock-gate enable held at
+0. The stage's reset branch and the decoder's reset act on the same edge, so
+a stage 0 that holds a frame, a request or a beat has its gate open through
+those terms on that edge and is reset as usual. A stage 0 whose gate is shut
+is idle and disabled. Its line and row counters are then back at their idle
+values, and every other register that the reset would change is loaded
+again before it is used (height, shift, offset and coefficients at the
+commit, the role at the start of frame, the flush count at the first flush
+row). The mutant therefore shows only from a start state that no reset
+reaches, with every busy and request term low and a counter away from its
+idle value. The sign-off mutant runs start every register at one, where
+stage 0 is busy, and sign-off's equivalence proof left the mutant
+undecided.
