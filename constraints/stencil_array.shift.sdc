@@ -1,0 +1,44 @@
+# Stencil array, scan shift mode
+
+# Clock
+set shift_period 10000
+create_clock -name core_clk -period $shift_period [get_ports core_clk]
+set_clock_uncertainty -setup 20 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Shift every chain. scan_en also holds every clock gate open, so each register and macro is clocked.
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the SRAM by 10% because its Liberty is a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Count port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set input_budget [expr {0.40 * $shift_period}]
+set output_budget [expr {0.50 * $shift_period}]
+
+# Scan chain ends
+set_input_delay {*}$outside -max $input_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max $output_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# Streams and reset, which stay timed while the chains shift
+set other_inputs [get_ports {s0_axis_* s1_axis_* rst_n}]
+set_input_delay {*}$outside -max $input_budget $other_inputs
+set_input_delay {*}$outside -min 0 $other_inputs
+set other_outputs [get_ports {m0_axis_* m1_axis_*}]
+set_output_delay {*}$outside -max $output_budget $other_outputs
+set_output_delay {*}$outside -min 0 $other_outputs

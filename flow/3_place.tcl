@@ -1,0 +1,34 @@
+# Placement
+
+source $::env(FLOW_DIR)/settings.tcl
+read_stage 2_floorplan
+
+source $::env(FLOW_DIR)/slice_place.tcl
+
+# Spread the cells for timing, with the ports timed against the tree still to come. Keep
+# scan_en unbuffered until the chains are stitched, which builds its tree.
+set placement_density 0.60
+set_dont_touch [get_nets scan_en]
+global_placement -timing_driven -virtual_cts -density $placement_density
+unset_dont_touch [get_nets scan_en]
+
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# Buffer the ports, then repair slew, load and fanout, scan_en among them
+set port_buffer BUFx2_ASAP7_75t_L
+estimate_parasitics -placement
+buffer_ports -buffer_cell $port_buffer
+set slices [free_slices]
+repair_design
+fix_slices $slices
+
+# Legalize, then improve wire length and timing in place
+detailed_placement
+improve_placement
+check_placement -verbose
+global_connect
+
+# Report the placed design
+estimate_parasitics -placement
+report_stage 3_place
+write_stage 3_place

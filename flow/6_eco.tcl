@@ -1,0 +1,43 @@
+# Timing ECO on the routed design
+
+source $::env(FLOW_DIR)/settings.tcl
+read_stage 5_route
+time_extracted 6_eco_before
+
+# Find what the routed design still misses
+set setup_slack [worst_slack -max -corner slow]
+set hold_slack [worst_slack -min -corner fast]
+set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+set port_clock [worst_port_clock slow]
+puts [format "6_eco: before the ECO setup %.1f ps, hold %.1f ps, %d slew, load or fanout misses, port clocks %.1f ps off" \
+    $setup_slack $hold_slack $limit_misses $port_clock]
+
+# Repair in place and route only the nets that changed. Cells that are legal stay where
+# they are, and the sliced registers are fixed.
+if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0 || abs($port_clock) > $port_clock_window} {
+    global_route -start_incremental
+    balance_port_clocks 6_eco
+    repair_all
+    check_placement -verbose
+    global_route -end_incremental
+    global_connect
+
+    set bottom_layer [lindex [split $signal_layers -] 0]
+    set top_layer [lindex [split $signal_layers -] 1]
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $reports/6_eco_drc.rpt -verbose 1
+    report_router_violations 6_eco $reports/6_eco_drc.rpt
+    time_extracted 6_eco
+} else {
+    puts "6_eco: nothing to repair"
+}
+
+# Hold SLVT under the plan's 28 % of the cells, with some room for later repairs, and keep
+# 10 ps of setup slack for the difference to sign-off's extraction
+set slvt_share_aim 25.0
+recover_slvt 6_eco $slvt_share_aim 10.0
+
+report_stage 6_eco
+report_port_clocks 6_eco
+write_stage 6_eco
