@@ -14,8 +14,13 @@ puts [format "6_eco: before the ECO setup %.1f ps, hold %.1f ps, %d slew, load o
     $setup_slack $hold_slack $limit_misses $port_clock]
 
 # Repair in place and route only the nets that changed. Cells that are legal stay where
-# they are, and the sliced registers are fixed.
-if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0 || abs($port_clock) > $port_clock_window} {
+# they are, and the sliced registers are fixed. A round can leave a few ends short, because
+# the new wires differ from their estimate, so repeat it up to three times.
+set eco_rounds 3
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    if {$setup_slack >= 0 && $hold_slack >= 0 && $limit_misses == 0 && abs($port_clock) <= $port_clock_window} {
+        break
+    }
     global_route -start_incremental
     balance_port_clocks 6_eco
     repair_all
@@ -29,8 +34,14 @@ if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0 || abs($port_clock)
         -output_drc $reports/6_eco_drc.rpt -verbose 1
     report_router_violations 6_eco $reports/6_eco_drc.rpt
     time_extracted 6_eco
-} else {
-    puts "6_eco: nothing to repair"
+
+    set setup_slack [worst_slack -max -corner slow]
+    set hold_slack [worst_slack -min -corner fast]
+    set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+        + [sta::max_fanout_violation_count]}]
+    set port_clock [worst_port_clock slow]
+    puts [format "6_eco: after round %d setup %.1f ps, hold %.1f ps, %d slew, load or fanout misses, port clocks %.1f ps off" \
+        $round $setup_slack $hold_slack $limit_misses $port_clock]
 }
 
 # Hold SLVT under the plan's 28 % of the cells, with some room for later repairs, and keep
