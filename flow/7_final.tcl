@@ -21,6 +21,16 @@ report_port_clocks 7_final
 report_clock_skew > $reports/7_final_skew.rpt
 report_clock_latency >> $reports/7_final_skew.rpt
 
+# Report the SRAM read paths and the longest network hops, into the stage input registers
+# and into the output port registers
+set sram_reads [get_pins -of_objects [get_cells -quiet -filter "ref_name == fakeram_256x128" *] \
+    -filter "direction == output"]
+report_checks -corner slow -path_delay max -through $sram_reads -group_path_count 3 \
+    > $reports/7_final_key_paths.rpt
+set hop_sinks [get_cells -quiet -filter "is_sequential == true" {u_stream_network.* u_output0.* u_output1.*}]
+report_checks -corner slow -path_delay max -to $hop_sinks -group_path_count 3 \
+    >> $reports/7_final_key_paths.rpt
+
 # Write the database, layout, netlists and constraints
 write_stage 7_final
 write_verilog -include_pwr_gnd $results/7_final_pg.v
