@@ -112,8 +112,9 @@ eqcheck: $(RESULTS_DIR)/$(EQ_STAGE).odb
 	@tail -1 $(LOG_DIR)/eqcheck_$(EQ_STAGE).log
 
 # Continuous integration: the sign-off command's function checks, the placed design's early
-# checks and floorplan targets, the flow through detailed routing with the layout checks, slack
-# and the project's own checks on the routed database, and the routed netlist's equivalence
+# checks and floorplan targets, then the flow through detailed routing and the ECO, with the
+# layout and slack checks, the slice check, the scan shift simulation and the equivalence of
+# the routed netlist
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 SIGNOFF_OUT := build/signoff
 ci:
@@ -121,11 +122,11 @@ ci:
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out $(SIGNOFF_OUT)/ci_early
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/3_place.def --settings flow/settings.tcl
-	$(MAKE) route
-	signoff run $(SIGNOFF_CONFIG) -D stage=5_route --only placement,macros,grid,routing,slack -j $(THREADS) --out $(SIGNOFF_OUT)/ci_layout
-	python3 scripts/check_slices.py $(BUILD_DIR)/slice_sites.txt $(BUILD_DIR)/5_route.def
-	python3 scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/5_route.v --chains $(BUILD_DIR)/scan_chains.txt --work build/scan_shift --threads $(THREADS)
-	$(MAKE) eqcheck EQ_STAGE=5_route
+	$(MAKE) eco
+	signoff run $(SIGNOFF_CONFIG) -D stage=6_eco --only placement,macros,grid,routing,slack -j $(THREADS) --out $(SIGNOFF_OUT)/ci_layout
+	python3 scripts/check_slices.py $(BUILD_DIR)/slice_sites.txt $(BUILD_DIR)/6_eco.def
+	python3 scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/6_eco.v --chains $(BUILD_DIR)/scan_chains.txt --work build/scan_shift --threads $(THREADS)
+	$(MAKE) eqcheck EQ_STAGE=6_eco
 
 # Sign-off: the whole flow with the hand-off views, the sign-off command, and the project's
 # own checks on the final database
