@@ -59,7 +59,8 @@ Review of the plan
      - high
      - Each SRAM clock gated by its own access enable. Supply fed at bump
        points under 16 um openings at a 50 um pitch.
-     - Sign-off power and ir checks, run record of the first full pass.
+     - Sign-off power and ir checks of run signoff-b3: static drop VDD 1.43%,
+       VSS 1.75% (runs/runs.rst).
    * - DR-6
      - A reset in mid-packet makes the next beat of the old packet a header.
      - high
@@ -109,7 +110,10 @@ Review of the plan
      - Stage 3's SRAM pairs back to back leave pins facing obstructions.
      - medium
      - Two sandwiches: MY macro, logic, R0 macro, twice.
-     - First placement and global route, run record.
+     - Every routed run since flow-a: 0 router violations and every SRAM pin
+       reached (signoff-b3, routing and macros). A 0.96 um gap between the
+       two macros of a column was needed for the lowest pin of the upper
+       macro.
    * - DR-14
      - A pair's sum needs 26 bits, the centre row must still be loaded, and
        shift 0 must add no rounding.
@@ -123,7 +127,8 @@ Review of the plan
      - medium
      - Not adopted: the limit is a ceiling at twice the plan. The count is
        measured at the first synthesis.
-     - Cell count in the trial-synthesis run record.
+     - Cell count in the trial-synthesis run record: 70,414 synthesized
+       cells, 77,890 placed.
 
 Review of the specification
 ---------------------------
@@ -189,4 +194,6 @@ Review of the specification
      - Kept, because a delayed load could take a value from a packet that
        finishes in the commit cycle. The path is in the placed timing
        report.
-     - Placement run record.
+     - Key paths of run flow-b3: the longest hop ends at an output port
+       register with +1.9 ps in the flow's timer, and every sign-off slack
+       passes.

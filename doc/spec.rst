@@ -201,6 +201,85 @@ decoder. Only control state is reset: valid bits, counters, state, arm flags
 and configuration registers. Datapath registers have no reset and are
 qualified by valid bits.
 
+Sizes
+-----
+
+The first synthesis of the whole block at NUM_STAGES = 4 gave 70,414 cells,
+14,849 flops and 11,532 um2 of standard cells at the area of their scan
+twins, against the plan's 79,000 cells and 12,500 flops. A stage is about
+15,600 cells (mac_array 8,300, line_buffer 3,900, adder_tree 1,600, window
+1,150, post_process and stage_control 900), and the configuration decoder
+6,300, because it holds two staging copies and four sets of shadow
+registers of 237 bits each. The placed design has 77,890 cells, taps not
+counted, so NUM_STAGES stays at 4. Three stages would give about 60,000 and
+five about 96,000.
+
+Floorplan
+---------
+
+The outline follows from the synthesized area at 62% utilization over the
+L: the SRAMs take 22,472 um2 and the standard cells 11,532 um2, so the L
+covers 55,416 um2. The 2:1 bounding box is 362.880 x 181.440 um, rounded to
+whole groups of eight rows, and the northeast notch is 127.008 x 82.080 um
+(35% of the width by 45% of the height). The part below the notch is
+99.360 um high, which holds one 84 um SRAM with rows to spare.
+
+=========================  ===================================================================
+Region                     Contents
+=========================  ===================================================================
+west strip, 8 um           input port registers, packet staging
+full-height part           stages 0 to 2, each in a 42.5 um channel between a west column of
+                           two SRAMs (MY, pins facing east) and an east column (R0, pins facing
+                           west), columns flush with the north edge, neighbouring columns back
+                           to back
+part below the notch       stage 3 in two 26 um channels, each between an MY and an R0 SRAM,
+                           flush with the notch's lower edge, then the output port registers
+south band, 12.5 um        network repeaters, reset tree, clock and scan pins
+=========================  ===================================================================
+
+The two SRAMs of a column stand 0.96 um apart, because the lowest pin of
+the upper macro lies too near the obstruction of the lower one for an M4
+wire. Macros use R0 or MY only, so that their M4 pins stay on the
+horizontal tracks.
+
+The bit-slice script places every window, coefficient, product and
+partial-sum register and fixes it before global placement. Bit k of a
+register lies in row k of its slice, each tap's window, coefficient and
+product registers share one slice, window rows lie next to the SRAM that
+feeds them, tap columns follow the window's shift order, and partial-sum
+registers follow the tree toward post-processing. Slices fill at most half
+of their rows' sites. A check compares the routed DEF with the script's site
+table and counts the registers that moved.
+
+Pins
+----
+
+======================================  ==================================
+Ports                                   Edge
+======================================  ==================================
+s0_axis_*, s1_axis_*                    west
+m0_axis_*, m1_axis_*                    east, below the notch
+core_clk (middle), rst_n, scan_*        south
+======================================  ==================================
+
+No pin lies on the notch's edges.
+
+Power
+-----
+
+Standard-cell rails run on M1 and M2. The mesh runs on M8 (horizontal,
+0.12 um straps at a 0.54 um pitch between the rails) and M9 (vertical, 0.96
+um straps at a 7.2 um pitch for each net), joined to the rails through via
+stacks with a 0.114 um cut pitch. Each SRAM is reached by M5 straps over the
+macro, joined to the M8 straps above, so that no stack from M9 cuts the M8
+straps over the macros. Signals stay on M1 to M7.
+
+The SoC feeds the M9 straps from bumps at a 50 um pitch for each rail, each
+through a 16 um opening. The sign-off configuration names the strap points
+under each opening as the power sources. The plan's estimate of 92 mW over
+the L (1.7 W/mm2) gives a static drop near 1.6%, against the limit of 3% per
+rail.
+
 Clocks and modes
 ----------------
 
@@ -213,3 +292,21 @@ shift  10 ns     1        scan shift on 12 chains
 
 Every clock gate, the stage gates and the SRAM gates alike, has scan_en on
 its test input, so every register and macro is clocked in shift mode.
+
+Clock tree
+----------
+
+core_clk enters at the middle of the south edge. The tree is built with a
+skew bound of 25 ps, and its wires are estimated on M5, whose resistance the
+platform's default overstates. In run flow-b3 (runs/runs.rst) the registers
+see 337 to 353 ps of insertion delay at SS, with 15 ps of skew in the
+tree. The registers on port paths are moved toward the mean arrival after
+the tree, and lie within 13.8 ps of it at SS and 5.7 ps at FF, against the
+sign-off rule for ASAP7 of 5% of the period or 30 ps.
+
+The SRAM clock gates hang on tree buffers of their own so that the macros
+are clocked ahead of the registers that drive their inputs, which meets
+most of their 50 ps hold by arrival. The macros lead the mean register
+arrival by -7 to +70 ps (aim 70 ps). The line buffers sit behind the stage
+clock gate, which limits how early their gates can be fed, so hold repair
+still adds buffers on the SRAM inputs.

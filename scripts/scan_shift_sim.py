@@ -101,6 +101,11 @@ def flavour_wrappers(masters, headers, path):
         found = re.fullmatch(r"(\w+)_ASAP7_75t_(L|SL)", master)
         if not found:
             continue
+        # Fill has no pins in the netlist and no function
+        if found.group(1) in ("FILLER", "FILLERxp5") and found.group(1) not in headers:
+            lines.append(f"module {master} ();")
+            lines.append("endmodule")
+            continue
         if found.group(1) not in headers:
             missing.append(master)
             continue
