@@ -15,6 +15,16 @@ What is seen at the ports and registers, with every rule that verification
 needs, is in the interface specification (doc/interface.rst). This document
 describes how the block implements it.
 
+Three ideas come from published designs. The line buffers feeding window
+register files follow the memory module of "CRISP: Coarse-Grain
+Reconfigurable Image Signal Processor for Digital Still Cameras" (Section
+III.B, Memory Module). The links that carry a valid signal from one unit to
+the next, routed by configuration, follow its interconnection protocol
+(Section III.A). Holding a second configuration that takes effect only at a
+frame boundary of each stream follows "Heterogeneous Multi-processor for the
+Management of Real-time Video & Graphics Streams" (its passage on
+switching between two stored configurations at run time).
+
 Units
 -----
 

@@ -102,3 +102,13 @@ whose flow they match, and say what differed.
      - 0
      - 92,483 cells, 13,401 um2, 21.4%
      - eco_closure.rst
+   * - signoff-b3
+     - 2b476a3 (database of flow-b3)
+     - sign-off
+     - +78.3
+     - 0
+     - +7.1 (FF)
+     - n/a
+     - 0 (routing), DRC passed
+     - 13,401 um2, power 92.9 mW, drop 1.43% / 1.75%
+     - signoff_b3.rst

@@ -12,13 +12,18 @@ handed to chip integration as a hard partition with an L-shaped outline.
 
 ![Routed layout](runs/layout.png)
 
-The block is not signed off yet. The sign-off command was run on the
-routed design of commit 2b476a3 (run signoff-b3); every check passed that
-had finished when this was written, and the rest are listed below. The RTL
-is frozen at commit 2b476a3: later RTL changes need a reason from a report,
-a review or a failing test. The freeze fixes the outline at a 362.880 x
-181.440 um box with a 127.008 x 82.080 um notch, an L of 55,416 um2, 61.5%
-utilization at the floorplan and 65.2% after routing (run flow-b3).
+The block is not signed off yet. The whole sign-off command was run on the
+routed design of commit 2b476a3 (run signoff-b3). Every check passed but
+`record`, which found three figures (timed and excepted endpoints, and the
+count of exceptions) missing from runs/signoff.csv; a recording run has
+since added them. No run has yet given SIGNOFF PASS, so the next
+`make signoff` is the one that can sign the block off.
+
+The RTL is frozen at commit 2b476a3: later RTL changes need a reason from a
+report, a review or a failing test. The freeze fixes the outline at a
+362.880 x 181.440 um box with a 127.008 x 82.080 um notch, an L of
+55,416 um2, 61.5% utilization at the floorplan and 65.2% after routing (run
+flow-b3).
 
 ## Targets and results
 
@@ -39,15 +44,15 @@ listed in runs/runs.rst, with a record of each.
 | static IR drop per rail, 1.0 mW per SRAM | 3% | VDD 1.43%, VSS 1.75% | signoff-b3, ir | closed (estimate: typical-only SRAM view) |
 | signal layers M1 to M7, supply M8 and M9 | as stated | wires on M1 to M7, mesh on M8 and M9 | signoff-b3, routing; check_floorplan | closed |
 | routing: router DRC, opens, shorts | none | 0 | signoff-b3, routing | closed |
-| DRC and LVS | kit deck, no class beyond a stock block's | DRC_STATE; LVS 7 of 7 | signoff-b3, drc and lvs | LVS closed |
+| DRC and LVS | kit deck, no class beyond a stock block's | DRC 3 of 3 (deck on 141 of the 703 windows that the command draws), LVS 7 of 7 | signoff-b3, drc and lvs | closed |
 | equivalence: final netlist against synthesis and RTL | proved | 6 of 6 and 7 of 7 | signoff-b3, equiv and rtl | closed |
 | slice check: moved registers | 0 | 0 of 8,264 | flow-b3, scripts/check_slices.py | closed |
 | scan: 12 chains balanced within one flop | as stated | 1,246 to 1,247 flops, shift simulation passes | flow-b3, scripts/scan_shift_sim.py | closed |
 | latency: single stage / stitched pair | 13 / 16 cycles | 12 / 14 cycles | bench, signoff-b3 | closed |
 | throughput per stage | 25 MACs per cycle | 25.00 | bench workload, signoff-b3 | closed |
-| bench on RTL and netlists, coverage, mutants | pass, 90%, 26 of 30 | 12 runs pass; lines 100%, branches 99.6%; MUTANT_STATE | signoff-b3 | GATE_STATE |
+| bench on RTL and netlists, coverage, mutants | pass, 90%, 26 of 30 | 12 runs pass; gate-level runs 24 of 24; lines 100%, branches 99.6%; mutants pass (one survivor, in doc/test_plan.rst) | signoff-b3 | closed |
 | cell count | about 80,000 placed | 77,890 placed, 92,483 routed | flow-b3 | closed |
-| power at the workload (TT) | estimate 92 mW | POWER_MW | signoff-b3, power | measured (estimate: SRAM power from Liberty plus 1.0 mW) |
+| power at the workload (TT) | estimate 92 mW | 92.9 mW | signoff-b3, power | measured (estimate: SRAM power from Liberty plus 1.0 mW) |
 
 The design is flat, so flat timing across a hierarchy does not arise. The
 flow's own timer reads the final database 5.9 ps short of 680 ps at SS,
