@@ -19,7 +19,7 @@ run_views = VIEWS_STEP=$(1) VIEWS_DIR=$(VIEWS_DIR) laypnr -threads $(THREADS) -n
 	-log $(LOG_DIR)/views_$(1).log $(FLOW_DIR)/views.tcl > /dev/null 2>&1 \
 	|| { tail -20 $(LOG_DIR)/views_$(1).log; exit 1; }
 
-# Equivalence of a stage's netlist with the RTL: $(call run_eqcheck,STAGE). eqcheck refuses a
+# Equivalence of a stage's netlist with the RTL: $(call run_equivalence,STAGE). eqcheck refuses a
 # path through the build link and inputs in its own folder, so it runs in the link's real
 # folder with the inputs one folder below. scan_en is held at 0, and scan_out is taken off
 # both designs, since the chains exist only in the netlist.
@@ -31,7 +31,8 @@ EQ_LIBS = $(foreach vt,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
 EQ_PHYSICAL = TAPCELL_ASAP7_75t_R $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 comma := ,
 quoted = $(subst $(eval) ,$(comma) ,$(foreach word,$(1),'$(word)'))
-run_eqcheck = rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in \
+EQ_DIR = $(shell readlink -f build)/$(DESIGN_NAME)/eqcheck_$(EQ_STAGE)
+run_equivalence = rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in \
 	&& gatesyn ref --top $(DESIGN_NAME) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out \
 		--threads $(THREADS) -o $(EQ_DIR)/in/reference.v -f $(RTL_LIST) > $(LOG_DIR)/eqcheck_$(1).log 2>&1 \
 	&& perl -0pe 's/,\s*scan_out\);/);/; s/output \[11:0\] scan_out;/wire [11:0] scan_out;/' \
@@ -56,6 +57,7 @@ run_eqcheck = rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in \
 		"report_json: 'report.json'" \
 		> $(EQ_DIR)/job.yaml \
 	&& cd $(EQ_DIR) && eqcheck --config job.yaml >> $(LOG_DIR)/eqcheck_$(1).log 2>&1 \
+	&& tail -1 $(LOG_DIR)/eqcheck_$(1).log \
 	|| { tail -5 $(LOG_DIR)/eqcheck_$(1).log; exit 1; }
 
 # Hooks that the stage scripts source
