@@ -23,7 +23,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts route eco final views eqcheck ci signoff clean FORCE
+.PHONY: all synth floorplan place cts route eco final views equivalence ci signoff clean FORCE
 all: final
 
 synth: $(RESULTS_DIR)/1_synth.v
@@ -106,10 +106,8 @@ $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/7_final.gds
 
 # Equivalence of a stage's netlist with the RTL, by default the final one
 EQ_STAGE ?= 7_final
-EQ_DIR = $(shell readlink -f build)/$(DESIGN_NAME)/eqcheck_$(EQ_STAGE)
-eqcheck: $(RESULTS_DIR)/$(EQ_STAGE).odb
-	$(call run_eqcheck,$(EQ_STAGE))
-	@tail -1 $(LOG_DIR)/eqcheck_$(EQ_STAGE).log
+equivalence: $(RESULTS_DIR)/$(EQ_STAGE).odb
+	$(call run_equivalence,$(EQ_STAGE))
 
 # Continuous integration: the sign-off command's function checks, the placed design's early
 # checks and floorplan targets, then the flow through detailed routing and the ECO, with the
@@ -126,7 +124,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) -D stage=6_eco --only placement,macros,grid,routing,slack -j $(THREADS) --out $(SIGNOFF_OUT)/ci_layout
 	python3 scripts/check_slices.py $(BUILD_DIR)/slice_sites.txt $(BUILD_DIR)/6_eco.def
 	python3 scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/6_eco.v --chains $(BUILD_DIR)/scan_chains.txt --work build/scan_shift --threads $(THREADS)
-	$(MAKE) eqcheck EQ_STAGE=6_eco
+	$(MAKE) equivalence EQ_STAGE=6_eco
 
 # Sign-off: the whole flow with the hand-off views, the sign-off command, and the project's
 # own checks on the final database. The clock tree, repair and hold buffers add about three

@@ -38,13 +38,15 @@ if [ ${#cases[@]} -eq 0 ]; then
   exit 1
 fi
 
-for tool in verilator poppy; do
-  if ! command -v "$tool" >/dev/null; then
-    echo "run_bench: $tool not found"
-    echo "0 passed, 1 failed"
-    exit 1
-  fi
-done
+if ! command -v verilator >/dev/null; then
+  echo "run_bench: verilator not found"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+if ! tools/four_state_sim.sh --check; then
+  echo "0 passed, 1 failed"
+  exit 1
+fi
 mkdir -p "$build/logs"
 
 # Write the clock gate cell model
@@ -80,7 +82,6 @@ if [ -n "$netlist" ]; then
   fi
   four_state_sources=$build/netlist/sources.f
   {
-    echo "-nospecify"
     for file in $kit_models "$build/netlist/flavour_cells.v" tb/models/fakeram_256x128.v "$netlist" tb/stencil_array_tb.sv; do
       echo "$file"
     done
@@ -158,7 +159,7 @@ done
 for name in "${four_state_cases[@]}"; do
   log=$build/logs/$name.$four_state_label.log
   start=$(date +%s%N)
-  poppy sim -f "$four_state_sources" --top stencil_array_tb --threads "$threads" \
+  tools/four_state_sim.sh ${netlist:+--netlist} -f "$four_state_sources" --top stencil_array_tb --threads "$threads" \
     "+case=$name" "+period_ns=$period_ns" > "$log" 2>&1
   status=$?
   seconds=$(elapsed "$start")

@@ -10,6 +10,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+SIMULATOR = ROOT / "tools" / "four_state_sim.sh"
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 CELL_MODELS = FLOW_HOME / "platforms/asap7/verilog/stdcell"
 CELL_MODEL_FILES = [
@@ -200,8 +201,8 @@ def main():
     options = parser.parse_args()
 
     os.chdir(ROOT)
-    if not shutil.which("poppy"):
-        sys.exit("scan_shift_sim: the simulator poppy is not on PATH")
+    if subprocess.run([str(SIMULATOR), "--check"]).returncode != 0:
+        sys.exit("scan_shift_sim: the four-state simulator is not available")
     work = Path(options.work)
     work.mkdir(parents=True, exist_ok=True)
     netlist_path = Path(options.netlist)
@@ -285,7 +286,7 @@ def main():
     (work / "scan_chains.svh").write_text("\n".join(header) + "\n")
 
     # Shift through every chain in four states
-    command = ["poppy", "sim", "-nospecify", "--threads", str(options.threads), "--build-threads", str(options.threads),
+    command = [str(SIMULATOR), "--netlist", "--threads", str(options.threads),
                "--top", "scan_shift_tb",
                f"-I{work}", *(str(CELL_MODELS / file) for file in CELL_MODEL_FILES), str(wrappers),
                str(SRAM_MODEL), str(netlist_path), str(BENCH)]
