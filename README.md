@@ -51,13 +51,14 @@ listed in runs/runs.rst, with a record of each.
 | latency: single stage / stitched pair | 13 / 16 cycles | 12 / 14 cycles | bench, signoff-b3 | closed |
 | throughput per stage | 25 MACs per cycle | 25.00 | bench workload, signoff-b3 | closed |
 | bench on RTL and netlists, coverage, mutants | pass, 90%, 26 of 30 | 12 runs pass; gate-level runs 24 of 24; lines 100%, branches 99.6%; mutants pass (one survivor, in doc/test_plan.rst) | signoff-b3 | closed |
+| four-state run after reset: no unknown control output | none unknown | reset_traffic passes on the final netlist | flow-b3, scripts/run_bench.sh --netlist | closed |
 | cell count | about 80,000 placed | 77,890 placed, 92,483 routed | flow-b3 | closed |
 | power at the workload (TT) | estimate 92 mW | 92.9 mW | signoff-b3, power | measured (estimate: SRAM power from Liberty plus 1.0 mW) |
 
 The design is flat, so flat timing across a hierarchy does not arise. The
 flow's own timer reads the final database 5.9 ps short of 680 ps at SS,
 where sign-off's extraction gives +78.3 ps; the difference is recorded in
-runs/eco_closure.rst.
+runs/signoff_b3.rst.
 
 ## Using the repository
 
