@@ -293,7 +293,9 @@ Arming:
 - When both inputs finish a packet for the same target in the same cycle, the
   arm request is tied to s1. Otherwise it is tied to the input of the latest
   packet. A packet that finishes while the target is already armed leaves it
-  armed.
+  armed, and its values commit with the pending set. For a stage late in a
+  chain that commit can come one frame ahead of the stages before it, so a
+  stage's next packet should be sent only once its last one has committed.
 - A commit clears the armed flag and the arm request, except that a packet
   finishing in the commit cycle sets them again. That packet's values are not
   part of this commit: the commit copies the shadow registers as they were
