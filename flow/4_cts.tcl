@@ -77,4 +77,5 @@ report_cts -out_file $reports/4_cts_tree.rpt
 report_clock_skew > $reports/4_cts_skew.rpt
 report_clock_latency >> $reports/4_cts_skew.rpt
 report_stage 4_cts
+report_hold_buffers 4_cts
 write_stage 4_cts

@@ -63,4 +63,5 @@ report_router_violations 5_route $reports/5_route_drc.rpt
 # Report the routed design on extracted wires
 time_extracted 5_route
 report_stage 5_route
+report_hold_buffers 5_route
 write_stage 5_route

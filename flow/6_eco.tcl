@@ -70,5 +70,6 @@ set slvt_share_aim 25.0
 recover_slvt 6_eco $slvt_share_aim 10.0
 
 report_stage 6_eco
+report_hold_buffers 6_eco
 report_port_clocks 6_eco
 write_stage 6_eco

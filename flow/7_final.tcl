@@ -17,6 +17,7 @@ check_placement -verbose
 # Report timing on extracted wires at both corners
 time_extracted 7_final
 report_stage 7_final
+report_hold_buffers 7_final
 report_port_clocks 7_final
 report_clock_skew > $reports/7_final_skew.rpt
 report_clock_latency >> $reports/7_final_skew.rpt

@@ -265,6 +265,156 @@ proc report_stage {stage} {
     report_cell_usage -verbose >> $reports/${stage}_area.rpt
 }
 
+# Clock path of a pin, from its net's driver up to the clock port
+proc clock_path_cells {iterm} {
+    set cells {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver {}
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+                break
+            }
+        }
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        lappend cells $inst
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm CLK]
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $cells
+}
+
+proc clock_iterm {inst} {
+    if {$inst eq "NULL"} {
+        return ""
+    }
+    foreach name {CLK clk} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc clock_gate_of {cells} {
+    foreach cell $cells {
+        if {[string match ICG* [[$cell getMaster] getName]]} {
+            return [$cell getName]
+        }
+    }
+    return none
+}
+
+proc db_instance {cell} {
+    set block [ord::get_db_block]
+    set name [get_full_name $cell]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    return $inst
+}
+
+# Count the hold buffers by the end of the worst early path through each chain of them (shift
+# into a scan input, functional, into an SRAM, from or to a port) and by where the launch and
+# capture clocks hang in the tree. A chain that serves several loads counts once for each.
+proc report_hold_buffers {stage} {
+    global reports
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set holds [dict create]
+    set area 0.0
+    foreach inst [$block getInsts] {
+        if {[string match hold* [$inst getName]]} {
+            dict set holds [$inst getName] 1
+            set master [$inst getMaster]
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        }
+    }
+    set classes [dict create]
+    set relations [dict create]
+    dict for {name flag} $holds {
+        set inst [$block findInst $name]
+        set output [$inst findITerm Y]
+        foreach load [[$output getNet] getITerms] {
+            set load_inst [$load getInst]
+            if {[dict exists $holds [$load_inst getName]] || [$load isOutputSignal]} continue
+
+            # Count the chain behind this load
+            set length 0
+            set cursor $inst
+            while {[dict exists $holds [$cursor getName]]} {
+                incr length
+                set driver ""
+                foreach candidate [[[$cursor findITerm A] getNet] getITerms] {
+                    if {[$candidate isOutputSignal]} {
+                        set driver $candidate
+                    }
+                }
+                if {$driver eq ""} break
+                set cursor [$driver getInst]
+            }
+
+            # Classify by the worst early path through the load
+            set pin [get_pins "[string map {\\ {}} [$load_inst getName]]/[[$load getMTerm] getName]"]
+            set ends [find_timing_paths -through $pin -path_delay min -corner fast]
+            if {![llength $ends]} {
+                dict incr classes untimed $length
+                continue
+            }
+            set start [get_property [lindex $ends 0] startpoint]
+            set end [get_property [lindex $ends 0] endpoint]
+            set start_cell [get_cells -quiet -of_objects $start]
+            set end_cell [get_cells -quiet -of_objects $end]
+            if {$start_cell eq ""} {
+                set class from_port
+            } elseif {$end_cell eq ""} {
+                set class to_port
+            } elseif {[get_property $end_cell ref_name] eq "fakeram_256x128"} {
+                set class sram
+            } elseif {[get_property $end lib_pin_name] eq "SI"} {
+                set class shift
+            } else {
+                set class functional
+            }
+            dict incr classes $class $length
+            if {$class in {from_port to_port}} continue
+            set launch [clock_iterm [db_instance $start_cell]]
+            set capture [clock_iterm [db_instance $end_cell]]
+            if {$launch eq "" || $capture eq ""} {
+                set relation latch_or_gate
+            } elseif {[$launch getNet] eq [$capture getNet]} {
+                set relation same_leaf
+            } elseif {[clock_gate_of [clock_path_cells $launch]] ne [clock_gate_of [clock_path_cells $capture]]} {
+                set relation across_gate
+            } else {
+                set relation other_leaf
+            }
+            dict incr relations "$class $relation" $length
+        }
+    }
+    set report [open $reports/${stage}_hold_buffers.rpt w]
+    puts $report [format "%s: %d hold buffers of %.1f um2" $stage [dict size $holds] $area]
+    puts $report "Buffers by class of the path end"
+    foreach class [lsort [dict keys $classes]] {
+        puts $report [format "  %-14s %6d" $class [dict get $classes $class]]
+    }
+    puts $report "Buffers by class and by where launch and capture hang in the tree"
+    foreach key [lsort [dict keys $relations]] {
+        puts $report [format "  %-30s %6d" $key [dict get $relations $key]]
+    }
+    close $report
+    puts [format "%s: %d hold buffers of %.1f um2 (%s)" $stage [dict size $holds] $area \
+        [join [lmap class [lsort [dict keys $classes]] { string cat $class " " [dict get $classes $class] }] ", "]]
+}
+
 # Rising clock arrival at a pin, midway between early and late
 proc clock_arrival {pin corner} {
     with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
