@@ -23,7 +23,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts route eco final views equivalence ci signoff clean FORCE
+.PHONY: all synth floorplan place cts route eco final views equivalence compare_timers ci signoff clean FORCE
 all: final
 
 synth: $(RESULTS_DIR)/1_synth.v
@@ -108,6 +108,14 @@ $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/7_final.gds
 EQ_STAGE ?= 7_final
 equivalence: $(RESULTS_DIR)/$(EQ_STAGE).odb
 	$(call run_equivalence,$(EQ_STAGE))
+
+# Compare the flow's timer with a sign-off run's at its 20 worst setup and hold ends:
+# make compare_timers COMPARE_SIGNOFF_DIR=build/signoff/NAME/timing/func [COMPARE_AIM=default]
+# [COMPARE_SPEF_DIR=build/signoff/NAME/parasitics]
+compare_timers: $(RESULTS_DIR)/7_final.odb
+	COMPARE_SIGNOFF_DIR=$(abspath $(COMPARE_SIGNOFF_DIR)) $(if $(COMPARE_AIM),COMPARE_AIM=$(COMPARE_AIM)) \
+		$(if $(COMPARE_SPEF_DIR),COMPARE_SPEF_DIR=$(abspath $(COMPARE_SPEF_DIR))) $(call run_pnr,compare_timers)
+	@grep '^compare' $(LOG_DIR)/compare_timers.log
 
 # Continuous integration: the sign-off command's function checks, the placed design's early
 # checks and floorplan targets, then the flow through detailed routing and the ECO, with the

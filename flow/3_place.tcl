@@ -14,12 +14,16 @@ unset_dont_touch [get_nets scan_en]
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
-# Buffer the ports, then repair slew, load and fanout, scan_en among them
+# Buffer the ports, then repair slew, load and fanout, scan_en among them, and setup
 set port_buffer BUFx2_ASAP7_75t_L
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
 set slices [free_slices]
 repair_design
+
+# Repair setup on the placed wires with ideal clocks, as the later stages do, so that the
+# placed reading shows the paths that really bind
+repair_setup_in_steps
 fix_slices $slices
 
 # Legalize, then improve wire length and timing in place

@@ -501,12 +501,15 @@ proc report_port_clocks {stage} {
     close $report
 }
 
-# Extract the routed wires and time them
+# Extract the routed wires and time them. The kit has one set of extraction rules, so both
+# corners read the same file, each by its own read.
 proc time_extracted {stage} {
     global platform results
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $results/$stage.spef
-    read_spef $results/$stage.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $results/$stage.spef
+    }
 }
 
 # Count the router's violations in its report, which it writes empty when none are left
