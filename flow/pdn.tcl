@@ -91,3 +91,44 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114 -min_width_layers {M6 M7}
 
 pdngen
+
+# Thin the SRAM grid's stacks from M5 to M8 to every eighth M8 strap, 4.32 um apart. With a
+# stack at every strap, M6, the only horizontal layer over the SRAMs, kept under half its
+# tracks there, and the buses that cross the back-to-back columns overflowed the global routes.
+set pdn_stack_pitch [expr {round(0.54 * $pdn_dbu)}]
+set pdn_stack_keep 8
+set pdn_removed 0
+set pdn_kept 0
+foreach inst [$pdn_block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach net {VDD VSS} {
+        set shapes {}
+        foreach swire [[$pdn_block findNet $net] getSWires] {
+            foreach shape [$swire getWires] {
+                if {[$shape xMin] < [$box xMin] || [$shape xMax] > [$box xMax]
+                        || [$shape yMin] < [$box yMin] || [$shape yMax] > [$box yMax]} continue
+                if {[$shape isVia]} {
+                    set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
+                    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                    if {$layers ni {{M5 M6} {M6 M7} {M7 M8}}} continue
+                } elseif {[[$shape getTechLayer] getName] ne "M7"} {
+                    continue
+                }
+                lappend shapes [list $shape [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+            }
+        }
+        if {![llength $shapes]} continue
+        set first [tcl::mathfunc::min {*}[lmap shape $shapes { lindex $shape 1 }]]
+        foreach shape $shapes {
+            lassign $shape sbox center
+            if {round(double($center - $first) / $pdn_stack_pitch) % $pdn_stack_keep == 0} {
+                incr pdn_kept
+            } else {
+                odb::dbSBox_destroy $sbox
+                incr pdn_removed
+            }
+        }
+    }
+}
+puts "pdn: SRAM stacks thinned, $pdn_removed shapes removed and $pdn_kept kept"
