@@ -125,6 +125,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 SIGNOFF_OUT := build/signoff
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_function
+	scripts/reset_from_unknown.sh --threads $(THREADS)
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out $(SIGNOFF_OUT)/ci_early
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/3_place.def --settings flow/settings.tcl
@@ -143,6 +144,7 @@ signoff: final views
 	python3 scripts/check_slices.py $(BUILD_DIR)/slice_sites.txt $(BUILD_DIR)/7_final.def
 	python3 scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/7_final.v --chains $(BUILD_DIR)/scan_chains.txt --work build/scan_shift --threads $(THREADS)
 	scripts/run_bench.sh --netlist $(BUILD_DIR)/7_final.v --four-state reset_traffic
+	scripts/reset_from_unknown.sh --threads $(THREADS)
 
 clean:
 	rm -rf $(BUILD_DIR)

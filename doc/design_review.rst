@@ -29,7 +29,9 @@ Review of the plan
        register). Shadow, arm, active route and commit logic run on the
        ungated clock.
      - Bench cases ``enable_abort``, ``latency`` and ``workload`` (reset, packets, frames
-       checked). Sign-off gate-level runs from random starts.
+       checked). Sign-off gate-level runs from random starts. ``latency``
+       from random power-up states of the RTL with a shut stage 0 gate
+       (``scripts/reset_from_unknown.sh``).
    * - DR-2
      - A route change commits, but the sink still follows the old select in
        the commit cycle, so the start-of-frame beat is lost.

@@ -9,7 +9,11 @@ packet staging of each input, the shadow and active registers with their arm
 flags, the busy state of every stage and output, the frames of single stages
 and stitched pairs with their flush rows, and the reset tree. Output cycles
 follow from the latency rules, and pixel values from the filter and
-post-processing formulas with clamped coordinates.
+post-processing formulas with clamped coordinates. Where the specification
+leaves a pixel's value undefined (a window that reaches past a shorter line,
+or column 2,560 and beyond), the model gives no value, the expected-beat file
+holds ``xxxx`` as its TDATA, and the testbench checks that beat's cycle,
+TUSER and TLAST but not its data. It prints how many such beats it matched.
 
 Each case is a scenario in ``tests/gen_cases.py``. The generator runs the
 model over the scenario and writes ``tests/cases/<case>.stim`` and
@@ -31,6 +35,22 @@ To run the self-checks of the model's arithmetic and timing against values
 worked out by hand from the specification, run::
 
    python3 tests/test_model.py
+
+To run every case in Verilator and in four states, run::
+
+   scripts/run_bench.sh
+
+``latency`` starts with ``rst_n`` high, so the block runs from its power-up
+state until the first reset. To run it from random power-up states, run::
+
+   scripts/reset_from_unknown.sh
+
+It runs the case once in four states and once for each of 32 seeds with
+every register of the block at a random value, and once for each of 32 seeds
+with only the filter stages random and the reset tree and configuration
+decoder at zero. A random reset tree often resets every stage in the first
+cycles, before the bench can act, which is why the second set is run.
+``--rtl DIR`` takes the RTL from a copy of ``rtl/``. Every run must pass.
 
 Cases
 -----
@@ -55,28 +75,37 @@ are those of the Design review.
        chained stages (22 cycles).
      - Latency and throughput. DR-1 (reset, packets, frames), DR-7.
    * - ``latency``
-     - 1,489
-     - Reset, configuration and the first frames. Single-stage latency (12)
+     - 1,569
+     - Power-up start: ``rst_n`` high from cycle 0, a packet on s0 disables
+       stage 0 and commits at an s0 start of frame, so its clock gate is shut
+       when the first reset comes in cycle 80. Then reset, configuration and
+       the first frames. Single-stage latency (12)
        on s0, stitched-pair latency (14) on s1. Pair frames of 12 distinct
        rows with a row-identifying kernel at shift 0, all taps 127 at shift
        0 (saturates to 4,095), and all taps 127 at shift 13 (exact 26-bit
        sums). Pauses inside the lines of the second s0 frame. Bits 15:12 of
        pixel beats set at random.
      - Latency and throughput, Filter, Frames and lines (gaps inside a
-       line). DR-1, DR-14.
+       line), Reset. DR-1, DR-14.
    * - ``short_lines``
-     - 1,631
+     - 1,952
      - Lines of 1, 2, 3 and 11 pixels and frame heights 1, 2, 3, 5 and 8 on
        a single stage (s0) and on a stitched pair (s1), so the pair sees
-       frames of fewer than 9 rows.
-     - Frames and lines, Filter, Contention outcomes (frames of fewer than 5
-       or 9 rows).
+       frames of fewer than 9 rows. One frame on each input has lines of
+       different lengths (8 to 13 pixels on s0, 9 to 13 on s1), followed by
+       frames of equal lines. Fails on the RTL (see `Results on the RTL`_).
+     - Frames and lines (lines of different lengths), Filter, Contention
+       outcomes (frames of fewer than 5 or 9 rows).
    * - ``long_lines``
-     - 18,132
-     - Lines of 2,560 and 2,550 pixels on s0 and 2,559 and 2,551 pixels on
-       s1, each through a single stage. The first frame of each input has 2
-       rows, the second 1 row.
-     - Frames and lines. DR-3.
+     - 31,079
+     - Lines of 2,560, 2,570 and 2,550 pixels on s0 and 2,559 and 2,551
+       pixels on s1, each through a single stage. The frames have 2, 3 and 1
+       rows on s0 and 2 and 1 on s1. In the 2,570-pixel frame the last 12
+       pixels of each line are undefined and every other pixel is checked.
+       The 2,550-pixel frame after it shows that the stage recovers, and the
+       second s1 frame, which runs beside it, that the other stream is not
+       affected.
+     - Frames and lines (a line longer than 2,560 pixels). DR-3.
    * - ``phase_switch``
      - 7,489
      - s0 and s1 at a fixed phase, s1 starting 10 of 22 line times after s0
@@ -93,33 +122,48 @@ are those of the Design review.
        every frame are checked. The frame 1 packets change both stages with
        frame 2. The frame 2 packet for stage 1 reaches it while it is still
        armed, so it joins the pending set and takes effect one frame before
-       stage 0's.
-     - Commit rules, Contention outcomes (packet while armed). DR-11,
-       DR-12, SR-4.
+       stage 0's. In frame 3 stray pixels without TLAST are presented 1, 3
+       and 8 cycles after a TLAST, and stage 0 must drop them.
+     - Commit rules, Contention outcomes (packet while armed), Frames and
+       lines (a pixel inside the minimum horizontal blanking). DR-11, DR-12,
+       SR-4.
    * - ``enable_abort``
-     - 2,274
+     - 3,258
      - Stage 0 disabled at the start of frame 2 and enabled again with new
        values at frame 4. An s1 frame that stops after 6 of its 12 rows,
        ended by header-only abort packets for stage 2 and m1, after which
-       the next frames pass in full.
-     - Commit rules, Configuration packets (abort). DR-1, SR-2.
+       the next frames pass in full. Then stage 2 is armed with its own
+       output as source, and then with code 6: it stays idle and armed
+       through two s1 frames and commits when a third packet names s1. m0
+       is armed with code 7, passes nothing of s0 frame 6 and commits at
+       stage 0's next frame once a packet names stage 0 again.
+     - Commit rules (own output, a code with no source), Configuration
+       packets (abort). DR-1, SR-2.
    * - ``join_split``
-     - 4,467
+     - 5,737
      - Stages 0 and 1 joined on s0. Split at s0 frame 2, after which stage 1
        starts at row 0 of the next s1 frame. Stage 2 joins stage 1 on s1.
        Stage 1 then joins stage 0 again, which it can only do two s0 frames
        later because its pair with stage 2 is still busy. Stage 2 keeps
-       its join bit and stays idle.
-     - Commit rules (stitching). DR-9, SR-5, SR-6.
+       its join bit and stays idle. Stage 1 is then split again by a packet
+       on s1, and an s1 start of frame falls after the pair's frame has
+       ended but before the next s0 start of frame: stage 1 drops it, splits
+       at the s0 start of frame and commits at the next s1 start of frame,
+       as the upstream stage of the pair with stage 2.
+     - Commit rules (stitching, split timing). DR-9, SR-5, SR-6.
    * - ``packet_rules``
-     - 2,205
+     - 2,813
      - A packet still open on s1 at an s0 start of frame, a packet on s0 cut
        by the start of frame and its tail ignored, a packet cut by a
        header, a data beat past the last register, a packet for a target
        that does not exist, packets for stage 0 finishing on s0 and s1 in
        one cycle (s1's values kept, arm request tied to s1) and a packet
-       finishing in a commit cycle.
-     - Packet collection, Commit rules, Contention outcomes. DR-10.
+       finishing in a commit cycle. Then a packet for stage 0 on s0 and one
+       on s1 before the next s0 start of frame: the arm request moves to
+       s1, so stage 0 runs s0 frame 7 on its old values, is armed by s1
+       frame 7 and commits at s0 frame 8.
+     - Packet collection, Commit rules (arm request tied to the latest
+       packet's input), Contention outcomes. DR-10.
    * - ``reset_traffic``
      - 1,616
      - Reset asserted in mid-frame on s0 and in mid-packet on s1. New
@@ -161,7 +205,7 @@ are those of the Design review.
      - Frames and lines (gaps inside a line), Filter, Commit rules,
        Reset. DR-1, DR-8, SR-1.
 
-The cases take 57,686 cycles together. Every output beat of every case is
+The cases take 73,896 cycles together. Every output beat of every case is
 checked, so each case also checks the output format (start of frame on the
 first pixel, TLAST on the last pixel of each line, bits 15:12 zero).
 
@@ -194,21 +238,36 @@ the reading below. Cases keep away from these points unless stated.
   directly to an output takes 2 cycles.
 - The horizontal blanking rule drops a pixel beat presented fewer than 9
   cycles after a TLAST from the same source, whether or not the stage took
-  that TLAST.
+  that TLAST. The stray pixels in ``cascade_commit`` carry no TLAST, so no
+  case depends on a dropped TLAST restarting the blanking.
+- Where line lengths differ, output row r has exactly the length of input
+  line r, with TLAST on its last pixel, and its window columns are clamped
+  to that line. Its pixels follow the latency rule of the line that drives
+  them (r + 2, or r + 4 for a pair), so columns past that line's end follow
+  its TLAST by one cycle each. A pixel whose clamped window reaches past a
+  shorter line is undefined whatever its coefficients. ``short_lines``
+  depends on this reading and keeps every output row within 5 pixels of
+  its driving line.
+- In a line of more than 2,560 pixels every pixel is still an output beat,
+  and the pixels whose window reaches column 2,560 (columns 2,558 and
+  beyond) are undefined. Lines of other rows keep their values.
 
 Not covered
 -----------
 
-- No case presents a pixel inside the minimum horizontal blanking, a line
-  longer than 2,560 pixels or lines of different lengths in one frame.
-- No case has a stage select its own output or a source code with no
-  source.
-- In ``join_split`` no start of frame of the split stage's new source falls
-  between the end of the pair's frame and the upstream stage's next start
-  of frame, so the cases do not tell a split at the upstream start of frame
-  from a split as soon as the pair is idle.
-- A second packet from the other input while an arm request is pending but
-  not yet armed is not exercised.
+- No stray beat inside the minimum horizontal blanking carries TLAST, so
+  the reading that a dropped TLAST restarts the blanking is not tested.
+- No output row is more than 5 pixels longer or shorter than the line that
+  drives it. At the minimum horizontal blanking the latency rule lets an
+  output row be at most 8 pixels longer before two beats would fall in one
+  cycle.
+- A source code with no source is tested with code 6 for a stage and code
+  7 for an output. An output never selects its own output, because outputs
+  are not sources.
+- The Verilator runs start the block with every register at zero (at one
+  in sign-off's mutant runs), and the four-state runs with every register
+  unknown. Only ``scripts/reset_from_unknown.sh`` runs from random power-up
+  states, and only ``latency``.
 - No case has a line of more than 5,120 pixels, so the branch that holds a
   stage's word count at 511 is never taken. Such a line is twice the line
   length limit, and its output is undefined.
@@ -216,54 +275,107 @@ Not covered
 Results on the RTL
 ------------------
 
-All twelve cases pass on the RTL in Verilator with
-``scripts/run_bench.sh``, in under 1 s together. ``packet_slots`` and
-``gaps_rearm`` were also run in four states in the simulator and pass. The
-sign-off coverage and mutant checks were run on the RTL of commit e7913bf
-with ``signoff run signoff/stencil_array.toml --only coverage,mutants -j 3``
-(sign-off 1.6d), once with the first ten cases and once with all twelve:
+With ``scripts/run_bench.sh`` eleven cases pass on the RTL in Verilator and
+in four states, and ``short_lines`` fails in both. The twelve Verilator runs
+take 1.5 s together, and in the sign-off bench check 1.4 s, against the
+bench's limit of 40 s for all runs. ``scripts/reset_from_unknown.sh`` passes
+all 65 runs in 30 s.
+
+Miss: ``short_lines``
+~~~~~~~~~~~~~~~~~~~~~
+
+The frames whose lines differ in length (s0 frame 7 through stage 0 and s1
+frame 7 through stages 2 and 3) fail. Every other frame of the case
+matches, including the frames of equal lines that follow them. The RTL ends
+output row r at the end of the line that drives it (input row r + 2, or
+r + 4 in a pair) and replicates that line's last column at the right
+border, so row r takes the length of row r + 2. The Stencil filter array
+interface (Frames and lines) gives the output frame the input's lines and
+TLAST positions. The first lines of the run::
+
+   MISMATCH cycle 1203: m0 beat tuser 0 tlast 1 tdata 02f4, expected tuser 0 tlast 0 tdata xxxx
+   MISMATCH cycle 1204: m0 expected beat missing: tuser 0 tlast 0 tdata xxxx
+   MISMATCH cycle 1237: m0 beat tuser 0 tlast 0 tdata 02c0, expected tuser 0 tlast 0 tdata 0000
+
+A change to ``stage_control`` and ``filter_stage`` is proposed in
+``proposed_rtl.patch`` and is not applied. It keeps the last column of the
+latest four lines, ends each output row at its own line's last column,
+loads no column past it into the window, and adds tail shifts for an output
+row that is longer than the line that drives it, up to six pixels. On a copy
+of ``rtl/`` with the change, all twelve cases pass in Verilator and in four
+states, and ``scripts/reset_from_unknown.sh`` passes. Its synthesis and
+timing were not run.
+
+Sign-off checks
+~~~~~~~~~~~~~~~
+
+``signoff run signoff/stencil_array.toml --only bench,coverage,mutants -j 3
+--out build/signoff/tb_mutants`` (sign-off 1.6d) on this tree fails the
+bench check on ``short_lines``. Coverage and mutants then cannot be judged,
+because both need every run to pass without a mutant, and the run reports
+them as errors. The figures below come from the same command on a copy of
+this tree with the proposed change applied (``build/signoff/patched`` in
+that copy), beside the earlier run on the RTL of commit e7913bf with
+``--only coverage,mutants``:
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - Check
-     - Ten cases
-     - Twelve cases
+     - Twelve cases, e7913bf
+     - This plan, with the change
      - Required
    * - Lines reached
      - 448 of 448
-     - 448 of 448
+     - 460 of 460
      - 90%
    * - Branches reached
-     - 225 of 227
      - 226 of 227
+     - 234 of 235
      - 90%
    * - Mutants caught, all modules
-     - 25 of 30
+     - 29 of 30
      - 29 of 30
      - 26 of 30
    * - Mutants caught, control logic
-     - 18 of 20
      - 20 of 20
+     - 20 of 20 (one more proved equivalent)
      - 14 of 20
 
+The branch not reached is the word count held at 511 (see `Not covered`_).
 ``packet_slots`` catches the index range of a packet's written registers,
 the input that an m0 packet arms on and stage 3 coefficients written from
 s0. ``gaps_rearm`` catches a stage 1 window tap that changes during a pause
 inside a line, a lost +2 digit in a stage 1 multiplier, and an m1 arm
 request tied to s1 when the packet came on s0.
 
-One mutant survives: the reset term of stage 0's clock-gate enable held at
-0. The stage's reset branch and the decoder's reset act on the same edge, so
-a stage 0 that holds a frame, a request or a beat has its gate open through
-those terms on that edge and is reset as usual. A stage 0 whose gate is shut
-is idle and disabled. Its line and row counters are then back at their idle
-values, and every other register that the reset would change is loaded
-again before it is used (height, shift, offset and coefficients at the
-commit, the role at the start of frame, the flush count at the first flush
-row). The mutant therefore shows only from a start state that no reset
-reaches, with every busy and request term low and a counter away from its
-idle value. The sign-off mutant runs start every register at one, where
-stage 0 is busy, and sign-off's equivalence proof left the mutant
-undecided.
+Survivor: reset term of stage 0's clock gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 12 holds the reset term of stage 0's clock-gate enable at 0, and it
+survives in sign-off. It is reachable. At power-up every register holds any
+value, and a stage 0 whose decoder terms, busy flag and input valid are all
+low at the first reset edge has its gate shut for the whole reset, so its
+column, word, row and tail counters keep their power-up values. That is the
+case of DR-1 in the Design review. The next frame through the stage then
+starts with its counters away from their idle values and is filtered
+wrongly.
+
+Sign-off's bench check starts every register at zero, where the block is
+already in its reset state, and its mutant runs start every register at one,
+where stage 0 is busy and its gate is open on the first reset edge. From
+either start no input sequence reaches the failing state, because in
+operation a stage with a shut gate always has its counters at their idle
+values. The start state could be changed only through Verilator's own
+plusargs in ``design.json``, which would also override the all-ones start of
+sign-off's gate-level runs, so this is not done, and the mutant stays a
+survivor there.
+
+``scripts/reset_from_unknown.sh`` catches it. ``latency`` starts with
+``rst_n`` high and a packet that disables stage 0, so stage 0 waits with its
+gate shut unless its power-up state keeps it busy. On a copy of ``rtl/``
+with the mutant, 10 of the 65 runs fail (random starts 1 and 4 of the whole
+block, and 1, 4, 5, 13, 19, 24, 27 and 28 of the filter stages alone), and
+the four-state run passes, because an unknown gate enable still clocks the
+stage in simulation. All 65 runs pass on the RTL.

@@ -49,21 +49,9 @@ if ! tools/four_state_sim.sh --check; then
 fi
 mkdir -p "$build/logs"
 
-# Write the clock gate cell model
 # The kit's cell models are built on UDP tables, which Verilator does not read,
-# so the RTL runs take this model of the cell's function instead.
-cell_models=$build/cell_models.v
-cat > "$cell_models" <<'EOF'
-module ICGx2_ASAP7_75t_R (GCLK, ENA, SE, CLK);
-  output GCLK;
-  input ENA, SE, CLK;
-  reg enable_latch;
-  always_latch
-    if (!CLK)
-      enable_latch = ENA | SE;
-  assign GCLK = CLK & enable_latch;
-endmodule
-EOF
+# so the RTL runs take a model of the clock gate cell's function instead.
+cell_models=tb/models/ICGx2_ASAP7_75t_R.v
 sources=$build/sources.f
 { echo "-f tb/stencil_array_tb.f"; echo "$cell_models"; } > "$sources"
 
