@@ -98,7 +98,10 @@ gaps inside a line     allowed (TVALID low between two pixels of one line)
 
 Every line of a frame should have the same length. Where lengths differ, the
 output frame has the input's lines and TLAST positions, and the pixels whose
-window reaches past a shorter neighbouring line are undefined.
+window reaches past a shorter neighbouring line are undefined. This holds
+while no output line is more than 6 pixels longer than the line that
+completes its window (two lines later, four for a pair). A longer output
+line is cut short without TLAST, and the rest of the frame is undefined.
 
 Violations have these outcomes:
 
