@@ -5,6 +5,24 @@ read_stage 2_floorplan
 
 source $::env(FLOW_DIR)/slice_place.tcl
 
+# Hold the cell density below each SRAM column to half. The band under a column is the only
+# place there with every horizontal layer free, and the stage outputs and configuration buses
+# that cross the columns along it overflowed the global routes where cells were packed.
+set block [ord::get_db_block]
+set column_bottoms {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend column_bottoms [list [$box xMin] [$box xMax]] [$box yMin]
+}
+dict for {span bottoms} $column_bottoms {
+    lassign $span left right
+    set blockage [odb::dbBlockage_create $block $left 0 $right [tcl::mathfunc::min {*}$bottoms]]
+    $blockage setMaxDensity 50
+    $blockage setSoft
+}
+puts "bands under [dict size $column_bottoms] SRAM columns held to 50 % density"
+
 # Spread the cells for timing, with the ports timed against the tree still to come. Keep
 # scan_en unbuffered until the chains are stitched, which builds its tree.
 set placement_density 0.60
