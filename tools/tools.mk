@@ -14,10 +14,12 @@ run_pnr = laypnr -threads $(THREADS) -no_splash -no_init -exit \
 	-log $(LOG_DIR)/$(1).log $(FLOW_DIR)/$(1).tcl > /dev/null 2>&1 \
 	|| { tail -20 $(LOG_DIR)/$(1).log; exit 1; }
 
-# Hand-off view session: $(call run_views,STEP) with STEP physical, slow or fast
-run_views = VIEWS_STEP=$(1) VIEWS_DIR=$(VIEWS_DIR) laypnr -threads $(THREADS) -no_splash -no_init -exit \
-	-log $(LOG_DIR)/views_$(1).log $(FLOW_DIR)/views.tcl > /dev/null 2>&1 \
-	|| { tail -20 $(LOG_DIR)/views_$(1).log; exit 1; }
+# Hand-off view session: $(call run_views,STEP,MODE,CORNER) with STEP physical, constraints or
+# model, MODE func or shift, and CORNER slow or fast where the step needs them
+run_views = VIEWS_STEP=$(1) VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) \
+	laypnr -threads $(THREADS) -no_splash -no_init -exit \
+	-log $(LOG_DIR)/views_$(subst $(eval) ,_,$(strip $(1) $(2) $(3))).log $(FLOW_DIR)/views.tcl > /dev/null 2>&1 \
+	|| { tail -20 $(LOG_DIR)/views_$(subst $(eval) ,_,$(strip $(1) $(2) $(3))).log; exit 1; }
 
 # Equivalence of a stage's netlist with the RTL: $(call run_equivalence,STAGE). eqcheck refuses a
 # path through the build link and inputs in its own folder, so it runs in the link's real
