@@ -86,23 +86,35 @@ $(RESULTS_DIR)/%.png: $(RESULTS_DIR)/%.odb $(SCRIPTS_DIR)/layout_image.tcl
 		openroad -threads $(THREADS) -no_splash -no_init -exit $(SCRIPTS_DIR)/layout_image.tcl \
 		> $(LOG_DIR)/$*_image.log 2>&1 || { tail -20 $(LOG_DIR)/$*_image.log; exit 1; }
 
-# Hand-off views: abstract, netlist, parasitics, constraints, timing models and layout
+# Hand-off views: abstract, netlists, parasitics, constraints for each mode and corner, timing
+# models and layout, all from the final database. VIEWS_DB names another database to write them from.
 VIEWS_DIR := $(RESULTS_DIR)/views
-views: $(VIEWS_DIR)/$(DESIGN_NAME)_ss.lib $(VIEWS_DIR)/$(DESIGN_NAME)_ff.lib $(VIEWS_DIR)/$(DESIGN_NAME).gds
+VIEWS_DB ?= $(RESULTS_DIR)/7_final.odb
+VIEWS_CHECK_DIR := $(RESULTS_DIR)/views_check
+VIEW_CONSTRAINTS := $(foreach mode,func shift,$(foreach corner,ss ff,$(VIEWS_DIR)/$(DESIGN_NAME).$(mode).$(corner).sdc))
+views: $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .v _pg.v .spef .gds _ss.lib _ff.lib) $(VIEW_CONSTRAINTS)
 
-$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(RESULTS_DIR)/7_final.odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/settings.tcl
-	@mkdir -p $(VIEWS_DIR)
+$(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .v _pg.v .spef) &: $(VIEWS_DB) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/settings.tcl
+	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
 	$(call run_views,physical)
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_ss.lib: $(VIEWS_DIR)/$(DESIGN_NAME).lef
-	$(call run_views,slow)
+$(VIEWS_DIR)/$(DESIGN_NAME).%.sdc: $(VIEWS_DIR)/$(DESIGN_NAME).spef $(wildcard constraints/$(DESIGN_NAME).*.sdc)
+	$(call run_views,constraints,$(basename $*),$(if $(filter %.ss,$*),slow,fast))
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_ff.lib: $(VIEWS_DIR)/$(DESIGN_NAME).lef
-	$(call run_views,fast)
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME).func.%.sdc
+	$(call run_views,model,,$(if $(filter ss,$*),slow,fast))
 
 $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/7_final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# Check the views against the block: the abstract read back against the final DEF's outline
+# and the pin plan, the checker's own faults, and the timing models and constraints against
+# the flat routed block at each corner
+.PHONY: views-check
+views-check: views
+	python3 $(SCRIPTS_DIR)/check_views.py all --views $(VIEWS_DIR) --def $(RESULTS_DIR)/7_final.def \
+		--work $(VIEWS_CHECK_DIR) --threads $(THREADS)
 
 # Equivalence of a stage's netlist with the RTL, by default the final one
 EQ_STAGE ?= 7_final
@@ -136,10 +148,11 @@ ci:
 	$(MAKE) equivalence EQ_STAGE=6_eco
 
 # Sign-off: the whole flow with the hand-off views, the sign-off command, and the project's
-# own checks on the final database. The clock tree, repair and hold buffers add about three
+# own checks on the final database. SIGNOFF_FLAGS=--record writes runs/signoff.csv from this
+# run. The clock tree, repair and hold buffers add about three
 # points of utilization after placement, so the final database is allowed four.
 signoff: final views
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)/$(DESIGN_NAME)
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN_NAME)
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/7_final.def --settings flow/settings.tcl --growth 4
 	python3 scripts/check_slices.py $(BUILD_DIR)/slice_sites.txt $(BUILD_DIR)/7_final.def
 	python3 scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/7_final.v --chains $(BUILD_DIR)/scan_chains.txt --work build/scan_shift --threads $(THREADS)
