@@ -15,11 +15,13 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     dict lappend column_bottoms [list [$box xMin] [$box xMax]] [$box yMin]
 }
+set band_blockages {}
 dict for {span bottoms} $column_bottoms {
     lassign $span left right
     set blockage [odb::dbBlockage_create $block $left 0 $right [tcl::mathfunc::min {*}$bottoms]]
     $blockage setMaxDensity 50
     $blockage setSoft
+    lappend band_blockages $blockage
 }
 puts "bands under [dict size $column_bottoms] SRAM columns held to 50 % density"
 
@@ -29,6 +31,12 @@ set placement_density 0.60
 set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -virtual_cts -density $placement_density
 unset_dont_touch [get_nets scan_en]
+
+# Remove the band blockages once the cells are spread. A DEF blockage cannot be soft and
+# partial at once, so the open tools would refuse the written layout.
+foreach blockage $band_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
