@@ -244,7 +244,8 @@ full-height part           stages 0 to 2, each in a 42.5 um channel between a we
                            to back
 part below the notch       stage 3 in two 26 um channels, each between an MY and an R0 SRAM,
                            flush with the notch's lower edge, then the output port registers
-south band, 12.5 um        network repeaters, reset tree, clock and scan pins
+south band, 12.5 um        network repeaters, reset tree, clock and scan pins, held to half
+                           density under the columns, where buses cross below the macros
 =========================  ===================================================================
 
 The two SRAMs of a column stand 0.96 um apart, because the lowest pin of
@@ -281,8 +282,11 @@ Standard-cell rails run on M1 and M2. The mesh runs on M8 (horizontal,
 0.12 um straps at a 0.54 um pitch between the rails) and M9 (vertical, 0.96
 um straps at a 7.2 um pitch for each net), joined to the rails through via
 stacks with a 0.114 um cut pitch. Each SRAM is reached by M5 straps over the
-macro, joined to the M8 straps above, so that no stack from M9 cuts the M8
-straps over the macros. Signals stay on M1 to M7.
+macro, joined to every eighth M8 strap above (4.32 um apart), so that no
+stack from M9 cuts the M8 straps over the macros. A stack at every M8 strap
+would leave M6, the only horizontal signal layer over the SRAMs, under half
+its tracks there, and the buses that cross the columns would overflow.
+Signals stay on M1 to M7.
 
 The SoC feeds the M9 straps from bumps at a 50 um pitch for each rail, each
 through a 16 um opening. The sign-off configuration names the strap points
@@ -308,15 +312,15 @@ Clock tree
 
 core_clk enters at the middle of the south edge. The tree is built with a
 skew bound of 25 ps, and its wires are estimated on M5, whose resistance the
-platform's default overstates. In run flow-b3 (runs/runs.rst) the registers
-see 337 to 353 ps of insertion delay at SS, with 15 ps of skew in the
-tree. The registers on port paths are moved toward the mean arrival after
-the tree, and lie within 13.8 ps of it at SS and 5.7 ps at FF, against the
-sign-off rule for ASAP7 of 5% of the period or 30 ps.
+platform's default overstates. In run flow-r1 (runs/runs.rst) the mean
+register arrival is 335.3 ps at SS and 197.6 ps at FF. The registers on
+port paths are moved toward the mean arrival after the tree, and lie within
+24.9 ps of it at SS and 10.8 ps at FF, against the sign-off rule for ASAP7
+of 5% of the period or 30 ps.
 
 The SRAM clock gates hang on tree buffers of their own so that the macros
 are clocked ahead of the registers that drive their inputs, which meets
-most of their 50 ps hold by arrival. The macros lead the mean register
-arrival by -7 to +70 ps (aim 70 ps). The line buffers sit behind the stage
+most of their 50 ps hold by arrival. In flow-r1 the macros lead the mean
+register arrival by -1.6 to +84.8 ps at SS after the tree (aim 70 ps). The line buffers sit behind the stage
 clock gate, which limits how early their gates can be fed, so hold repair
 still adds buffers on the SRAM inputs.

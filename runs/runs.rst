@@ -112,3 +112,153 @@ whose flow they match, and say what differed.
      - 0 (routing), DRC passed
      - 13,401 um2, power 92.9 mW, drop 1.43% / 1.75%
      - signoff_b3.rst
+   * - flow-base
+     - 2b476a3, rebuilt with 8 threads
+     - final
+     - -5.9
+     - -63.1
+     - +2.2
+     - 1,695
+     - 0
+     - 92,483 cells, 13,401 um2, 21.4%, 12,551 hold buffers
+     - timer_correlation.rst
+   * - signoff-base-slack
+     - 2b476a3 (database of flow-base)
+     - sign-off, slack only
+     - +78.3
+     - 0
+     - +7.1 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - timer_correlation.rst
+   * - flow-c1
+     - 4ee0910 (router's timer aim off), 6 threads
+     - final
+     - +14.0
+     - 0
+     - +8.3
+     - 2,358
+     - 0
+     - 78,454 cells, 12,307 um2, 3.3%, 2,472 hold buffers
+     - timer_correlation.rst
+   * - flow-c2
+     - flow-c1 with setup repair at placement (846a4ec), 6 threads
+     - final
+     - +9.8
+     - 0
+     - +6.9
+     - 1,810
+     - 0
+     - 77,413 cells, 12,284 um2, 4.8%, 2,546 hold buffers
+     - closure.rst
+   * - flow-x1
+     - flow-c2 with the lower SRAMs on the south edge and a channel across the middle (not kept), 4 threads
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 3,100
+     - 8
+     - 78,953 cells at global route
+     - closure.rst
+   * - flow-x2
+     - flow-c2 with the decoder's registers in the south band (not kept), 4 threads
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 2,144
+     - 0
+     - 77,785 cells at global route
+     - closure.rst
+   * - flow-x6
+     - f24525c (SRAM stacks thinned), 6 threads
+     - final
+     - +19.4
+     - 0
+     - +7.3
+     - 48
+     - 0
+     - 77,706 cells, 12,407 um2, 3.5%, 2,341 hold buffers
+     - closure.rst
+   * - signoff-x6-partial
+     - f24525c (database of flow-x6)
+     - sign-off: slack, clocks, electrical, grid, ir, power, routing, placement, macros
+     - passed
+     - n/a
+     - passed
+     - n/a
+     - 0 (routing)
+     - power 75.7 mW in cells
+     - closure.rst
+   * - flow-x4
+     - flow-x6 with the decoder's registers in the south band (not kept), 6 threads
+     - final
+     - +11.6
+     - 0
+     - +5.7
+     - 577
+     - 0
+     - 77,260 cells, 1,649 hold buffers
+     - closure.rst
+   * - flow-x7
+     - flow-x6 with routability-driven placement (not kept), 8 threads
+     - final
+     - +14.4
+     - 0
+     - +6.8
+     - 62
+     - 0
+     - 77,902 cells, 8.9%, 2,808 hold buffers
+     - closure.rst
+   * - flow-d1
+     - 4b3ae27 (RTL: output rows keep their own line's length), 8 threads
+     - final
+     - +24.5
+     - 0
+     - +6.4
+     - 15
+     - 0
+     - 80,655 cells, 12,728 um2, 7.2%, 2,232 hold buffers
+     - closure.rst
+   * - flow-x8, flow-x9
+     - flow-d1 with placement density 0.55 and 0.50 (not kept), 4 threads
+     - detailed route
+     - +12.4, +20.3
+     - 0
+     - +7.5, +7.1
+     - 27, 40
+     - 0
+     - 2,721 and 3,037 hold buffers at route
+     - closure.rst
+   * - flow-x10
+     - flow-d1 with half density under the SRAM columns (be16766), 6 threads
+     - final
+     - +20.5
+     - 0
+     - +6.2
+     - 8
+     - 0
+     - 81,562 cells, 12,681 um2, 5.4%, 3,055 hold buffers
+     - closure.rst
+   * - flow-r1
+     - 5ed25c6, clean checkout, empty build, 8 threads (make signoff)
+     - final
+     - +15.0
+     - 0
+     - +6.8
+     - 10
+     - 0
+     - 80,278 cells, 12,538 um2, 8.0%, 2,613 hold buffers
+     - closure.rst, signoff_r1.rst
+   * - signoff-r1
+     - 5ed25c6 (database of flow-r1)
+     - sign-off, SIGNOFF PASS, recorded
+     - +22.4
+     - 0
+     - +6.3 (FF)
+     - n/a
+     - 0 (routing), DRC and LVS passed
+     - 12,538 um2, power 89.7 mW, drop 1.59% / 1.73%
+     - signoff_r1.rst

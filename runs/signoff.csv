@@ -5,15 +5,15 @@ stencil_array,bench_latency_pair,14
 stencil_array,bench_latency_single,12
 stencil_array,bench_latency_two_stages,22
 stencil_array,bench_stage_macs_per_cycle,25
-stencil_array,cell_area_um2,13400.7
+stencil_array,cell_area_um2,12537.9
 stencil_array,core_area_um2,65840.9
 stencil_array,die_area_um2,65840.9
 stencil_array,excepted_endpoints,0
 stencil_array,exceptions,2
-stencil_array,hold_slack_ns,0.007057
+stencil_array,hold_slack_ns,0.006333
 stencil_array,period_ns,0.68
-stencil_array,power_mw,92.9431
-stencil_array,setup_slack_ns,0.07829
-stencil_array,synth_cells,70468
-stencil_array,timed_endpoints,64026
-stencil_array,wire_length_um,708316
+stencil_array,power_mw,89.7162
+stencil_array,setup_slack_ns,0.022374
+stencil_array,synth_cells,72657
+stencil_array,timed_endpoints,65498
+stencil_array,wire_length_um,678481

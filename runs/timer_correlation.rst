@@ -92,5 +92,36 @@ Effect on the flow
      - 2,472
 
 Run flow-c1 was built with 6 threads from commit 4ee0910 and is not the
-signed-off database. The figures of the final database, with the flow's
-reading beside sign-off's, are in runs/closure_c.rst.
+signed-off database.
+
+Signed-off database
+-------------------
+
+The same comparison on the final database of flow-r1 against its sign-off
+run signoff-r1 (tables flow-r1_*.tsv):
+
+.. list-table:: Flow minus sign-off over the 20 worst ends of signoff-r1 (ps)
+   :header-rows: 1
+
+   * - Flow reading
+     - Setup SS, mean
+     - Setup SS, largest
+     - Hold FF, mean
+     - Hold FF, largest
+   * - aim off, own extraction
+     - -5.3
+     - 12.5
+     - +0.4
+     - 0.7
+   * - aim off, sign-off's parasitics
+     - -0.3
+     - 1.0
+     - 0.01
+     - 0.04
+
+The worst slack reads +15.0 ps in the flow and +22.4 ps in sign-off at SS
+setup, and +6.8 ps and +6.3 ps at FF hold, so the flow's routed slack lies
+within 10 ps of sign-off's at both. One end differs by more than 10 ps: stage
+1's ``gen_tap[1].partial_q[7]`` reads +15.1 ps in the flow and +27.6 ps in
+sign-off. With sign-off's parasitics it agrees within 1 ps, so the whole
+difference there is the extraction of its wires, on the safe side.

@@ -12,53 +12,59 @@ handed to chip integration as a hard partition with an L-shaped outline.
 
 ![Routed layout](runs/layout.png)
 
-The block is not signed off yet. The whole sign-off command was run on the
-routed design of commit 2b476a3 (run signoff-b3). Every check passed but
-`record`, which found three figures (timed and excepted endpoints, and the
-count of exceptions) missing from runs/signoff.csv; a recording run has
-since added them. No run has yet given SIGNOFF PASS, so the next
-`make signoff` is the one that can sign the block off.
+Release 1.0 is signed off at SS and FF. `make signoff` on a clean checkout
+of commit 5ed25c6, with an empty build folder, rebuilt the design (run
+flow-r1), ran the whole sign-off command on it and printed SIGNOFF PASS with
+28 checks passed (run signoff-r1, runs/signoff_r1.rst), and the project's
+own checks passed on the same database. runs/signoff.csv was recorded by
+that run. The release bars are recorded in runs/signoff_r1.rst. One target
+of the closure work stays open: the global routes of flow-r1 leave 10 gcell
+edges one track over their derated capacity (runs/closure.rst).
 
-The RTL is frozen at commit 2b476a3: later RTL changes need a reason from a
-report, a review or a failing test. The freeze fixes the outline at a
-362.880 x 181.440 um box with a 127.008 x 82.080 um notch, an L of
-55,416 um2, 61.5% utilization at the floorplan and 65.2% after routing (run
-flow-b3).
+The outline is a 362.880 x 181.440 um box with a 127.008 x 82.080 um notch
+in its northeast corner, an L of 55,416 um2, at 63.0% utilization after
+placement and 63.6% after routing (run flow-r1). The hand-off views are
+built by `make views` and checked by `make views-check`; doc/integration.rst
+tells the engineer who places the block what the parent must do.
 
 ## Targets and results
 
-Figures are from the sign-off run signoff-b3 on the final database of run
-flow-b3 (commit 2b476a3), unless the row names another source. Runs are
-listed in runs/runs.rst, with a record of each.
+Figures are from the sign-off run signoff-r1 on the final database of run
+flow-r1, a rebuild of commit 5ed25c6 from a clean checkout with an empty
+build folder, unless the row names another source. Runs are listed in
+runs/runs.rst, with a record of each.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| core_clk setup, func, SS with 5% OCV and 20 ps | 680 ps | +78.3 ps slack | signoff-b3, slack | closed |
-| hold, func, SS / FF with 8 ps | >= 0 | +20.9 / +7.1 ps | signoff-b3, slack | closed |
-| scan shift, 10 ns, setup / hold | >= 0 | +4,783 ps / +7.1 ps (FF) | signoff-b3, slack | closed |
-| port budgets: inputs 270 ps, outputs 340 ps | as stated | met in both modes and corners | signoff-b3, sdc and slack | closed |
-| registers at ports near the mean clock arrival | 30 ps | 13.8 ps (SS), 5.7 ps (FF) | flow-b3, 7_final report | closed |
-| slew, capacitance, fanout | Liberty and SDC | 13 of 13 items pass | signoff-b3, electrical | closed |
-| SLVT share of cells | at most 28% | 21.4% | flow-b3, scripts/check_floorplan.py | closed |
-| starting utilization | 62% | 61.5% at the floorplan | flow-b3, floorplan report | closed |
-| static IR drop per rail, 1.0 mW per SRAM | 3% | VDD 1.43%, VSS 1.75% | signoff-b3, ir | closed (estimate: typical-only SRAM view) |
-| signal layers M1 to M7, supply M8 and M9 | as stated | wires on M1 to M7, mesh on M8 and M9 | signoff-b3, routing; check_floorplan | closed |
-| routing: router DRC, opens, shorts | none | 0 | signoff-b3, routing | closed |
-| DRC and LVS | kit deck, no class beyond a stock block's | DRC 3 of 3 (deck on 141 of the 703 windows that the command draws), LVS 7 of 7 | signoff-b3, drc and lvs | closed |
-| equivalence: final netlist against synthesis and RTL | proved | 6 of 6 and 7 of 7 | signoff-b3, equiv and rtl | closed |
-| slice check: moved registers | 0 | 0 of 8,264 | flow-b3, scripts/check_slices.py | closed |
-| scan: 12 chains balanced within one flop | as stated | 1,246 to 1,247 flops, shift simulation passes | flow-b3, scripts/scan_shift_sim.py | closed |
-| latency: single stage / stitched pair | 13 / 16 cycles | 12 / 14 cycles | bench, signoff-b3 | closed |
-| throughput per stage | 25 MACs per cycle | 25.00 | bench workload, signoff-b3 | closed |
-| bench on RTL and netlists, coverage, mutants | pass, 90%, 26 of 30 | 12 runs pass; gate-level runs 24 of 24; lines 100%, branches 99.6%; mutants pass (one survivor, in doc/test_plan.rst) | signoff-b3 | closed |
-| four-state run after reset: no unknown control output | none unknown | reset_traffic passes on the final netlist | flow-b3, scripts/run_bench.sh --netlist | closed |
-| cell count | about 80,000 placed | 77,890 placed, 92,483 routed | flow-b3 | closed |
-| power at the workload (TT) | estimate 92 mW | 92.9 mW | signoff-b3, power | measured (estimate: SRAM power from Liberty plus 1.0 mW) |
+| core_clk setup, func, SS with 5% OCV and 20 ps | 680 ps | +22.4 ps slack (flow's own timer +15.0 ps) | signoff-r1, slack | closed |
+| hold, func, SS / FF with 8 ps | >= 0 | +21.3 / +6.3 ps | signoff-r1, slack | closed |
+| scan shift, 10 ns, setup / hold | >= 0 | +4,794 ps / +6.3 ps (FF) | signoff-r1, slack | closed |
+| port budgets: inputs 270 ps, outputs 340 ps | as stated | met in both modes and corners | signoff-r1, sdc and slack | closed |
+| registers at ports near the mean clock arrival | 30 ps | 24.9 ps (SS), 10.8 ps (FF) | flow-r1, 7_final report | closed |
+| slew, capacitance, fanout | Liberty and SDC | 13 of 13 items pass | signoff-r1, electrical | closed |
+| die area | at most 65,841 um2 (the frozen box) | 65,840.9 um2 | signoff-r1, goals | closed |
+| SLVT share of cells | at most 28% | 8.0% | flow-r1, scripts/check_floorplan.py | closed |
+| starting utilization | 62% | 62.4% at the floorplan | flow-r1, floorplan report | closed |
+| static IR drop per rail, 1.0 mW per SRAM | 3% | VDD 1.59%, VSS 1.73% | signoff-r1, ir | closed (estimate: typical-only SRAM view) |
+| signal layers M1 to M7, supply M8 and M9 | as stated | wires on M1 to M7, mesh on M8 and M9 | signoff-r1, routing; check_floorplan | closed |
+| routing: router DRC, opens, shorts | none | 0 | signoff-r1, routing | closed |
+| global routes within derated capacity before detailed routing | no overflow | 10 gcell edges one track over (1,695 in flow-base) | flow-r1, 5_route report | open (runs/closure.rst) |
+| DRC and LVS | kit deck, no class beyond a stock block's | DRC 3 of 3 (deck on 141 of the 703 windows that the command draws; two more draws in runs/drc_coverage.rst), LVS 7 of 7 (metal and vias traced to the cells' pins) | signoff-r1, drc and lvs | closed |
+| equivalence: final netlist against synthesis and RTL | proved | 6 of 6 and 7 of 7 | signoff-r1, equiv and rtl | closed |
+| slice check: moved registers | 0 | 0 of 8,264 | flow-r1, scripts/check_slices.py | closed |
+| scan: 12 chains balanced within one flop | as stated | 1,277 to 1,278 flops, shift simulation passes on all 12 | flow-r1, scripts/scan_shift_sim.py | closed |
+| latency: single stage / stitched pair | 13 / 16 cycles | 12 / 14 cycles | bench, signoff-r1 | closed |
+| throughput per stage | 25 MACs per cycle | 25.00 | bench workload, signoff-r1 | closed |
+| bench on RTL and netlists, coverage, mutants | pass, 90%, 26 of 30 | 12 runs pass; gate-level runs 24 of 24; lines 100%, branches 99.6%; mutants 29 of 30 and 20 of 20 (the survivor is caught by scripts/reset_from_unknown.sh, doc/test_plan.rst) | signoff-r1 | closed |
+| reset from unknown power-up states | every run passes | 65 of 65 runs pass | flow-r1, scripts/reset_from_unknown.sh | closed |
+| four-state run after reset: no unknown control output | none unknown | reset_traffic passes on the final netlist | flow-r1, scripts/run_bench.sh --netlist | closed |
+| cell count | about 80,000 placed | 77,160 placed, 80,278 routed | flow-r1 | closed |
+| hold buffers | near what chains and SRAM inputs need | 2,613 (179 um2), from 12,551 in flow-base | flow-r1, 7_final hold report | closed |
+| power at the workload (TT) | estimate 92 mW | 89.7 mW (hold buffers 0.13 mW) | signoff-r1, power | measured (estimate: SRAM power from Liberty plus 1.0 mW) |
 
-The design is flat, so flat timing across a hierarchy does not arise. The
-flow's own timer reads the final database 5.9 ps short of 680 ps at SS,
-where sign-off's extraction gives +78.3 ps; the difference is recorded in
-runs/signoff_b3.rst.
+The flow's timer now reads as sign-off's: at the 20 worst ends of
+signoff-r1 it is 5.3 ps pessimistic at SS setup on average and within 0.7 ps
+at FF hold, and the rest is the extraction (runs/timer_correlation.rst).
 
 ## Using the repository
 
@@ -72,9 +78,12 @@ OpenROAD and KLayout, with the ASAP7 platform under `$FLOW_HOME`. Put
 |---|---|
 | `make ci` | the test command: what CI runs on every landing |
 | `scripts/run_bench.sh` | every bench case in Verilator and in four states |
+| `scripts/reset_from_unknown.sh` | the power-up case from random register states |
 | `make synth` ... `make final` | one flow stage each, each from the database of the one before |
-| `make views` | hand-off views: GDS, abstract LEF, netlist, SPEF, Liberty at SS and FF |
-| `make signoff` | the whole flow from a clean checkout, then `signoff run` and the project's own checks |
+| `make views` | hand-off views: GDS, abstract LEF, netlists, SPEF, SDC for each mode and corner, Liberty at SS and FF |
+| `make views-check` | the views read back and timed against the block |
+| `make compare_timers COMPARE_SIGNOFF_DIR=...` | the flow's timer against a sign-off run at its worst ends |
+| `make signoff` | the whole flow from a clean checkout, then `signoff run` and the project's own checks (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv) |
 
 CI runs `.ci/run`, which checks that the tools are there and calls
 `make ci`.
@@ -87,5 +96,5 @@ CI runs `.ci/run`, which checks that the tools are there and calls
 | doc/interface.rst | what is seen at the ports and registers, with every rule verification needs |
 | doc/design_review.rst | the review table of the plan and the specification |
 | doc/test_plan.rst | the bench cases and what each covers |
-| doc/integration.rst | notes for chip integration |
+| doc/integration.rst | notes for chip integration: outline, pins, clock, reset, scan, power, margins, views |
 | runs/ | the table of runs and a record of each run that decided something |
