@@ -298,10 +298,9 @@ beats in the same cycles as before.
 Sign-off checks
 ~~~~~~~~~~~~~~~
 
-The figures below come from ``signoff run signoff/stencil_array.toml
---only bench,coverage,mutants -j 3`` (sign-off 1.6d) on a copy of the tree
-with the change to ``stage_control`` applied, beside the earlier run on the
-RTL of commit e7913bf with ``--only coverage,mutants``:
+The figures below come from the sign-off run signoff-r1 of release 1.0
+(commit 5ed25c6, sign-off 1.6d), beside the earlier run on the RTL of commit
+e7913bf with ``--only coverage,mutants``:
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +308,7 @@ RTL of commit e7913bf with ``--only coverage,mutants``:
 
    * - Check
      - Twelve cases, e7913bf
-     - This plan, with the line-length change
+     - Release 1.0, signoff-r1
      - Required
    * - Lines reached
      - 448 of 448
@@ -363,4 +362,6 @@ gate shut unless its power-up state keeps it busy. On a copy of ``rtl/``
 with the mutant, 10 of the 65 runs fail (random starts 1 and 4 of the whole
 block, and 1, 4, 5, 13, 19, 24, 27 and 28 of the filter stages alone), and
 the four-state run passes, because an unknown gate enable still clocks the
-stage in simulation. All 65 runs pass on the RTL.
+stage in simulation. The same ten runs fail with the mutant on a copy of the
+RTL of release 1.0 (commit 5ed25c6), and all 65 runs pass on that RTL (run
+flow-r1, make signoff).

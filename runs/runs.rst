@@ -262,3 +262,13 @@ whose flow they match, and say what differed.
      - 0 (routing), DRC and LVS passed
      - 12,538 um2, power 89.7 mW, drop 1.59% / 1.73%
      - signoff_r1.rst
+   * - drc-seed2, drc-seed3
+     - 5ed25c6 (GDS of flow-r1)
+     - sign-off, drc only, --seed 2 and 3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - DRC passed on 141 windows each, 251 of 703 with signoff-r1
+     - n/a
+     - drc_coverage.rst

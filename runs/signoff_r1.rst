@@ -123,7 +123,8 @@ Notes and what was not checked
 ------------------------------
 
 - The DRC deck ran on 141 of the die's 703 windows, as the command samples
-  them. Two further draws are recorded in runs/drc_coverage.rst.
+  them. With two further draws the deck covered 251 of the 703 windows
+  without a violation (runs/drc_coverage.rst).
 - The SRAM has a typical-only timing view and no layout. Paths through it,
   power and IR drop are estimates, and LVS and DRC take it as a black box.
 - The mutant survivor 12 is caught by ``scripts/reset_from_unknown.sh``,

@@ -3,14 +3,18 @@
 # python3 scripts/drc_windows.py RUN_DIR [RUN_DIR ...]
 # Counts the DRC windows of one or more sign-off runs, each run's drc/window*.gds clip being
 # one window, and how many distinct windows the runs cover together. A clip keeps whole
-# shapes that cross its edge, so a window is told apart by the median over its layers of
-# each layer's lower left corner, to the nearest micron.
+# wires that cross its edge, but every via in it lies on the window, so a window is told
+# apart by the box around its vias (GDS layers 21 to 85 of the kit's via stack), or around
+# all its shapes where it has no via, to the nearest micron.
 
 import glob
 import os
 import sys
 
 import klayout.db as db
+
+VIA_LAYERS = {21, 25, 35, 45, 55, 65, 75, 85}
+BOUNDARY_LAYER = 235
 
 if len(sys.argv) < 2:
     sys.exit("drc_windows: give one or more sign-off run folders")
@@ -25,18 +29,19 @@ for run in sys.argv[1:]:
         layout = db.Layout()
         layout.read(clip)
         top = layout.top_cell()
-        corners = []
+        vias = db.Region()
         for layer in layout.layer_indexes():
-            region = db.Region(top.begin_shapes_rec(layer))
-            if region.count() < 100:
-                continue
-            box = region.bbox().to_dtype(layout.dbu)
-            corners.append((box.left, box.bottom))
-        if not corners:
-            sys.exit(f"drc_windows: {clip} has no layer with 100 shapes or more")
-        lefts = sorted(corner[0] for corner in corners)
-        bottoms = sorted(corner[1] for corner in corners)
-        boxes.add((round(lefts[len(lefts) // 2]), round(bottoms[len(bottoms) // 2])))
+            if layout.get_info(layer).layer in VIA_LAYERS:
+                vias += db.Region(top.begin_shapes_rec(layer))
+        if vias.is_empty():
+            # A window at the notch edge can hold a few cells and no via
+            for layer in layout.layer_indexes():
+                if layout.get_info(layer).layer != BOUNDARY_LAYER:
+                    vias += db.Region(top.begin_shapes_rec(layer))
+        if vias.is_empty():
+            sys.exit(f"drc_windows: {clip} holds no shape")
+        box = vias.bbox().to_dtype(layout.dbu)
+        boxes.add((round(box.left), round(box.bottom), round(box.right), round(box.top)))
     seen[run] = boxes
     print(f"drc_windows: {run}: {len(clips)} clips, {len(boxes)} distinct windows")
 

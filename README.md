@@ -49,7 +49,7 @@ runs/runs.rst, with a record of each.
 | signal layers M1 to M7, supply M8 and M9 | as stated | wires on M1 to M7, mesh on M8 and M9 | signoff-r1, routing; check_floorplan | closed |
 | routing: router DRC, opens, shorts | none | 0 | signoff-r1, routing | closed |
 | global routes within derated capacity before detailed routing | no overflow | 10 gcell edges one track over (1,695 in flow-base) | flow-r1, 5_route report | open (runs/closure.rst) |
-| DRC and LVS | kit deck, no class beyond a stock block's | DRC 3 of 3 (deck on 141 of the 703 windows that the command draws; two more draws in runs/drc_coverage.rst), LVS 7 of 7 (metal and vias traced to the cells' pins) | signoff-r1, drc and lvs | closed |
+| DRC and LVS | kit deck, no class beyond a stock block's | DRC 3 of 3 (deck on 141 of the 703 windows that the command draws; with two more draws 251 of 703 windows, no violation, runs/drc_coverage.rst), LVS 7 of 7 (metal and vias traced to the cells' pins) | signoff-r1, drc and lvs | closed |
 | equivalence: final netlist against synthesis and RTL | proved | 6 of 6 and 7 of 7 | signoff-r1, equiv and rtl | closed |
 | slice check: moved registers | 0 | 0 of 8,264 | flow-r1, scripts/check_slices.py | closed |
 | scan: 12 chains balanced within one flop | as stated | 1,277 to 1,278 flops, shift simulation passes on all 12 | flow-r1, scripts/scan_shift_sim.py | closed |
