@@ -272,3 +272,13 @@ whose flow they match, and say what differed.
      - DRC passed on 141 windows each, 251 of 703 with signoff-r1
      - n/a
      - drc_coverage.rst
+   * - signoff-r1-release
+     - 77d4956 (database of flow-r1), --release
+     - sign-off, SIGNOFF PASS, release bars
+     - +22.4
+     - 0
+     - +6.3 (FF)
+     - n/a
+     - 0 (routing), DRC and LVS passed, record 20 of 20
+     - as signoff-r1
+     - signoff_r1.rst

@@ -85,6 +85,83 @@ The figures line of the run:
    hold_slack_ns=0.006333 timed_endpoints=65498 exceptions=2 
    excepted_endpoints=0
 
+Release bars
+------------
+
+``signoff run signoff/stencil_array.toml --release -j 4`` ran on the same
+database from a checkout of commit 77d4956, whose design, constraints, flow
+and bench files equal those of 5ed25c6 and whose runs/signoff.csv is the one
+that signoff-r1 wrote (run signoff-r1-release). It printed SIGNOFF PASS with
+29 checks passed, ``record`` among them (20 of 20 figures within their
+bounds of runs/signoff.csv), and the report marks the run as a release.
+Nothing is open in signoff/pending or tb/pending, which do not exist.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 68 s
+   PASS  size         2 of 2 items passed, 75 s
+           note: the design has 72317 of the 160000 cells planned
+   PASS  structure    7 of 7 items passed, 89 s
+           note: constant outputs that are listed: 10
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    2 of 2 items passed, 224 s
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+   PASS  equiv        6 of 6 items passed, 324 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 7 more
+   PASS  lvs          7 of 7 items passed, 575 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  placement    4 of 4 items passed, 592 s
+   PASS  rtl          7 of 7 items passed, 899 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 7 more
+           note: not a full proof: 287 of 48260 compare points rest on 20000 random cycles (gen_stage[0].u_filter_stage.u_adder_tree.gen_level1[0].sum_q[10], gen_stage[0].u_filter_stage.u_adder_tree.gen_level1[0].sum_q[11], gen_stage[0].u_filter_stage.u_adder_tree.gen_level1[0].sum_q[12] and 284 more)
+   PASS  parasitics   3 of 3 items passed, 931 s
+   PASS  electrical   13 of 13 items passed, 931 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  slack        36 of 36 items passed, 934 s
+           note: paths that touch fakeram_256x128 are estimates: the timing views are typical only
+   PASS  corners      11 of 11 items passed, 934 s
+           note: one set of RC rules serves the slow and the fast corner
+   PASS  grid         7 of 7 items passed, 1118 s
+   PASS  coverage     3 of 3 items passed, 1420 s
+   PASS  bench        15 of 15 items passed, 1643 s
+   PASS  exceptions   3 of 3 items passed, 1732 s
+   PASS  constrained  19 of 19 items passed, 1733 s
+   PASS  clocks       10 of 10 items passed, 1733 s
+   PASS  sdc          20 of 20 items passed, 1733 s
+   PASS  macros       7 of 7 items passed, 1787 s
+   PASS  routing      6 of 6 items passed, 1889 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  power        3 of 3 items passed, 1968 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: the power of fakeram_256x128 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  ir           2 of 2 items passed, 2374 s
+           note: static, with ideal supplies: VDD at the 240 points of power.sources; VSS at the 128 points of power.sources
+   PASS  gatesim      24 of 24 items passed, 2381 s
+   PASS  mutants      2 of 2 items passed, 3767 s
+           note: all: set aside by rule, without proof, and redrawn: 7. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: survivor 12 (all): rtl/filter_stage.sv:82: gen_stage[0].u_filter_stage.u_line_buffer.rst stuck at 0 in 'gate_request | rst', in the logic of gen_stage[0].u_filter_stage.gate_enable
+   PASS  drc          3 of 3 items passed, 4104 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
+           note: the deck ran on 141 of the die's 703 windows; --seed draws others
+           note: 104497 markers lie in 19 rules that stock blocks break too, and are not judged
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS stencil_array: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ``rtl`` check of this run noted that 287 of its 48,260 compare points
+rest on 20,000 random cycles rather than on a proof. The check passed, and
+the equivalence checker proves the final netlist of flow-r1 equivalent to the RTL
+(``make equivalence``, EQUIVALENT).
+
 Own checks on the same database
 -------------------------------
 

@@ -17,7 +17,9 @@ of commit 5ed25c6, with an empty build folder, rebuilt the design (run
 flow-r1), ran the whole sign-off command on it and printed SIGNOFF PASS with
 28 checks passed (run signoff-r1, runs/signoff_r1.rst), and the project's
 own checks passed on the same database. runs/signoff.csv was recorded by
-that run. The release bars are recorded in runs/signoff_r1.rst. One target
+that run. `signoff run --release` on the same database, from commit 77d4956
+(the same design files with that runs/signoff.csv), printed SIGNOFF PASS
+with 29 checks passed, `record` among them (run signoff-r1-release). One target
 of the closure work stays open: the global routes of flow-r1 leave 10 gcell
 edges one track over their derated capacity (runs/closure.rst).
 
