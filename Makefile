@@ -125,7 +125,7 @@ equivalence: $(RESULTS_DIR)/$(EQ_STAGE).odb
 # make compare_timers COMPARE_SIGNOFF_DIR=build/signoff/NAME/timing/func [COMPARE_AIM=default]
 # [COMPARE_SPEF_DIR=build/signoff/NAME/parasitics]
 compare_timers: $(RESULTS_DIR)/7_final.odb
-	COMPARE_SIGNOFF_DIR=$(abspath $(COMPARE_SIGNOFF_DIR)) $(if $(COMPARE_AIM),COMPARE_AIM=$(COMPARE_AIM)) \
+	COMPARE_SIGNOFF_DIR=$(abspath $(COMPARE_SIGNOFF_DIR)) $(if $(filter default,$(COMPARE_AIM)),COMPARE_HOOK=$(CURDIR)/tools/hooks/router_default_aim.tcl) \
 		$(if $(COMPARE_SPEF_DIR),COMPARE_SPEF_DIR=$(abspath $(COMPARE_SPEF_DIR))) $(call run_pnr,compare_timers)
 	@grep '^compare' $(LOG_DIR)/compare_timers.log
 

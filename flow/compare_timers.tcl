@@ -5,8 +5,8 @@ source $::env(FLOW_DIR)/settings.tcl
 # Read the final database as the flow times it, or with the sign-off parasitics
 read_stage 7_final
 set label flow
-if {[info exists ::env(COMPARE_AIM)] && $::env(COMPARE_AIM) eq "default"} {
-    set_signoff_aim
+if {[info exists ::env(COMPARE_HOOK)]} {
+    source $::env(COMPARE_HOOK)
     set label flow_aim
 }
 set spef_slow $results/7_final.spef
