@@ -199,3 +199,58 @@ Review of the specification
      - Key paths of run flow-b3: the longest hop ends at an output port
        register with +1.9 ps in the flow's timer, and every sign-off slack
        passes.
+
+Release 1.1: magnitude mode
+---------------------------
+
+The change plan of release 1.1 was reviewed against the requirements, the
+released interface specification and the RTL before the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11-1
+     - Post-processing is one cycle at about +20 ps, and the magnitude needs
+       a negate of the 26-bit sum beside it, 30 to 60 ps more, which local
+       repair with no start cell moved cannot recover.
+     - high
+     - Decided from a placed estimate of the change. The negate is folded
+       into the existing adder (the shifted sum is inverted and the carry
+       in corrected), and the placed estimate showed that the paths from
+       the data bits close while those from the join flag, which selects
+       the pair sum for all 26 bits, missed by 37 ps. Four copies of the
+       join flag now drive that selection, a quarter of the bits each. The
+       change then closes in the one cycle, so the latencies stay 12 and
+       14 cycles.
+     - ECO run record (placed estimates of each attempt). Bench case
+       ``latency`` on the 1.1 RTL.
+   * - R11-2
+     - Bits above a register's width are don't-care in 1.0, and 1.0 ignores
+       data beats past the last register, so m in bit 4 of register 25 or
+       at a new index 29 changes the effect of packets that are legal in
+       1.0 (sum -65,536, s 15, o 0 gives 0 in 1.0 and 2 in 1.1).
+     - high
+     - Header bit 10, reserved and written as zero in 1.0, selects register
+       page 1, which holds m at index 0. A page 1 packet writes no page 0
+       register.
+     - Bench case ``packet_rules`` (0x1F to index 25 and beats to index 35
+       with their 1.0 outcome, page 1 rules). Every 1.0 case on the 1.1 RTL.
+   * - R11-3
+     - An abort only arms, but a plan that loaded m at an abort runs the old
+       kernel in magnitude mode when a pending packet for the downstream
+       stage of a pair meets an abort for the upstream stage.
+     - medium
+     - m is loaded with shift and offset at the stage's commit only.
+     - Bench case ``enable_abort`` (the sequence of the finding).
+   * - R11-4
+     - Rounding the signed sum and taking its magnitude rounds negative ties
+       toward zero (at s = 1, +3 gives 2 and -3 gives 1).
+     - low
+     - m = 1 is defined as round half up of ``|sum|``.
+     - Bench case ``short_lines`` (ties of both signs at s = 1, 2 and 15).

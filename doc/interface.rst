@@ -153,6 +153,21 @@ a pair can produce), the shift s (0 to 15) and the signed offset o (-4,096 to
 
 For a pair, s and o are D's.
 
+Release 1.1 adds a magnitude mode m to each stage (see `Register page 1`_).
+With m = 0 a stage computes exactly the function above. With m = 1 it takes
+the magnitude of the sum, rounded half up, so that sums of equal size and
+opposite sign give the same pixel:
+
+.. code-block:: text
+
+   magnitude = (|sum| + (s > 0 ? 2^(s-1) : 0)) >> s
+   pixel     = clamp(magnitude + o, 0, 4095)
+
+For a pair, m is D's, like s and o. A gradient kernel then yields both edge
+polarities in one pass. Examples at o = 0: at s = 1 the sums +3 and -3 both
+give 2, at s = 2 the sums +6 and -6 both give 2, and the most negative pair
+sum, -23,587,200, gives 4095 at s = 0.
+
 An output frame has the same number of rows and the same line lengths as the
 input frame. Its first pixel carries start of frame and each line's last
 pixel carries TLAST. A stage has no output while it is the upstream stage of
@@ -203,8 +218,10 @@ Bits     Field     Meaning
 =======  ========  ==================================================================
 15:12    target    0 to NUM_STAGES-1: that stage, 8: output m0, 9: output m1, other: none
 11       abort     1: end the target's frame at once and arm it immediately
-10:5     -         reserved, written as zero, ignored
-4:0      index     register index written by the first data beat
+10       page      register page, 0 for the registers below (release 1.1; reserved and
+                   written as zero in release 1.0)
+9:5      -         reserved, written as zero, ignored
+4:0      index     register index in the page, written by the first data beat
 =======  ========  ==================================================================
 
 Each data beat (TUSER = 10) writes the next register, starting with
@@ -246,6 +263,33 @@ other                     none: the sink never receives a beat
 
 All registers are write-only. After reset every register is zero, so every
 stage and output is disabled and selects input s0.
+
+Register page 1
+~~~~~~~~~~~~~~~
+
+Release 1.1 adds a second register page, which a header with bit 10 set
+selects. Stages have one register there. Outputs have none.
+
+=====  ============  =====  =========================================================
+Index  Register      Bits   Description
+=====  ============  =====  =========================================================
+0      magnitude     0      m, 1 selects magnitude mode
+=====  ============  =====  =========================================================
+
+A page 1 packet follows every rule of this section and of the commit rules
+like any other packet, with these differences:
+
+- It writes no page 0 register, whatever its index and data beats.
+- Its data beats write page 1 from its index on. Beats past index 0, and a
+  packet for an output, write nothing.
+- It arms its target like any other packet. m is a shadow register, and its
+  active value is loaded at the stage's commit with every other register,
+  never at an abort, which only arms.
+
+Release 1.0 software writes bit 10 as zero, so every packet that is legal
+under release 1.0 has exactly its release 1.0 effect in release 1.1. Note that
+the magnitude mode is not reachable through bits above a register's width or
+through indexes past register 28: those stay ignored, as in release 1.0.
 
 Packet collection
 -----------------
