@@ -324,3 +324,37 @@ most of their 50 ps hold by arrival. In flow-r1 the macros lead the mean
 register arrival by -1.6 to +84.8 ps at SS after the tree (aim 70 ps). The line buffers sit behind the stage
 clock gate, which limits how early their gates can be fed, so hold repair
 still adds buffers on the SRAM inputs.
+
+Release 1.1: magnitude mode
+---------------------------
+
+Release 1.1 adds the magnitude mode of the Stencil filter array interface
+(section Filter) as a functional ECO on the final layout of release 1.0. The
+RTL change is ``eco/1_rtl.patch``. It touches three units, and the latencies
+stay 12 and 14 cycles.
+
+- post_process loads m into its active register with shift and offset at
+  the commit. For a negative sum in magnitude mode it adds the complement of
+  the shifted sum, ~halved, to the offset with a carry in of 1 - c, where c
+  is 1 when the bits shifted out are more than one half. That equals the
+  offset plus the rounded magnitude, so the negate costs one inversion after
+  the shifter and a sticky bit beside it, inside the one cycle.
+- config_decoder takes header bit 10 as the register page. A page 1 header
+  loads 31 as the first page 0 index of its packet, past every page 0
+  register, so that the packet writes none of them, and marks a packet whose
+  index is 0. Such a packet writes bit 0 of its first data beat, which the
+  slot 0 staging word holds, into the stage's shadow m.
+- stage_control keeps four copies of the join flag, which select the pair's
+  merged sum or the stage's own sum for post-processing, a quarter of the 26
+  bits each. In release 1.0 one flag drove all 26 bits, and a placed estimate
+  of the change showed that this fan-out, not the added logic, set the path
+  (runs/eco_r1.rst).
+
+The ECO rebuilds the fan-in cones of the registers whose next state the
+patch changes (the 48 stage output pixel registers and the ten first-index
+registers of the decoder, named in ``eco/changed_registers.txt``) and of the
+26 new registers from the netlist of the patched RTL, removes the old cone
+cells, and places the new cells in the freed and free sites beside the logic
+they join, with every cell of release 1.0 locked. The new flops join the
+scan chains and are clocked from the leaf of the nearest register behind the
+same clock gate. Repair works only on the ECO's cells and nets.

@@ -209,6 +209,79 @@ The cases take 73,896 cycles together. Every output beat of every case is
 checked, so each case also checks the output format (start of frame on the
 first pixel, TLAST on the last pixel of each line, bits 15:12 zero).
 
+Release 1.1: magnitude mode
+---------------------------
+
+The bench of release 1.1 is the patch ``eco/2_bench.patch``, which ``make
+eco-src`` applies with the RTL change to a copy of the frozen sources in
+``build/stencil_array_eco/src``. It keeps the twelve runs. Each new check is
+a segment that the generator appends after the release 1.0 part of a case,
+so every line of the release 1.0 part, events and beats, is unchanged. The
+seven other cases are identical to release 1.0. The testbench gains one
+option, ``+cases=FOLDER``, so that the sign-off configuration of the ECO can
+point it at the patched cases. Run the bench of the copy from its own folder
+(``cd build/stencil_array_eco/src && scripts/run_bench.sh``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - Case
+     - Segment checks
+     - Specification
+   * - ``short_lines``
+     - Ties of both signs at s = 1, 2 and 15, s = 0, the offset and the
+       clamp at both ends, all with pixels worked out by hand in the
+       generator. m written during a frame takes effect at the next commit
+       only, and m written back to 0.
+     - Filter, Register page 1. R11-4.
+   * - ``latency``
+     - The most negative pair sum, -23,587,200, with the downstream stage's
+       m set, at s = 0, 14 and 15 (hand-worked). A pair takes the downstream
+       stage's m, with the two stages' m set both ways.
+     - Filter, Stitching.
+   * - ``enable_abort``
+     - The sequence of R11-3: a pair fed from s0, a pending packet with m = 1
+       for stage 1 on s1, an abort for stage 0 on s0. The next frame runs
+       with the old kernel and m = 0, and stage 1 commits its new values
+       only at an s1 start of frame.
+     - Commit rules. R11-3.
+   * - ``packet_rules``
+     - A release 1.0 packet that writes 0x1F to index 25 and data beats up to
+       index 35, with its release 1.0 outcome. Page 1 beats past index 0,
+       page 1 packets for outputs, for no target and at other indexes, which
+       write nothing. Both inputs writing m in one cycle (s1 kept), a page 1
+       packet cut by a start of frame, and a page 1 packet that moves an arm
+       request.
+     - Configuration packets, Register page 1, Packet collection. R11-2.
+   * - ``reset_traffic``
+     - m is zero after a reset.
+     - Reset.
+
+Every frame of a segment is checked by the whole-frame filter of the model,
+by every output cycle against the latency rule and by the frame count. A
+frame whose pixels come from the model alone is first checked to differ
+between m = 0 and m = 1. The cases take 81,050 cycles together.
+
+Each segment was seen to fail on a faulty copy of the 1.1 RTL: m also loaded
+at an abort (caught by ``enable_abort``), negative ties rounded toward zero
+(``short_lines``), the page bit ignored (``packet_rules`` and four more), a
+shadow m not cleared by a reset (``reset_traffic``), m taken from the last
+data beat, m written at any page 1 index, page 1 packets that arm nothing,
+stage k given the m of stage k-1, the sign taken from bit 24 and the two
+inputs' priority swapped. The model's new unit tests in
+``tests/test_model.py`` were each seen to fail on a wrong copy of the model.
+The sign-off command's mutant check on the patched RTL gives the same result
+as on release 1.0 (29 of 30 and 20 of 20, survivor 12 as described below).
+
+Two behaviours of the registers cannot be seen at the ports, so no case
+covers them: a stage that loads its own m at an abort (its next start of
+frame is a commit, which loads m anyway), and an active m left set by a
+reset (every frame after a reset starts with a commit, which copies the
+cleared shadow register). No page 1 packet is cut by a header or by a reset;
+those rules are shared with page 0 packets, which the release 1.0 cases
+cover.
+
 Readings of the specification
 -----------------------------
 
