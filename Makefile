@@ -7,6 +7,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 BUILD_DIR := build/$(DESIGN_NAME)
 RESULTS_DIR := $(CURDIR)/$(BUILD_DIR)
+ECO_NAME := $(DESIGN_NAME)_eco
+ECO_DIR := $(CURDIR)/build/$(ECO_NAME)
 REPORTS_DIR := $(RESULTS_DIR)/reports
 LOG_DIR := $(RESULTS_DIR)/logs
 STAMP_DIR := $(RESULTS_DIR)/stamps
@@ -87,10 +89,19 @@ $(RESULTS_DIR)/%.png: $(RESULTS_DIR)/%.odb $(SCRIPTS_DIR)/layout_image.tcl
 		> $(LOG_DIR)/$*_image.log 2>&1 || { tail -20 $(LOG_DIR)/$*_image.log; exit 1; }
 
 # Hand-off views: abstract, netlists, parasitics, constraints for each mode and corner, timing
-# models and layout, all from the final database. VIEWS_DB names another database to write them from.
-VIEWS_DIR := $(RESULTS_DIR)/views
-VIEWS_DB ?= $(RESULTS_DIR)/7_final.odb
-VIEWS_CHECK_DIR := $(RESULTS_DIR)/views_check
+# models and layout, all from the final database of release 1.1, the ECO's, or with
+# RELEASE=1.0 from the final database of release 1.0. VIEWS_DB names another database.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+VIEWS_RESULTS := $(RESULTS_DIR)
+VIEWS_STAGE := 7_final
+else
+VIEWS_RESULTS := $(ECO_DIR)
+VIEWS_STAGE := 8_3_eco_final
+endif
+VIEWS_DIR := $(VIEWS_RESULTS)/views
+VIEWS_DB ?= $(VIEWS_RESULTS)/$(VIEWS_STAGE).odb
+VIEWS_CHECK_DIR := $(VIEWS_RESULTS)/views_check
 VIEW_CONSTRAINTS := $(foreach mode,func shift,$(foreach corner,ss ff,$(VIEWS_DIR)/$(DESIGN_NAME).$(mode).$(corner).sdc))
 views: $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .v _pg.v .spef .gds _ss.lib _ff.lib) $(VIEW_CONSTRAINTS)
 
@@ -104,7 +115,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME).%.sdc: $(VIEWS_DIR)/$(DESIGN_NAME).spef $(wildcard c
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME).func.%.sdc
 	$(call run_views,model,,$(if $(filter ss,$*),slow,fast))
 
-$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/7_final.gds
+$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(VIEWS_RESULTS)/$(VIEWS_STAGE).gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -113,7 +124,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/7_final.gds
 # the flat routed block at each corner
 .PHONY: views-check
 views-check: views
-	python3 $(SCRIPTS_DIR)/check_views.py all --views $(VIEWS_DIR) --def $(RESULTS_DIR)/7_final.def \
+	python3 $(SCRIPTS_DIR)/check_views.py all --views $(VIEWS_DIR) --def $(VIEWS_RESULTS)/$(VIEWS_STAGE).def \
 		--work $(VIEWS_CHECK_DIR) --threads $(THREADS)
 
 # Equivalence of a stage's netlist with the RTL, by default the final one
@@ -129,14 +140,87 @@ compare_timers: $(RESULTS_DIR)/7_final.odb
 		$(if $(COMPARE_SPEF_DIR),COMPARE_SPEF_DIR=$(abspath $(COMPARE_SPEF_DIR))) $(call run_pnr,compare_timers)
 	@grep '^compare' $(LOG_DIR)/compare_timers.log
 
+# Release 1.1: magnitude mode as a functional ECO on the release 1.0 final database. The
+# patches in eco/ are applied to a copy of the frozen sources, whose RTL is synthesized as the
+# ECO's equivalence reference. A script plans the netlist change from the two synthesized
+# netlists, and the ECO stages make it on the 1.0 final database.
+ECO_SRC := $(ECO_DIR)/src
+ECO_STAMP_DIR := $(ECO_DIR)/stamps
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_FROZEN := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.f tb/models/*.v model/*.py tests/*.py tests/cases/*)) design.json
+ECO_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+ECO_COMMON := $(LAYOUT_COMMON) $(FLOW_DIR)/eco_edit.tcl
+export ECO_SRC
+
+.PHONY: eco-src eco-synth eco-plan eco-place eco-route eco-final eco-equivalence
+eco-src: $(ECO_SRC)/patched.sha
+eco-synth: $(ECO_DIR)/1_synth.v
+eco-plan: $(ECO_DIR)/eco_plan.tcl
+eco-place: $(ECO_DIR)/8_1_eco_place.odb
+eco-route: $(ECO_DIR)/8_2_eco_route.odb
+eco-final: $(ECO_DIR)/8_3_eco_final.gds $(ECO_DIR)/8_3_eco_final.png
+
+# Patch a copy of the frozen sources. The copy's checksums are the stamp of what follows.
+$(ECO_STAMP_DIR)/src.sha: $(ECO_PATCHES) $(ECO_FROZEN) FORCE
+	$(call stamp,true)
+
+$(ECO_SRC)/patched.sha: $(ECO_STAMP_DIR)/src.sha
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb model tests scripts tools design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	cd $(ECO_SRC) && sha256sum rtl/* > patched.sha
+
+# Synthesize the patched RTL
+$(ECO_STAMP_DIR)/1_synth.sha: $(ECO_SRC)/patched.sha $(SDC_FILE) tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,$(SYNTH_VERSION))
+
+$(ECO_DIR)/1_synth.v: $(ECO_STAMP_DIR)/1_synth.sha
+	$(RUN_ECO_SYNTH)
+
+# Plan the netlist change
+$(ECO_DIR)/eco_plan.tcl: $(RESULTS_DIR)/1_synth.v $(ECO_DIR)/1_synth.v eco/changed_registers.txt scripts/eco_cones.py
+	python3 scripts/eco_cones.py --frozen $(RESULTS_DIR)/1_synth.v --patched $(ECO_DIR)/1_synth.v \
+		$(addprefix --lef ,$(ECO_LEFS)) --changed eco/changed_registers.txt --out $@
+
+# ECO stages from the 1.0 final database
+$(ECO_STAMP_DIR)/8_1_eco_place.sha: $(RESULTS_DIR)/7_final.odb $(RESULTS_DIR)/scan_chains.txt $(ECO_DIR)/eco_plan.tcl \
+		$(ECO_COMMON) $(FLOW_DIR)/8_1_eco_place.tcl FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(ECO_STAMP_DIR)/8_2_eco_route.sha: $(ECO_DIR)/8_1_eco_place.odb $(ECO_COMMON) $(FLOW_DIR)/8_2_eco_route.tcl FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(ECO_STAMP_DIR)/8_3_eco_final.sha: $(ECO_DIR)/8_2_eco_route.odb $(ECO_COMMON) $(FLOW_DIR)/8_3_eco_final.tcl FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(ECO_DIR)/%.odb: $(ECO_STAMP_DIR)/%.sha
+	$(call run_eco_pnr,$*)
+
+$(ECO_DIR)/8_3_eco_final.gds: $(ECO_DIR)/8_3_eco_final.odb $(SCRIPTS_DIR)/merge_gds.py
+	klayout -zz -rd def=$(ECO_DIR)/8_3_eco_final.def -rd gds=$@ -rd platform=$(PLATFORM_DIR) \
+		-r $(SCRIPTS_DIR)/merge_gds.py > $(ECO_DIR)/logs/8_3_eco_final_gds.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/logs/8_3_eco_final_gds.log; exit 1; }
+
+$(ECO_DIR)/%.png: $(ECO_DIR)/%.odb $(SCRIPTS_DIR)/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_DIR)/$*.def IMAGE_PNG=$@ \
+		openroad -threads $(THREADS) -no_splash -no_init -exit $(SCRIPTS_DIR)/layout_image.tcl \
+		> $(ECO_DIR)/logs/$*_image.log 2>&1 || { tail -20 $(ECO_DIR)/logs/$*_image.log; exit 1; }
+
+# Equivalence of the ECO's final netlist with the patched RTL
+eco-equivalence: $(ECO_DIR)/8_3_eco_final.odb
+	$(call run_eco_equivalence,8_3_eco_final)
+
 # Continuous integration: the sign-off command's function checks, the placed design's early
 # checks and floorplan targets, then the flow through detailed routing and the ECO, with the
 # layout and slack checks, the slice check, the scan shift simulation and the equivalence of
 # the routed netlist
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+ECO_SIGNOFF_CONFIG := signoff/$(ECO_NAME).toml
 SIGNOFF_OUT := build/signoff
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_function
+	$(MAKE) eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci_eco_function
 	scripts/reset_from_unknown.sh --threads $(THREADS)
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out $(SIGNOFF_OUT)/ci_early
@@ -148,16 +232,31 @@ ci:
 	$(MAKE) equivalence EQ_STAGE=6_eco
 
 # Sign-off: the whole flow with the hand-off views, the sign-off command, and the project's
-# own checks on the final database. SIGNOFF_FLAGS=--record writes runs/signoff.csv from this
-# run. The clock tree, repair and hold buffers add about three
-# points of utilization after placement, so the final database is allowed four.
-signoff: final views
+# own checks on the final database, first of release 1.0, then of the release 1.1 ECO on it.
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv from the 1.0 run. The clock tree, repair and
+# hold buffers add about three points of utilization after placement, so the final database
+# is allowed four.
+signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN_NAME)
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/7_final.def --settings flow/settings.tcl --growth 4
 	python3 scripts/check_slices.py $(BUILD_DIR)/slice_sites.txt $(BUILD_DIR)/7_final.def
 	python3 scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/7_final.v --chains $(BUILD_DIR)/scan_chains.txt --work build/scan_shift --threads $(THREADS)
 	scripts/run_bench.sh --netlist $(BUILD_DIR)/7_final.v --four-state reset_traffic
 	scripts/reset_from_unknown.sh --threads $(THREADS)
+	$(MAKE) eco-final eco-equivalence
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)/$(ECO_NAME)
+	$(MAKE) eco-checks
+
+# The project's own checks on the ECO's final database, the bench and its scripts run from
+# the patched copy
+.PHONY: eco-checks
+eco-checks: $(ECO_DIR)/8_3_eco_final.odb
+	python3 scripts/eco_except.py $(ECO_DIR)/eco_removed_cells.txt $(ECO_SIGNOFF_CONFIG) --check
+	python3 scripts/check_floorplan.py $(ECO_DIR)/8_3_eco_final.def --settings flow/settings.tcl --growth 4
+	python3 scripts/check_slices.py $(BUILD_DIR)/slice_sites.txt $(ECO_DIR)/8_3_eco_final.def
+	python3 scripts/scan_shift_sim.py --netlist $(ECO_DIR)/8_3_eco_final.v --chains $(ECO_DIR)/scan_chains.txt --work build/eco_scan_shift --threads $(THREADS)
+	cd $(ECO_SRC) && scripts/run_bench.sh --netlist $(ECO_DIR)/8_3_eco_final.v --four-state reset_traffic
+	cd $(ECO_SRC) && scripts/reset_from_unknown.sh --threads $(THREADS)
 
 clean:
 	rm -rf $(BUILD_DIR)
