@@ -147,7 +147,8 @@ compare_timers: $(RESULTS_DIR)/7_final.odb
 ECO_SRC := $(ECO_DIR)/src
 ECO_STAMP_DIR := $(ECO_DIR)/stamps
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_FROZEN := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.f tb/models/*.v model/*.py tests/*.py tests/cases/*)) design.json
+ECO_FROZEN := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.f tb/models/*.v model/*.py tests/*.py tests/cases/*)) design.json \
+	$(sort $(wildcard scripts/* tools/*.sh tools/*.txt))
 ECO_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 ECO_COMMON := $(LAYOUT_COMMON) $(FLOW_DIR)/eco_edit.tcl
 export ECO_SRC
@@ -181,6 +182,9 @@ $(ECO_DIR)/1_synth.v: $(ECO_STAMP_DIR)/1_synth.sha
 $(ECO_DIR)/eco_plan.tcl: $(RESULTS_DIR)/1_synth.v $(ECO_DIR)/1_synth.v eco/changed_registers.txt scripts/eco_cones.py
 	python3 scripts/eco_cones.py --frozen $(RESULTS_DIR)/1_synth.v --patched $(ECO_DIR)/1_synth.v \
 		$(addprefix --lef ,$(ECO_LEFS)) --changed eco/changed_registers.txt --out $@
+
+# The chain list is written by the placement stage of the frozen flow
+$(RESULTS_DIR)/scan_chains.txt: $(RESULTS_DIR)/3_place.odb ;
 
 # ECO stages from the 1.0 final database
 $(ECO_STAMP_DIR)/8_1_eco_place.sha: $(RESULTS_DIR)/7_final.odb $(RESULTS_DIR)/scan_chains.txt $(ECO_DIR)/eco_plan.tcl \

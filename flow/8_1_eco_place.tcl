@@ -19,6 +19,9 @@ source $::env(ECO_PLAN)
 # Note every start cell's place, so that the stage can show that none moved
 set start_places [eco_record_places]
 eco_write_places $results/eco_start_places.txt $start_places
+set start_inputs [eco_record_inputs]
+set eco_rewired [dict create]
+set eco_released [dict create]
 
 # Track the nets that change from here on, for incremental global routing with the layers and
 # derating of the routing stage
@@ -50,16 +53,27 @@ report_stage 8_1_eco_placed
 # Stitch the new flops into the shortest chains beside them
 eco_stitch_new_registers $::env(ECO_START_CHAINS) $results/scan_chains.txt
 
-# Repair slew, load, setup and hold on the ECO's own cells and nets only, with the delay
-# cells free for hold
+# Let repair buffer the start nets that new cells join
+eco_release_shared_nets
+
+# Repair slew, load, setup and hold on the ECO's own cells and nets, with the delay cells free
+# for hold alone
 eco_confine_repair
-unset_dont_use [get_lib_cells $hold_cells]
 repair_design
 set_opt_config -area_per_period 20 -close_reachable 1
 repair_timing -setup -skip_cell_moves -skip_placing_again
+
+# Where paths still miss, release the nets of their start registers and repair setup again
+for {set round 0} {$round < 4 && [worst_slack -max -corner slow] < 0 && [eco_release_missing_starts]} {incr round} {
+    eco_release_repair
+    eco_confine_repair
+    repair_timing -setup -skip_cell_moves -skip_placing_again
+}
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin 0 -skip_cell_moves -skip_placing_again
 set_dont_use [get_lib_cells $barred_cells]
 eco_release_repair
+eco_clear_fill_near_new 1.0
 eco_legalize_new
 report_stage 8_1_eco_repaired
 report_hold_buffers 8_1_eco_repaired
@@ -70,5 +84,9 @@ global_connect
 check_placement -verbose
 global_route -end_incremental
 eco_check_places $start_places
+eco_check_inputs $start_inputs $eco_rewired $eco_released
+eco_write_names $results/eco_released_nets.txt [dict keys $eco_released]
+eco_write_inputs $results/eco_start_inputs.txt $start_inputs
+eco_write_rewired $results/eco_rewired_pins.txt $eco_rewired
 eco_write_list $results/eco_added_cells.txt [eco_added_cells $start_places]
 write_db $results/8_1_eco_place.odb

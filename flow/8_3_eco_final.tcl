@@ -7,6 +7,9 @@ foreach corner {slow fast} {
     read_spef -corner $corner $results/8_2_eco_route.spef
 }
 set start_places [eco_read_places $results/eco_start_places.txt]
+set start_inputs [eco_read_inputs $results/eco_start_inputs.txt]
+set eco_rewired [eco_read_rewired $results/eco_rewired_pins.txt]
+set eco_released [eco_read_names $results/eco_released_nets.txt]
 
 # Repair what the extracted wires still miss, on the ECO's own cells and nets. The fill that the
 # ECO placed makes room for the repair's cells and is put back after it.
@@ -17,8 +20,13 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     global_route -start_incremental
     eco_remove_own_fill
     eco_confine_repair
-    unset_dont_use [get_lib_cells $hold_cells]
     repair_timing -setup -skip_cell_moves -skip_placing_again
+    for {set round 0} {$round < 4 && [worst_slack -max -corner slow] < 0 && [eco_release_missing_starts]} {incr round} {
+        eco_release_repair
+        eco_confine_repair
+        repair_timing -setup -skip_cell_moves -skip_placing_again
+    }
+    unset_dont_use [get_lib_cells $hold_cells]
     repair_timing -hold -hold_margin 0 -skip_cell_moves -skip_placing_again
     set_dont_use [get_lib_cells $barred_cells]
     eco_release_repair
@@ -36,6 +44,8 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     report_router_violations 8_3_eco_final $reports/8_3_eco_final_drc.rpt
 }
 eco_check_places $start_places
+eco_check_inputs $start_inputs $eco_rewired $eco_released
+eco_write_names $results/eco_released_nets.txt [dict keys $eco_released]
 
 # Report timing on extracted wires at both corners
 time_extracted 8_3_eco_final

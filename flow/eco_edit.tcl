@@ -79,6 +79,106 @@ proc eco_record_places {} {
     return $places
 }
 
+# Net on every signal input of every start cell, to show at the end that the ECO rewired only
+# what it meant to: the data inputs of the changed registers and the scan inputs it took over
+proc eco_record_inputs {} {
+    set inputs [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm isSpecial]} continue
+            set net [$iterm getNet]
+            dict set inputs [list [$inst getName] [[$iterm getMTerm] getName]] [expr {$net eq "NULL" ? "" : [$net getName]}]
+        }
+    }
+    return $inputs
+}
+
+proc eco_check_inputs {inputs rewired released} {
+    set block [ord::get_db_block]
+    set changed 0
+    set moved_on_released 0
+    dict for {key net_name} $inputs {
+        lassign $key name pin
+        if {[dict exists $rewired $key]} continue
+        if {[dict exists $released $net_name]} {
+            set inst [$block findInst $name]
+            if {$inst ne "NULL" && [[[$inst findITerm $pin] getNet] getName] ne $net_name} {
+                incr moved_on_released
+            }
+            continue
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set net [[$inst findITerm $pin] getNet]
+        set now [expr {$net eq "NULL" ? "" : [$net getName]}]
+        if {$now ne $net_name} {
+            incr changed
+            if {$changed <= 20} {
+                puts "eco: start pin $name/$pin moved from net $net_name to $now"
+            }
+        }
+    }
+    puts "eco: $changed start inputs on another net than at the start, [dict size $rewired] rewired by the ECO itself, $moved_on_released moved behind a buffer on [dict size $released] released nets"
+    if {$changed} {
+        error "eco: start inputs were rewired"
+    }
+}
+
+# Write and read the start inputs and the pins that the ECO rewired
+proc eco_write_inputs {path inputs} {
+    set stream [open $path w]
+    dict for {key net} $inputs {
+        puts $stream [list {*}$key $net]
+    }
+    close $stream
+}
+
+proc eco_read_inputs {path} {
+    set inputs [dict create]
+    set stream [open $path]
+    while {[gets $stream line] >= 0} {
+        dict set inputs [lrange $line 0 1] [lindex $line 2]
+    }
+    close $stream
+    return $inputs
+}
+
+proc eco_write_names {path names} {
+    set stream [open $path w]
+    foreach name $names {
+        puts $stream [list $name]
+    }
+    close $stream
+}
+
+proc eco_read_names {path} {
+    set names [dict create]
+    set stream [open $path]
+    while {[gets $stream line] >= 0} {
+        dict set names [lindex $line 0] 1
+    }
+    close $stream
+    return $names
+}
+
+proc eco_write_rewired {path rewired} {
+    set stream [open $path w]
+    foreach key [dict keys $rewired] {
+        puts $stream [list {*}$key]
+    }
+    close $stream
+}
+
+proc eco_read_rewired {path} {
+    set rewired [dict create]
+    set stream [open $path]
+    while {[gets $stream line] >= 0} {
+        dict set rewired [lrange $line 0 1] 1
+    }
+    close $stream
+    return $rewired
+}
+
 # Write and read the start places, for the stages after the first
 proc eco_write_places {path places} {
     set stream [open $path w]
@@ -146,10 +246,11 @@ proc eco_build_registers {} {
 
 # Move each changed register's data input onto its new cone
 proc eco_reconnect_changed {} {
-    global eco_changed eco_old_nets
+    global eco_changed eco_old_nets eco_rewired
     set eco_old_nets {}
     foreach change $eco_changed {
         lassign $change name key
+        dict set eco_rewired [list [[eco_find_inst $name] getName] D] 1
         set data [[eco_find_inst $name] findITerm D]
         lappend eco_old_nets [$data getNet]
         $data disconnect
@@ -377,8 +478,10 @@ proc eco_clear_fill_near_new {distance_um} {
         set box [$inst getBBox]
         dict lappend fill "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]" $inst
     }
+    global start_places
     set removed 0
-    foreach inst [eco_new_insts] {
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_places [$inst getName]]} continue
         set box [$inst getBBox]
         set x0 [expr {([$box xMin] - $reach) / $bin}]
         set x1 [expr {([$box xMax] + $reach) / $bin}]
@@ -405,15 +508,20 @@ proc eco_lock_start_cells {} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[dict exists $start_places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
-            lappend eco_locked $inst
+            lappend eco_locked [$inst getName]
         }
     }
 }
 
+# Fill taken out meanwhile is skipped
 proc eco_unlock_start_cells {} {
     global eco_locked
-    foreach inst $eco_locked {
-        $inst setPlacementStatus PLACED
+    set block [ord::get_db_block]
+    foreach name $eco_locked {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus PLACED
+        }
     }
 }
 
@@ -421,6 +529,7 @@ proc eco_unlock_start_cells {} {
 proc eco_place_new {} {
     eco_lock_start_cells
     global_placement -incremental -skip_io -density 0.95
+    eco_clear_fill_near_new 2.0
     detailed_placement
     eco_unlock_start_cells
 }
@@ -480,7 +589,7 @@ proc eco_rehook_clocks {} {
 # at that moment, just ahead of that flop. The flop takes over the link into it, hold buffers
 # included, so the chains stay balanced within one flop.
 proc eco_stitch_new_registers {chain_file out_file} {
-    global eco_registers
+    global eco_registers eco_rewired
     set header {}
     set chains {}
     set heads {}
@@ -520,6 +629,7 @@ proc eco_stitch_new_registers {chain_file out_file} {
         }
         lassign $best chain_index position
         set next [eco_find_inst [lindex $chains $chain_index $position]]
+        dict set eco_rewired [list [$next getName] SI] 1
         set link [$next findITerm SI]
         set link_net [$link getNet]
         $link disconnect
@@ -535,7 +645,7 @@ proc eco_stitch_new_registers {chain_file out_file} {
     puts $stream "# The functional ECO inserted its new flops, each just ahead of a flop of the frozen chains."
     puts $stream [lindex $header 1]
     foreach head $heads chain $chains {
-        puts $stream "[lrange $head 0 3] [llength $chain]"
+        puts $stream "[join [lrange $head 0 3] { }] [llength $chain]"
         foreach name $chain {
             puts $stream "  $name"
         }
@@ -545,7 +655,8 @@ proc eco_stitch_new_registers {chain_file out_file} {
 }
 
 # Confine repair to the ECO: every start cell is locked in place and held, and so is every
-# net that the ECO did not touch, the clock and scan enable nets of the new flops too
+# net that a start input is on, unless it is released, and the clock and scan enable nets of
+# the new flops
 proc eco_confine_repair {} {
     global start_places
     set block [ord::get_db_block]
@@ -557,10 +668,10 @@ proc eco_confine_repair {} {
         lappend free_cells [$inst getName]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$iterm isSpecial] && [$net getSigType] eq "SIGNAL" \
-                    && [[$iterm getMTerm] getName] ni {CLK SE}} {
-                dict set free_nets [$net getName] 1
-            }
+            if {$net eq "NULL" || [$iterm isSpecial] || [$net getSigType] ne "SIGNAL" \
+                    || [[$iterm getMTerm] getName] in {CLK SE}} continue
+            if {[eco_has_start_load $net]} continue
+            dict set free_nets [$net getName] 1
         }
     }
     set_dont_touch [get_cells *]
@@ -568,6 +679,74 @@ proc eco_confine_repair {} {
     unset_dont_touch [get_cells $free_cells]
     unset_dont_touch [get_nets [dict keys $free_nets]]
     puts "eco: repair may touch [llength $free_cells] cells and [dict size $free_nets] nets; the rest is held"
+}
+
+# A net is held while an input of a start cell is on it that the ECO did not rewire itself,
+# unless the net is released, so that no repair moves such an input behind a buffer
+proc eco_has_start_load {net} {
+    global start_places eco_rewired eco_released
+    if {[info exists eco_released] && [dict exists $eco_released [$net getName]]} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set name [[$iterm getInst] getName]
+        if {[dict exists $start_places $name] && ![dict exists $eco_rewired [list $name [[$iterm getMTerm] getName]]]} {
+            return 1
+        }
+    }
+    return [expr {[llength [$net getBTerms]] > 0}]
+}
+
+# Release every start net that a new cell's input joins. These nets are the ECO's too, since
+# it changed their loads, and repair may buffer them for the new pins. Holding them and giving
+# the new pins a buffer of their own cost 30 ps on the post-processing path, which repair of
+# the new cells alone could not recover (runs/eco_magnitude.rst). The start inputs that repair
+# moves behind a buffer on these nets are counted at the end.
+proc eco_release_shared_nets {} {
+    global start_places eco_released
+    set block [ord::get_db_block]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_places [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm isSpecial]} continue
+            if {[[$iterm getMTerm] getName] in {CLK SE}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![eco_has_start_load $net]} continue
+            dict set eco_released [$net getName] 1
+            incr count
+        }
+    }
+    puts "eco: [dict size $eco_released] start nets joined by new cells released for repair"
+}
+
+
+# Release the output nets of the start registers that launch the paths that still miss setup,
+# so that repair may buffer them; their start inputs may then move behind a buffer, and the
+# check of the start inputs lists them
+proc eco_release_missing_starts {} {
+    global eco_released
+    if {![info exists eco_released]} {
+        set eco_released [dict create]
+    }
+    set count 0
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -slack_max 0] {
+        set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+        if {$cell eq ""} continue
+        set inst [db_instance $cell]
+        if {$inst eq "NULL"} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set name [[$iterm getNet] getName]
+            if {![dict exists $eco_released $name]} {
+                dict set eco_released $name 1
+                incr count
+            }
+        }
+    }
+    puts "eco: $count start nets released for repair, from the start registers of paths that miss"
+    return $count
 }
 
 proc eco_release_repair {} {
