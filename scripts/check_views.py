@@ -21,8 +21,10 @@ NAMED_PORTS = ["s0_axis_tdata[0]", "s0_axis_tvalid", "s1_axis_tuser[0]", "rst_n"
                "m0_axis_tdata[0]", "m0_axis_tvalid", "m1_axis_tlast", "m1_axis_tdata[11]"]
 
 # The constraints written for the hand-off must time the block as the project constraints do.
-# They differ only by the reference register's arrival, which the router's timer and OpenROAD
-# read a few tenths of a picosecond apart.
+# Both count port budgets from a register nearest the mean clock arrival. Where OpenROAD picks
+# another register than the router's timer did, the comparison moves each port's slack by the
+# difference of the two registers' arrivals; what is left is the timers' reading of one
+# register's arrival, a few tenths of a picosecond.
 CONSTRAINT_TOLERANCE_PS = 1.0
 
 # Modes whose constraints OpenROAD cannot judge. With scan_en held at 1 it passes no clock edge
@@ -440,6 +442,32 @@ def model_latency(lib):
     return latency
 
 
+def handoff_reference(sdc):
+    """The register clock pin that the hand-off constraints count their port delays from."""
+    match = re.search(r"register nearest the tree's mean \((\S+/CLK)\)", Path(sdc).read_text())
+    if not match:
+        raise RuntimeError(f"{sdc} names no reference register in its header")
+    return match.group(1)
+
+
+def reference_shift(path, direction, side):
+    """How much the hand-off constraints should move a port's slack, given the two references.
+
+    Both constraint files count each port delay from the clock arrival at a register nearest
+    the mean arrival, late for -max and early for -min. Where the two timers pick different
+    registers, an input's setup slack moves by minus the late difference and its hold slack by
+    the early difference; an output's by the late difference and minus the early one."""
+    rows = {}
+    for line in Path(path).read_text().splitlines():
+        which, pin, early, late = line.split("\t")
+        rows[which] = (pin, float(early), float(late))
+    early = rows["views"][1] - rows["project"][1]
+    late = rows["views"][2] - rows["project"][2]
+    if direction == "input":
+        return -late if side == "max" else early
+    return late if side == "max" else -early
+
+
 def check_timing(views, work, env, threads):
     work.mkdir(parents=True, exist_ok=True)
     wrapper = work / f"{DESIGN}_wrapper.v"
@@ -448,7 +476,9 @@ def check_timing(views, work, env, threads):
     jobs = []
     for corner, tag in CORNERS.items():
         for mode in ("func", "shift"):
-            jobs.append((f"flat_{mode}_{tag}_project", "flat", corner, ROOT / "constraints" / f"{DESIGN}.{mode}.sdc", flat))
+            reference = handoff_reference(views / f"{DESIGN}.{mode}.{tag}.sdc")
+            jobs.append((f"flat_{mode}_{tag}_project", "flat", corner, ROOT / "constraints" / f"{DESIGN}.{mode}.sdc",
+                         dict(flat, CHECK_REFERENCE=reference)))
             jobs.append((f"flat_{mode}_{tag}_views", "flat", corner, views / f"{DESIGN}.{mode}.{tag}.sdc", flat))
         model = {"CHECK_LEF": str(views / f"{DESIGN}.lef"), "CHECK_MODEL": str(views / f"{DESIGN}_{tag}.lib"),
                  "CHECK_WRAPPER": str(wrapper)}
@@ -466,6 +496,13 @@ def check_timing(views, work, env, threads):
         for mode in ("func", "shift"):
             project = sessions[f"flat_{mode}_{tag}_project"]["rows"]
             written = sessions[f"flat_{mode}_{tag}_views"]["rows"]
+            reference = work / f"flat_{mode}_{tag}_project.tsv.reference"
+            if not reference.is_file():
+                raise RuntimeError(f"{reference} not written")
+            pins = [line.split("\t")[:2] for line in reference.read_text().splitlines()]
+            if pins[0][1] != pins[1][1] and mode not in UNJUDGED_MODES:
+                say(f"constraints {mode} {tag}: OpenROAD counts the project's budgets from {pins[0][1]}, "
+                    f"the hand-off constraints from {pins[1][1]}; the comparison allows for the difference")
             worst = 0.0
             for key, row in project.items():
                 other = written.get(key)
@@ -474,7 +511,11 @@ def check_timing(views, work, env, threads):
                     continue
                 if row["slack"] is None:
                     continue
-                difference = other["slack"] - row["slack"]
+                # scan_en is held by case analysis in functional mode and counts from no register
+                shift = 0.0
+                if mode not in UNJUDGED_MODES and key[0] != "scan_en":
+                    shift = reference_shift(reference, row["direction"], key[1])
+                difference = other["slack"] - row["slack"] - shift
                 worst = max(worst, abs(difference))
                 if abs(difference) > CONSTRAINT_TOLERANCE_PS and mode not in UNJUDGED_MODES:
                     faults.append(f"{mode} {tag}: {key[0]} {key[1]} slack {other['slack']:.2f} ps with the hand-off "

@@ -66,6 +66,22 @@ foreach port [get_ports *] {
 }
 close $report
 
+# With the project's constraints, write the register that they count the port budgets from in
+# this timer, and the one that the hand-off constraints name, with the early and late clock
+# arrival at each
+if {[info exists ::env(CHECK_REFERENCE)] && [info commands at_mean_arrival] ne ""} {
+    set stream [open $::env(CHECK_OUT).reference w]
+    foreach {which pin} [list project [lindex [at_mean_arrival core_clk] 3] views [get_pins $::env(CHECK_REFERENCE)]] {
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late]} {
+            error "check: no rising core_clk arrival at [get_full_name $pin]"
+        }
+        puts $stream "$which\t[get_full_name $pin]\t$early\t$late"
+    }
+    close $stream
+}
+
 # Print the worst paths through the named ports for the record
 foreach name $named {
     set port [get_ports $name]
