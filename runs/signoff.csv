@@ -17,3 +17,21 @@ stencil_array,setup_slack_ns,0.022374
 stencil_array,synth_cells,72657
 stencil_array,timed_endpoints,65498
 stencil_array,wire_length_um,678481
+stencil_array-eco,bench_cycles,7024
+stencil_array-eco,bench_latency_direct,2
+stencil_array-eco,bench_latency_pair,14
+stencil_array-eco,bench_latency_single,12
+stencil_array-eco,bench_latency_two_stages,22
+stencil_array-eco,bench_stage_macs_per_cycle,25
+stencil_array-eco,cell_area_um2,12659.8
+stencil_array-eco,core_area_um2,65840.9
+stencil_array-eco,die_area_um2,65840.9
+stencil_array-eco,excepted_endpoints,0
+stencil_array-eco,exceptions,2
+stencil_array-eco,hold_slack_ns,0.007121
+stencil_array-eco,period_ns,0.68
+stencil_array-eco,power_mw,90.1175
+stencil_array-eco,setup_slack_ns,0.019857
+stencil_array-eco,synth_cells,74259
+stencil_array-eco,timed_endpoints,65602
+stencil_array-eco,wire_length_um,694159
