@@ -282,3 +282,53 @@ whose flow they match, and say what differed.
      - 0 (routing), DRC and LVS passed, record 20 of 20
      - as signoff-r1
      - signoff_r1.rst
+   * - eco-1 to eco-4
+     - working trees after f40929b, ECO stages on flow-r1
+     - ECO placement and repair
+     - -38.9 to -116.8 (placed)
+     - n/a
+     - +6.9 (placed)
+     - n/a
+     - n/a
+     - the join flag's fan-out, then new flops clocked from far leaves
+     - eco_magnitude.rst
+   * - eco-5
+     - working tree of cb99726
+     - ECO routed
+     - +12.0
+     - 0
+     - +6.8 (FF)
+     - 22 edges
+     - 0 (router)
+     - start inputs moved behind repair buffers (review E2)
+     - eco_magnitude.rst
+   * - eco-6 to eco-9
+     - working trees after cb99726
+     - ECO placement, route for eco-8 and eco-9
+     - -98.3 to -6.5 (placed), -26.7 and -28.2 (routed), -19.8 and -23.4 (repaired)
+     - -330 to -434 (routed)
+     - +7.0 (FF)
+     - n/a
+     - 0 (router)
+     - start nets held or given buffers of their own for the new pins
+     - eco_magnitude.rst
+   * - eco-r1
+     - dc063a4, clean checkout (flow-r1 rebuilt byte for byte, then the ECO)
+     - ECO final
+     - +10.1
+     - 0
+     - +7.0 (FF)
+     - n/a
+     - 0 (router)
+     - 81,504 cells, 12,660 um2, 9.6% SLVT; 2,720 added, 1,494 removed
+     - eco_magnitude.rst
+   * - signoff-eco-r1
+     - dc063a4 (database of eco-r1), --record
+     - sign-off of the ECO configuration, SIGNOFF PASS, 29 checks
+     - +19.9
+     - 0
+     - +7.1 (FF)
+     - n/a
+     - 0 (routing), DRC and LVS passed
+     - 12,660 um2, power 90.1 mW, drop 1.59% / 1.83%
+     - eco_magnitude.rst
