@@ -14,6 +14,76 @@ from a clean checkout of commit 5ed25c6 that was signed off, and from its
 sign-off run signoff-r1, as the Source column of each table says. Figures
 that rest on the SRAM's typical-only Liberty view are marked as estimates.
 
+Release 1.1
+-----------
+
+Release 1.1 adds magnitude mode to the filter stages (Stencil filter array
+interface, section Filter, and its Register page 1). It was made as an ECO on
+the layout of release 1.0, so the outline, the pins, their order and their
+shapes, the M9 supply straps and the place of every cell of release 1.0 are
+unchanged, as the sign-off run of the ECO checked (run signoff-eco-r1, frozen
+ports, pins, pin order, outline and placement). The ports keep their
+function, and every configuration packet that is legal for release 1.0 has
+the same effect in release 1.1. The latencies are unchanged.
+
+Every view is renewed. ``make views`` now writes them from the ECO's final
+database into ``build/stencil_array_eco/views/``, and ``make views
+RELEASE=1.0`` still writes those of release 1.0. Replace the netlists, SPEF,
+constraints, timing models and GDS together. The abstract LEF is the same in
+outline, pins and straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (release 1.1)
+     - SS
+     - FF
+     - Source
+   * - mean arrival at the registers
+     - 335.9 ps
+     - 198.0 ps
+     - eco-r1
+   * - port registers from the mean (limit 30 ps)
+     - -24.6 to 12.8 ps
+     - -10.5 to 7.8 ps
+     - eco-r1
+   * - timing model against the flat block, ports
+     - within 1.8 ps
+     - within 0.3 ps
+     - eco-r1, views-check
+   * - flops in each scan chain
+     - 1,279 to 1,280
+     - 1,279 to 1,280
+     - eco-r1
+   * - setup inside the block, functional mode
+     - +19.9 ps
+     - n/a
+     - signoff-eco-r1
+   * - hold inside the block, functional mode
+     - +12.4 ps
+     - +7.1 ps
+     - signoff-eco-r1
+   * - static drop in the block, VDD / VSS
+     - 1.59% / 1.83% (estimate)
+     - n/a
+     - signoff-eco-r1
+   * - share left to the parent, VDD / VSS
+     - 1.41% / 1.17% (estimate)
+     - n/a
+     - 3% per rail less signoff-eco-r1
+   * - power at the workload, TT
+     - 90.1 mW (estimate)
+     - n/a
+     - signoff-eco-r1
+
+What the section Timing margins at the parent says of release 1.0 holds for
+release 1.1 with these figures. The VSS drop grew by 0.10 points, so the
+share that the parent's own ground grid may drop falls to 1.17%.
+
+The chain order and polarity of release 1.1 are in
+``build/stencil_array_eco/scan_chains.txt``. The ECO inserted 26 flops into
+the chains of release 1.0, so use that file, not the one of release 1.0.
+
 Views
 -----
 

@@ -42,14 +42,14 @@ Beats
 
 Every beat with TVALID high is one of the following, decided by TUSER.
 
-=========  ===================  ==============================================
-TUSER      Beat                 Meaning
-=========  ===================  ==============================================
-00         pixel                pixel in TDATA[11:0], TLAST marks the end of a line
-01         start-of-frame pixel the first pixel of a frame (row 0, column 0)
-11         configuration header opens a packet, TLAST set if the packet has no data
-10         configuration data   one register value, TLAST on the last beat of a packet
-=========  ===================  ==============================================
+=========  ====================  ======================================================
+TUSER      Beat                  Meaning
+=========  ====================  ======================================================
+00         pixel                 pixel in TDATA[11:0], TLAST marks the end of a line
+01         start-of-frame pixel  the first pixel of a frame (row 0, column 0)
+11         configuration header  opens a packet, TLAST set if the packet has no data
+10         configuration data    one register value, TLAST on the last beat of a packet
+=========  ====================  ======================================================
 
 Configuration beats are consumed by the configuration decoder and never reach
 a stage or an output.

@@ -103,18 +103,24 @@ pixels.
 Each buffer is read and written in fixed slots of the pixel count, so the
 single port never sees two accesses in one cycle:
 
-=================  =========================================  ========================
-Access             When                                       Data
-=================  =========================================  ========================
-prefetch read      pixel with ``c mod 10`` = 2, all buffers,   captured the next cycle
-                   word ``c/10 + 1`` if that is at most 255
-buffer 0 write     pixel with ``c mod 10`` = 0 and c > 0,     packing register (the
-                   word ``c/10 - 1``, and tail cycle 0         completed word)
-buffers 1-3 write  pixel with ``c mod 10`` = 5, word ``c/10``, unpack register of
-                   and tail cycle 0 if the line ended with     buffer b-1
-                   ``c mod 10`` below 5
-line-start read    tail cycle 1, word 0, all buffers           captured in tail cycle 2
-=================  =========================================  ========================
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - When
+     - Data
+   * - prefetch read
+     - pixel with ``c mod 10`` = 2, all buffers, word ``c/10 + 1`` if that is at most 255
+     - captured the next cycle
+   * - buffer 0 write
+     - pixel with ``c mod 10`` = 0 and c > 0, word ``c/10 - 1``, and tail cycle 0
+     - packing register (the completed word)
+   * - buffers 1-3 write
+     - pixel with ``c mod 10`` = 5, word ``c/10``, and tail cycle 0 if the line ended with ``c mod 10`` below 5
+     - unpack register of buffer b-1
+   * - line-start read
+     - tail cycle 1, word 0, all buffers
+     - captured in tail cycle 2
 
 The read data is valid only in the cycle after the read. A load-enabled
 capture register beside each macro takes it, which gives the SRAM's 218 ps
