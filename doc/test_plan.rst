@@ -273,6 +273,8 @@ inputs' priority swapped. The model's new unit tests in
 ``tests/test_model.py`` were each seen to fail on a wrong copy of the model.
 The sign-off command's mutant check on the patched RTL gives the same result
 as on release 1.0 (29 of 30 and 20 of 20, survivor 12 as described below).
+``scripts/reset_from_unknown.sh`` in the patched copy catches survivor 12:
+with the mutant planted, 18 of its 65 runs fail.
 
 Two behaviours of the registers cannot be seen at the ports, so no case
 covers them: a stage that loads its own m at an abort (its next start of

@@ -207,8 +207,10 @@ Left open or unchecked
 - 239 inputs of release 1.0 cells sit behind repair buffers on the 490 start
   nets that the new cones join (review finding E2, partly adopted).
 - Sign-off's own mutant check still lists survivor 12, as in release 1.0.
-  The project's random-start check, which catches it there, passed on the
-  patched RTL; it was not rerun with the mutant planted in the patched copy.
+  The project's random-start check catches it on the patched sources too:
+  with the mutant planted in a copy of ``build/stencil_array_eco/src``, 18 of
+  the 65 runs fail (3 of the whole block, 15 of the filter stages alone),
+  and all 65 pass without it.
 - The rtl check rests 288 of 48,338 compare points on random cycles; the
   equivalence checker's proof of the final netlist against the patched RTL
   stands beside it.
