@@ -12,15 +12,31 @@ handed to chip integration as a hard partition with an L-shaped outline.
 
 ![Routed layout](runs/layout.png)
 
+Release 1.1 adds a magnitude mode to each stage, so that a gradient kernel
+yields both edge polarities in one pass. It was made as a functional ECO on
+the signed-off layout of release 1.0: the RTL and bench changes are patches
+in `eco/`, and the ECO's scripts change the 1.0 final database with no cell
+of release 1.0 moved or resized, apart from the 1,494 cells of the old
+post-processing and decoder cones that the new ones replace. Its own sign-off configuration
+(`signoff/stencil_array_eco.toml`, with the locked limits, a `[frozen]` table
+on the 1.0 layout and the ECO's goals) printed SIGNOFF PASS with 29 checks on
+a clean rebuild of commit dc063a4 (runs eco-r1 and signoff-eco-r1,
+runs/eco_magnitude.rst), and the project's own checks passed on that
+database. The release bars of that configuration are in the table below.
+One clean `make signoff` that rebuilds and signs off both releases in a
+single run has not been made for release 1.1: its two halves were run
+separately (signoff-r1 on a database that every rebuild reproduces byte for
+byte, and signoff-eco-r1), so release 1.1 is not yet declared signed off.
+
 Release 1.0 is signed off at SS and FF. `make signoff` on a clean checkout
 of commit 5ed25c6, with an empty build folder, rebuilt the design (run
 flow-r1), ran the whole sign-off command on it and printed SIGNOFF PASS with
 28 checks passed (run signoff-r1, runs/signoff_r1.rst), and the project's
-own checks passed on the same database. runs/signoff.csv was recorded by
-that run. `signoff run --release` on the same database, from commit 77d4956
-(the same design files with that runs/signoff.csv), printed SIGNOFF PASS
-with 29 checks passed, `record` among them (run signoff-r1-release). One target
-of the closure work stays open: the global routes of flow-r1 leave 10 gcell
+own checks passed on the same database. `signoff run --release` on the same
+database, from commit 77d4956, printed SIGNOFF PASS with 29 checks passed,
+`record` among them (run signoff-r1-release). Every later rebuild, the ECO's
+start included, reproduced flow-r1's final DEF byte for byte. One target of
+the closure work stays open: the global routes of flow-r1 leave 10 gcell
 edges one track over their derated capacity (runs/closure.rst).
 
 The outline is a 362.880 x 181.440 um box with a 127.008 x 82.080 um notch
@@ -29,7 +45,7 @@ placement and 63.6% after routing (run flow-r1). The hand-off views are
 built by `make views` and checked by `make views-check`; doc/integration.rst
 tells the engineer who places the block what the parent must do.
 
-## Targets and results
+## Release 1.0: targets and results
 
 Figures are from the sign-off run signoff-r1 on the final database of run
 flow-r1, a rebuild of commit 5ed25c6 from a clean checkout with an empty
@@ -64,6 +80,36 @@ runs/runs.rst, with a record of each.
 | hold buffers | near what chains and SRAM inputs need | 2,613 (179 um2), from 12,551 in flow-base | flow-r1, 7_final hold report | closed |
 | power at the workload (TT) | estimate 92 mW | 89.7 mW (hold buffers 0.13 mW) | signoff-r1, power | measured (estimate: SRAM power from Liberty plus 1.0 mW) |
 
+## Release 1.1: targets and results
+
+Figures are from the sign-off run signoff-eco-r1 on the ECO's final
+database of run eco-r1, a clean checkout of commit dc063a4, unless the row
+names another source. The targets are those of release 1.0, with the ECO's
+own.
+
+| Target | Specification | Measured | Source | State |
+|---|---|---|---|---|
+| magnitude mode: round half up of the sum's magnitude, header bit 10 selects it, 1.0 packets unchanged | doc/interface.rst | 12 bench runs pass with every 1.0 expectation and the new segments; 24 of 24 gate-level runs | signoff-eco-r1, bench and gatesim | closed |
+| core_clk setup, func, SS with 5% OCV and 20 ps | 680 ps | +19.9 ps slack (flow's own timer +10.1 ps) | signoff-eco-r1, slack | closed |
+| hold, func, SS / FF with 8 ps | >= 0 | +12.4 / +7.1 ps | signoff-eco-r1, slack | closed |
+| scan shift, 10 ns, setup | >= 0 | +4,795 ps | signoff-eco-r1, slack | closed |
+| latency: single stage / stitched pair | 13 / 16 cycles | 12 / 14 cycles (unchanged) | bench, signoff-eco-r1 | closed |
+| throughput per stage | 25 MACs per cycle | 25.00 | bench workload, signoff-eco-r1 | closed |
+| start layout kept: ports, pins, pin order, outline, placement | no change but the listed removals | 0 changes; 1,494 old cone cells removed, as listed | signoff-eco-r1, frozen | closed |
+| cells moved / resized | 0 / 0 | 0 / 0 | signoff-eco-r1, goals | closed |
+| cells added, nets rerouted (the ECO plan's budget) | at most 2,900 and 5,600 | 2,720 and 5,074 | signoff-eco-r1, goals | closed |
+| repair only on the ECO's cells and nets | as stated | 0 start cells touched; 239 start inputs behind repair buffers on the 490 start nets the new cones join | eco-r1, 8_3_eco_final log | closed, with the released nets counted (runs/eco_magnitude.rst) |
+| equivalence: ECO netlist against the patched RTL | proved | EQUIVALENT (equivalence checker); equiv 6 of 6, rtl 7 of 7 | eco-r1, signoff-eco-r1 | closed |
+| slice check: moved registers | 0 | 0 of 8,264 | eco-r1, scripts/check_slices.py | closed |
+| scan: 12 chains balanced within one flop | as stated | 1,279 to 1,280 flops, shift simulation passes on all 12 | eco-r1, scripts/scan_shift_sim.py | closed |
+| four-state run after reset, reset from unknown states | as for 1.0 | reset_traffic passes on the ECO netlist; 65 of 65 runs | eco-r1, patched copy's scripts | closed |
+| coverage, mutants on the patched RTL | 90%, 26 of 30 | lines 100%, branches 99.6%; mutants 29 of 30 and 20 of 20 | signoff-eco-r1 | closed |
+| static IR drop per rail | 3% | VDD 1.59%, VSS 1.83% | signoff-eco-r1, ir | closed (estimate) |
+| DRC and LVS | as for 1.0 | DRC 3 of 3 (141 of 703 windows), LVS 7 of 7 | signoff-eco-r1 | closed |
+| power at the workload (TT) | estimate 92 mW | 90.1 mW | signoff-eco-r1, power | measured (estimate) |
+| release bars of the ECO configuration | SIGNOFF PASS, nothing pending | RELEASE_RESULT | RELEASE_RUN | RELEASE_STATE |
+| views of 1.1 | built and checked | `make views` and `make views-check` pass: abstract 0 faults, 4 planted faults caught, constraints within 0.06 ps, models within 1.8 ps (SS) and 0.3 ps (FF) of the flat block | commit cf34354 on the database of eco-r1 (the same DEF rebuilt in place) | closed; the 1.0 views were not rebuilt with the new check |
+
 The flow's timer now reads as sign-off's: at the 20 worst ends of
 signoff-r1 it is 5.3 ps pessimistic at SS setup on average and within 0.7 ps
 at FF hold, and the rest is the extraction (runs/timer_correlation.rst).
@@ -82,13 +128,20 @@ OpenROAD and KLayout, with the ASAP7 platform under `$FLOW_HOME`. Put
 | `scripts/run_bench.sh` | every bench case in Verilator and in four states |
 | `scripts/reset_from_unknown.sh` | the power-up case from random register states |
 | `make synth` ... `make final` | one flow stage each, each from the database of the one before |
-| `make views` | hand-off views: GDS, abstract LEF, netlists, SPEF, SDC for each mode and corner, Liberty at SS and FF |
+| `make views` | hand-off views of release 1.1 (`RELEASE=1.0` for release 1.0): GDS, abstract LEF, netlists, SPEF, SDC for each mode and corner, Liberty at SS and FF |
 | `make views-check` | the views read back and timed against the block |
 | `make compare_timers COMPARE_SIGNOFF_DIR=...` | the flow's timer against a sign-off run at its worst ends |
-| `make signoff` | the whole flow from a clean checkout, then `signoff run` and the project's own checks (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv) |
+| `make signoff` | the whole flow from a clean checkout, then `signoff run` and the project's own checks, for release 1.0 and then for the ECO of release 1.1 (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv for 1.0) |
+| `make eco-src` | the frozen sources copied to `build/stencil_array_eco/src` and patched with `eco/` |
+| `make eco-final` ... `make eco-equivalence` | the ECO of release 1.1 on the 1.0 final database, stage by stage, and its proof against the patched RTL |
+| `make eco-checks` | the project's own checks on the ECO's final database |
 
-CI runs `.ci/run`, which checks that the tools are there and calls
-`make ci`.
+To rebuild release 1.0, run `make final` (or `make signoff` up to its first
+sign-off run); to rebuild release 1.1, run `make eco-final`, which builds
+release 1.0 first and applies the ECO to it. CI runs `.ci/run`, which checks
+that the tools are there and calls `make ci`, with the bench of release 1.1
+among its checks. On a clean clone of commit af269c2, with an empty home and
+build folder, it passed in 22 minutes.
 
 ## Documents
 
@@ -99,4 +152,4 @@ CI runs `.ci/run`, which checks that the tools are there and calls
 | doc/design_review.rst | the review table of the plan and the specification |
 | doc/test_plan.rst | the bench cases and what each covers |
 | doc/integration.rst | notes for chip integration: outline, pins, clock, reset, scan, power, margins, views |
-| runs/ | the table of runs and a record of each run that decided something |
+| runs/ | the table of runs and a record of each run that decided something; runs/eco_magnitude.rst is the ECO of release 1.1 |
