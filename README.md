@@ -107,7 +107,7 @@ own.
 | static IR drop per rail | 3% | VDD 1.59%, VSS 1.83% | signoff-eco-r1, ir | closed (estimate) |
 | DRC and LVS | as for 1.0 | DRC 3 of 3 (141 of 703 windows), LVS 7 of 7 | signoff-eco-r1 | closed |
 | power at the workload (TT) | estimate 92 mW | 90.1 mW | signoff-eco-r1, power | measured (estimate) |
-| release bars of the ECO configuration | SIGNOFF PASS, nothing pending | RELEASE_RESULT | RELEASE_RUN | RELEASE_STATE |
+| release bars of the ECO configuration | SIGNOFF PASS, nothing pending | not yet finished at this commit | signoff-eco-r1-release, from af269c2 | open |
 | views of 1.1 | built and checked | `make views` and `make views-check` pass: abstract 0 faults, 4 planted faults caught, constraints within 0.06 ps, models within 1.8 ps (SS) and 0.3 ps (FF) of the flat block | commit cf34354 on the database of eco-r1 (the same DEF rebuilt in place) | closed; the 1.0 views were not rebuilt with the new check |
 
 The flow's timer now reads as sign-off's: at the 20 worst ends of
