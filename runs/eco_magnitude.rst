@@ -190,6 +190,12 @@ then printed SIGNOFF PASS (run signoff-eco-r1, with --record):
      - 15,351, 1,279 to 1,280 flops
      - shift simulation passes on all 12
 
+``signoff run --release`` of the same configuration, from commit af269c2
+(the same design files with the rows that signoff-eco-r1 wrote to
+runs/signoff.csv), printed ``SIGNOFF PASS stencil_array-eco: 30 passed``,
+with ``record 20 of 20 items passed`` and nothing pending (run
+signoff-eco-r1-release).
+
 The project's own checks passed on the database of eco-r1 (run by hand in
 the same order as ``make eco-checks``): the except list equals the run's 1,494
 removed cells, the floorplan check (63.4% of the L), the slice check (0 of

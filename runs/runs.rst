@@ -332,3 +332,13 @@ whose flow they match, and say what differed.
      - 0 (routing), DRC and LVS passed
      - 12,660 um2, power 90.1 mW, drop 1.59% / 1.83%
      - eco_magnitude.rst
+   * - signoff-eco-r1-release
+     - af269c2 (database of eco-r1), --release
+     - sign-off of the ECO configuration, SIGNOFF PASS, release bars
+     - +19.9
+     - 0
+     - +7.1 (FF)
+     - n/a
+     - 0 (routing), DRC and LVS passed, record 20 of 20
+     - as signoff-eco-r1
+     - eco_magnitude.rst

@@ -22,7 +22,9 @@ post-processing and decoder cones that the new ones replace. Its own sign-off co
 on the 1.0 layout and the ECO's goals) printed SIGNOFF PASS with 29 checks on
 a clean rebuild of commit dc063a4 (runs eco-r1 and signoff-eco-r1,
 runs/eco_magnitude.rst), and the project's own checks passed on that
-database. The release bars of that configuration are in the table below.
+database. `signoff run --release` of that configuration, from commit
+af269c2 (the same design files with runs/signoff.csv), printed SIGNOFF PASS
+with 30 checks, `record` among them (run signoff-eco-r1-release).
 One clean `make signoff` that rebuilds and signs off both releases in a
 single run has not been made for release 1.1: its two halves were run
 separately (signoff-r1 on a database that every rebuild reproduces byte for
@@ -107,8 +109,8 @@ own.
 | static IR drop per rail | 3% | VDD 1.59%, VSS 1.83% | signoff-eco-r1, ir | closed (estimate) |
 | DRC and LVS | as for 1.0 | DRC 3 of 3 (141 of 703 windows), LVS 7 of 7 | signoff-eco-r1 | closed |
 | power at the workload (TT) | estimate 92 mW | 90.1 mW | signoff-eco-r1, power | measured (estimate) |
-| release bars of the ECO configuration | SIGNOFF PASS, nothing pending | not yet finished at this commit | signoff-eco-r1-release, from af269c2 | open |
-| views of 1.1 | built and checked | `make views` and `make views-check` pass: abstract 0 faults, 4 planted faults caught, constraints within 0.06 ps, models within 1.8 ps (SS) and 0.3 ps (FF) of the flat block | commit cf34354 on the database of eco-r1 (the same DEF rebuilt in place) | closed; the 1.0 views were not rebuilt with the new check |
+| release bars of the ECO configuration | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 30 checks, record 20 of 20, nothing pending | signoff-eco-r1-release, `--release` from af269c2 on the database of eco-r1 | closed |
+| views of 1.1 | built and checked | `make views` and `make views-check` pass: abstract 0 faults, 4 planted faults caught, constraints within 0.06 ps, models within 1.8 ps (SS) and 0.3 ps (FF) of the flat block | commit cf34354 on the database of eco-r1 (the same DEF rebuilt in place) | closed; `make views views-check RELEASE=1.0` also rebuilt and passed the 1.0 views (models within 0.8 ps) |
 
 The flow's timer now reads as sign-off's: at the 20 worst ends of
 signoff-r1 it is 5.3 ps pessimistic at SS setup on average and within 0.7 ps
