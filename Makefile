@@ -237,9 +237,13 @@ ci:
 
 # Sign-off: the whole flow with the hand-off views, the sign-off command, and the project's
 # own checks on the final database, first of release 1.0, then of the release 1.1 ECO on it.
-# SIGNOFF_FLAGS=--record writes runs/signoff.csv from the 1.0 run. The clock tree, repair and
+# Both sign-off runs take the release bars (--release: record and nothing pending) unless
+# SIGNOFF_FLAGS or ECO_SIGNOFF_FLAGS say otherwise; SIGNOFF_FLAGS=--record writes
+# runs/signoff.csv from the 1.0 run instead. The clock tree, repair and
 # hold buffers add about three points of utilization after placement, so the final database
 # is allowed four.
+SIGNOFF_FLAGS ?= --release
+ECO_SIGNOFF_FLAGS ?= --release
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN_NAME)
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/7_final.def --settings flow/settings.tcl --growth 4
@@ -248,7 +252,7 @@ signoff: final
 	scripts/run_bench.sh --netlist $(BUILD_DIR)/7_final.v --four-state reset_traffic
 	scripts/reset_from_unknown.sh --threads $(THREADS)
 	$(MAKE) eco-final eco-equivalence
-	signoff run $(ECO_SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)/$(ECO_NAME)
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 4 $(ECO_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(ECO_NAME)
 	$(MAKE) eco-checks
 
 # The project's own checks on the ECO's final database, the bench and its scripts run from

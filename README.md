@@ -133,7 +133,7 @@ OpenROAD and KLayout, with the ASAP7 platform under `$FLOW_HOME`. Put
 | `make views` | hand-off views of release 1.1 (`RELEASE=1.0` for release 1.0): GDS, abstract LEF, netlists, SPEF, SDC for each mode and corner, Liberty at SS and FF |
 | `make views-check` | the views read back and timed against the block |
 | `make compare_timers COMPARE_SIGNOFF_DIR=...` | the flow's timer against a sign-off run at its worst ends |
-| `make signoff` | the whole flow from a clean checkout, then `signoff run` and the project's own checks, for release 1.0 and then for the ECO of release 1.1 (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv for 1.0) |
+| `make signoff` | the whole flow from a clean checkout, then `signoff run --release` and the project's own checks, for release 1.0 and then for the ECO of release 1.1 (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv for 1.0 in place of the release bars) |
 | `make eco-src` | the frozen sources copied to `build/stencil_array_eco/src` and patched with `eco/` |
 | `make eco-final` ... `make eco-equivalence` | the ECO of release 1.1 on the 1.0 final database, stage by stage, and its proof against the patched RTL |
 | `make eco-checks` | the project's own checks on the ECO's final database |
