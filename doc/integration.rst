@@ -24,7 +24,11 @@ shapes, the M9 supply straps and the place of every cell of release 1.0 are
 unchanged, as the sign-off run of the ECO checked (run signoff-eco-r1, frozen
 ports, pins, pin order, outline and placement). The ports keep their
 function, and every configuration packet that is legal for release 1.0 has
-the same effect in release 1.1. The latencies are unchanged.
+the same effect in release 1.1. The latencies are unchanged. Release 1.1
+is signed off: one ``make signoff`` from a clean checkout of commit 87a7712
+rebuilt both releases and gave SIGNOFF PASS with the release bars for each
+(runs signoff-r2-release and signoff-eco-r2-release, on databases identical
+to those of the figures below).
 
 Every view is renewed. ``make views`` now writes them from the ECO's final
 database into ``build/stencil_array_eco/views/``, and ``make views

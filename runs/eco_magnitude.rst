@@ -207,6 +207,16 @@ timing part of ``make views-check`` passed on the views of the same database
 constraint comparison was made to allow for the two timers' choice of
 reference register (commit dd44200).
 
+Both releases in one run
+------------------------
+
+One ``make signoff`` on a clean checkout of commit 87a7712 rebuilt release
+1.0 and this ECO (run flow-r2, final DEFs byte for byte those of flow-r1 and
+eco-r1), and printed SIGNOFF PASS with the release bars for both
+configurations: 29 checks (signoff-r2-release) and 30 checks
+(signoff-eco-r2-release), nothing pending. The own checks of both levels and
+the equivalence proof passed in the same run (runs/signoff_r2.rst).
+
 Left open or unchecked
 ----------------------
 
@@ -220,9 +230,6 @@ Left open or unchecked
 - The rtl check rests 288 of 48,338 compare points on random cycles; the
   equivalence checker's proof of the final netlist against the patched RTL
   stands beside it.
-- A clean ``make signoff`` of both releases in one run was not made. Release
-  1.0's part is the database of flow-r1, byte for byte, which signoff-r1
-  signed off.
 - ECO cells that join registers far apart (the decoder's magnitude registers
   and the commit logic) sit between them, up to about 100 um from the
   post-processing cones (runs/eco_map.png: added cells red, removed cells

@@ -342,3 +342,33 @@ whose flow they match, and say what differed.
      - 0 (routing), DRC and LVS passed, record 20 of 20
      - as signoff-eco-r1
      - eco_magnitude.rst
+   * - flow-r2
+     - 87a7712, clean checkout, empty build, 8 threads (one ``make signoff`` for both releases)
+     - 1.0 final, then ECO final
+     - +15.0 (1.0), +10.1 (ECO)
+     - 0
+     - +6.8 / +7.0 (FF)
+     - 10 (1.0)
+     - 0 (router)
+     - final DEFs byte for byte those of flow-r1 and eco-r1
+     - signoff_r2.rst
+   * - signoff-r2-release
+     - 87a7712 (database of flow-r2), --release, inside ``make signoff``
+     - sign-off of release 1.0, SIGNOFF PASS, 29 checks, release bars
+     - +22.4
+     - 0
+     - +6.3 (FF)
+     - n/a
+     - 0 (routing), DRC and LVS passed, record 20 of 20
+     - 12,538 um2, power 89.7 mW, drop 1.59% / 1.73%
+     - signoff_r2.rst
+   * - signoff-eco-r2-release
+     - 87a7712 (ECO database of flow-r2), --release, inside the same ``make signoff``
+     - sign-off of release 1.1, SIGNOFF PASS, 30 checks, release bars
+     - +19.9
+     - 0
+     - +7.1 (FF)
+     - n/a
+     - 0 (routing), DRC and LVS passed, frozen 6 of 6, record 20 of 20
+     - 12,660 um2, power 90.1 mW, drop 1.59% / 1.83%
+     - signoff_r2.rst

@@ -18,19 +18,22 @@ the signed-off layout of release 1.0: the RTL and bench changes are patches
 in `eco/`, and the ECO's scripts change the 1.0 final database with no cell
 of release 1.0 moved or resized, apart from the 1,494 cells of the old
 post-processing and decoder cones that the new ones replace. Its own sign-off configuration
-(`signoff/stencil_array_eco.toml`, with the locked limits, a `[frozen]` table
-on the 1.0 layout and the ECO's goals) printed SIGNOFF PASS with 29 checks on
-a clean rebuild of commit dc063a4 (runs eco-r1 and signoff-eco-r1,
-runs/eco_magnitude.rst), and the project's own checks passed on that
-database. `signoff run --release` of that configuration, from commit
-af269c2 (the same design files with runs/signoff.csv), printed SIGNOFF PASS
-with 30 checks, `record` among them (run signoff-eco-r1-release).
-One clean `make signoff` that rebuilds and signs off both releases in a
-single run has not been made for release 1.1: its two halves were run
-separately (signoff-r1 on a database that every rebuild reproduces byte for
-byte, and signoff-eco-r1), so release 1.1 is not yet declared signed off.
+(`signoff/stencil_array_eco.toml`) holds the locked limits, a `[frozen]` table
+on the 1.0 layout and the ECO's goals.
 
-Release 1.0 is signed off at SS and FF. `make signoff` on a clean checkout
+Releases 1.0 and 1.1 are signed off. One `make signoff` on a clean checkout
+of commit 87a7712, with an empty build folder, rebuilt release 1.0 and the
+ECO on it (run flow-r2, 2 hours 29 minutes in all), and printed SIGNOFF
+PASS for both configurations with the release bars: 29 checks for 1.0 (run
+signoff-r2-release) and 30 for 1.1 (run signoff-eco-r2-release), `record`
+20 of 20 in each and nothing pending. The project's own checks passed on
+both databases in the same run, and the equivalence checker proved the
+ECO's netlist EQUIVALENT to the patched RTL (runs/signoff_r2.rst). The two
+final DEFs of that run are byte for byte those of flow-r1 and eco-r1, so the
+figures below, from the earlier runs on the same databases, are its figures
+too.
+
+Release 1.0 was first signed off at SS and FF when `make signoff` on a clean checkout
 of commit 5ed25c6, with an empty build folder, rebuilt the design (run
 flow-r1), ran the whole sign-off command on it and printed SIGNOFF PASS with
 28 checks passed (run signoff-r1, runs/signoff_r1.rst), and the project's
@@ -109,7 +112,8 @@ own.
 | static IR drop per rail | 3% | VDD 1.59%, VSS 1.83% | signoff-eco-r1, ir | closed (estimate) |
 | DRC and LVS | as for 1.0 | DRC 3 of 3 (141 of 703 windows), LVS 7 of 7 | signoff-eco-r1 | closed |
 | power at the workload (TT) | estimate 92 mW | 90.1 mW | signoff-eco-r1, power | measured (estimate) |
-| release bars of the ECO configuration | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 30 checks, record 20 of 20, nothing pending | signoff-eco-r1-release, `--release` from af269c2 on the database of eco-r1 | closed |
+| release bars of the ECO configuration | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 30 checks, record 20 of 20, nothing pending | signoff-eco-r1-release (`--release` from af269c2 on the database of eco-r1), and again signoff-eco-r2-release | closed |
+| one clean `make signoff` signs off both releases | SIGNOFF PASS for both, own checks pass | SIGNOFF PASS with the release bars: 29 checks (1.0) and 30 checks (1.1); own checks of both pass; final DEFs equal to flow-r1's and eco-r1's | flow-r2, signoff-r2-release, signoff-eco-r2-release (commit 87a7712, runs/signoff_r2.rst) | closed |
 | views of 1.1 | built and checked | `make views` and `make views-check` pass: abstract 0 faults, 4 planted faults caught, constraints within 0.06 ps, models within 1.8 ps (SS) and 0.3 ps (FF) of the flat block | commit cf34354 on the database of eco-r1 (the same DEF rebuilt in place) | closed; `make views views-check RELEASE=1.0` also rebuilt and passed the 1.0 views (models within 0.8 ps) |
 
 The flow's timer now reads as sign-off's: at the 20 worst ends of
