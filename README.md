@@ -146,8 +146,8 @@ To rebuild release 1.0, run `make final` (or `make signoff` up to its first
 sign-off run); to rebuild release 1.1, run `make eco-final`, which builds
 release 1.0 first and applies the ECO to it. CI runs `.ci/run`, which checks
 that the tools are there and calls `make ci`, with the bench of release 1.1
-among its checks. On a clean clone of commit af269c2, with an empty home and
-build folder, it passed in 22 minutes.
+among its checks. On a clean clone of commit 49093d7, with an empty home and
+build folder, it passed in 23 minutes.
 
 ## Documents
 
