@@ -14,7 +14,7 @@ run_grade_pnr = mkdir -p $(GRADE_DIR)/reports $(GRADE_DIR)/logs && RESULTS_DIR=$
 	-log $(GRADE_DIR)/logs/$(1).log $(GRADE_FLOW)/$(1).tcl > /dev/null 2>&1 \
 	|| { tail -20 $(GRADE_DIR)/logs/$(1).log; exit 1; }
 
-GRADE_EQ_DIR = $(shell readlink -f build)/$(GRADE_NAME)/eqcheck_$(1)
+GRADE_EQ_DIR = $(shell readlink -f $(dir $(GRADE_BUILD)))/$(notdir $(GRADE_BUILD))/eqcheck_$(1)
 run_grade_equivalence = rm -rf $(call GRADE_EQ_DIR,$(1)) && mkdir -p $(call GRADE_EQ_DIR,$(1))/in \
 	&& cd $(GRADE_SRC) && gatesyn ref --top $(DESIGN_NAME) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out \
 		--threads $(THREADS) -o $(call GRADE_EQ_DIR,$(1))/in/reference.v -f rtl/$(DESIGN_NAME).f > $(GRADE_DIR)/logs/eqcheck_$(1).log 2>&1 \
