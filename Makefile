@@ -22,6 +22,7 @@ SDC_FILE := $(CURDIR)/constraints/$(DESIGN_NAME).func.sdc
 export DESIGN_NAME THREADS PLATFORM_DIR RESULTS_DIR REPORTS_DIR LOG_DIR FLOW_DIR SCRIPTS_DIR RTL_LIST SDC_FILE
 
 include tools/tools.mk
+include tools/grade.mk
 
 .DELETE_ON_ERROR:
 
@@ -214,37 +215,172 @@ $(ECO_DIR)/%.png: $(ECO_DIR)/%.odb $(SCRIPTS_DIR)/layout_image.tcl
 eco-equivalence: $(ECO_DIR)/8_3_eco_final.odb
 	$(call run_eco_equivalence,8_3_eco_final)
 
-# Continuous integration: the sign-off command's function checks, the placed design's early
-# checks and floorplan targets, then the flow through detailed routing and the ECO, with the
-# layout and slack checks, the slice check, the scan shift simulation and the equivalence of
-# the routed netlist
+# Release 1.2: a 1.6 GHz grade of release 1.1 on a new layout from synthesis, in the released
+# outline. Its sources are the frozen ones with the patches of eco/ and then of grade/patches;
+# its flow is the released one with the scripts of grade/flow put over it; its constraints,
+# build folder and stamps are its own, so that nothing the released builds read changes.
+GRADE_NAME := $(DESIGN_NAME)_r12
+GRADE_BUILD ?= build/$(GRADE_NAME)
+GRADE_DIR := $(CURDIR)/$(GRADE_BUILD)
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_FLOW := $(GRADE_DIR)/flow
+GRADE_STAMP_DIR := $(GRADE_DIR)/stamps
+GRADE_PATCHES := $(sort $(wildcard grade/patches/*.patch))
+GRADE_SDC := $(CURDIR)/constraints/$(GRADE_NAME).func.sdc
+
+.PHONY: grade-src grade-synth grade-floorplan grade-place grade-cts grade-route grade-eco grade-final grade-equivalence
+grade-src: $(GRADE_SRC)/patched.sha
+grade-synth: $(GRADE_DIR)/1_synth.v
+grade-floorplan: $(GRADE_DIR)/2_floorplan.odb
+grade-place: $(GRADE_DIR)/3_place.odb $(GRADE_DIR)/3_place.png
+grade-cts: $(GRADE_DIR)/4_cts.odb
+grade-route: $(GRADE_DIR)/5_route.odb
+grade-eco: $(GRADE_DIR)/6_eco.odb
+grade-final: $(GRADE_DIR)/7_final.gds $(GRADE_DIR)/7_final.png
+
+# Patch a copy of the frozen sources with both releases' patches
+$(GRADE_STAMP_DIR)/src.sha: $(ECO_PATCHES) $(GRADE_PATCHES) $(ECO_FROZEN) FORCE
+	$(call stamp,true)
+
+$(GRADE_SRC)/patched.sha: $(GRADE_STAMP_DIR)/src.sha
+	rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
+	cp -r rtl tb model tests scripts tools design.json $(GRADE_SRC)/
+	for patch in $(ECO_PATCHES) $(GRADE_PATCHES); do patch -p1 -s -d $(GRADE_SRC) < $$patch || exit 1; done
+	cd $(GRADE_SRC) && sha256sum rtl/* > patched.sha
+
+# Assemble the grade's flow: its own scripts where it has them, else the released ones. The
+# released settings stay beside the grade's, which read them first.
+$(GRADE_FLOW)/released_settings.tcl: $(FLOW_DIR)/settings.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(GRADE_FLOW)/%.tcl: grade/flow/%.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(GRADE_FLOW)/%.tcl: $(FLOW_DIR)/%.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Synthesize the patched RTL at the grade's clock
+$(GRADE_STAMP_DIR)/1_synth.sha: $(GRADE_SRC)/patched.sha $(GRADE_SDC) tools/synth.tcl tools/grade.mk FORCE
+	$(call stamp,$(SYNTH_VERSION))
+
+$(GRADE_DIR)/1_synth.v: $(GRADE_STAMP_DIR)/1_synth.sha
+	$(RUN_GRADE_SYNTH)
+
+# Layout stages, each from the database of the one before
+GRADE_COMMON := $(addprefix $(GRADE_FLOW)/,settings.tcl released_settings.tcl) $(GRADE_SDC) $(POST_SDC_TCL) tools/grade.mk
+
+$(GRADE_STAMP_DIR)/2_floorplan.sha: $(GRADE_DIR)/1_synth.v $(GRADE_COMMON) \
+		$(addprefix $(GRADE_FLOW)/,2_floorplan.tcl floorplan_outline.tcl macros.tcl pins.tcl released_pins.tcl pdn.tcl scan_replace.tcl) FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(GRADE_STAMP_DIR)/3_place.sha: $(GRADE_DIR)/2_floorplan.odb $(GRADE_COMMON) \
+		$(addprefix $(GRADE_FLOW)/,3_place.tcl slice_place.tcl scan_stitch.tcl) FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(GRADE_STAMP_DIR)/4_cts.sha: $(GRADE_DIR)/3_place.odb $(GRADE_COMMON) $(GRADE_FLOW)/4_cts.tcl FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(GRADE_STAMP_DIR)/5_route.sha: $(GRADE_DIR)/4_cts.odb $(GRADE_COMMON) $(GRADE_FLOW)/5_route.tcl $(PRE_DETAIL_ROUTE_TCL) FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(GRADE_STAMP_DIR)/6_eco.sha: $(GRADE_DIR)/5_route.odb $(GRADE_COMMON) $(GRADE_FLOW)/6_eco.tcl FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(GRADE_STAMP_DIR)/7_final.sha: $(GRADE_DIR)/6_eco.odb $(GRADE_COMMON) $(GRADE_FLOW)/7_final.tcl FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(GRADE_DIR)/%.odb: $(GRADE_STAMP_DIR)/%.sha
+	$(call run_grade_pnr,$*)
+
+$(GRADE_DIR)/7_final.gds: $(GRADE_DIR)/7_final.odb $(SCRIPTS_DIR)/merge_gds.py
+	klayout -zz -rd def=$(GRADE_DIR)/7_final.def -rd gds=$@ -rd platform=$(PLATFORM_DIR) \
+		-r $(SCRIPTS_DIR)/merge_gds.py > $(GRADE_DIR)/logs/7_final_gds.log 2>&1 \
+		|| { tail -20 $(GRADE_DIR)/logs/7_final_gds.log; exit 1; }
+
+$(GRADE_DIR)/%.png: $(GRADE_DIR)/%.odb $(SCRIPTS_DIR)/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(GRADE_DIR)/$*.def IMAGE_PNG=$@ \
+		openroad -threads $(THREADS) -no_splash -no_init -exit $(SCRIPTS_DIR)/layout_image.tcl \
+		> $(GRADE_DIR)/logs/$*_image.log 2>&1 || { tail -20 $(GRADE_DIR)/logs/$*_image.log; exit 1; }
+
+# Check that the committed pin table is that of the built release 1.1 final layout
+.PHONY: grade-pins
+grade-pins: $(ECO_DIR)/8_3_eco_final.odb
+	python3 scripts/released_pins.py $(ECO_DIR)/8_3_eco_final.def --out $(GRADE_DIR)/released_pins.tcl
+	cmp grade/flow/released_pins.tcl $(GRADE_DIR)/released_pins.tcl
+
+# Equivalence of a grade stage's netlist with the grade's RTL, by default the final one
+GRADE_EQ_STAGE ?= 7_final
+grade-equivalence: $(GRADE_DIR)/$(GRADE_EQ_STAGE).odb
+	$(call run_grade_equivalence,$(GRADE_EQ_STAGE))
+
+# Released layouts: a rebuild of release 1.0 or 1.1 must give the final layout of flow-r1 or
+# eco-r1 byte for byte (and, in CI, release 1.0's routed layout before its last stage)
+RELEASED_DIGESTS := signoff/released_layouts.md5
+released_check = grep -F ' $(1)' $(RELEASED_DIGESTS) | md5sum --check --strict -
+
+.PHONY: released-check-1.0 released-check-1.1 released-check-routed
+released-check-1.0: $(RESULTS_DIR)/7_final.odb
+	$(call released_check,build/$(DESIGN_NAME)/7_final.def)
+
+released-check-1.1: $(ECO_DIR)/8_3_eco_final.odb
+	$(call released_check,build/$(ECO_NAME)/8_3_eco_final.def)
+
+released-check-routed: $(RESULTS_DIR)/6_eco.odb
+	$(call released_check,build/$(DESIGN_NAME)/6_eco.def)
+
+# Continuous integration: the sign-off command's function checks of the three configurations,
+# the placed designs' early checks and floorplan targets, then release 1.0 through detailed
+# routing and the repair after it, with its digest, and release 1.2 through the same stages
+# beside it, each with the layout and slack checks, the slice check and the equivalence of the
+# routed netlist, and the scan shift simulation of release 1.0
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 ECO_SIGNOFF_CONFIG := signoff/$(ECO_NAME).toml
+GRADE_SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
 SIGNOFF_OUT := build/signoff
+.PHONY: ci-released ci-grade
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_function
-	$(MAKE) eco-src
+	$(MAKE) eco-src grade-src
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci_eco_function
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci_grade_function
 	scripts/reset_from_unknown.sh --threads $(THREADS)
+	$(MAKE) -j 2 ci-released ci-grade
+
+ci-released:
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out $(SIGNOFF_OUT)/ci_early
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/3_place.def --settings flow/settings.tcl
-	$(MAKE) eco
-	signoff run $(SIGNOFF_CONFIG) -D stage=6_eco --only placement,macros,grid,routing,slack -j $(THREADS) --out $(SIGNOFF_OUT)/ci_layout
+	$(MAKE) eco released-check-routed
+	signoff run $(SIGNOFF_CONFIG) -D stage=6_eco --only placement,macros,grid,routing,slack -j 4 --out $(SIGNOFF_OUT)/ci_layout
 	python3 scripts/check_slices.py $(BUILD_DIR)/slice_sites.txt $(BUILD_DIR)/6_eco.def
-	python3 scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/6_eco.v --chains $(BUILD_DIR)/scan_chains.txt --work build/scan_shift --threads $(THREADS)
+	python3 scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/6_eco.v --chains $(BUILD_DIR)/scan_chains.txt --work build/scan_shift --threads 4
 	$(MAKE) equivalence EQ_STAGE=6_eco
 
+ci-grade:
+	$(MAKE) grade-place
+	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_BUILD)/3_place.def --out $(SIGNOFF_OUT)/ci_grade_early
+	python3 scripts/check_floorplan.py $(GRADE_BUILD)/3_place.def --settings $(GRADE_FLOW)/released_settings.tcl --settings grade/flow/settings.tcl
+	$(MAKE) grade-eco
+	signoff run $(GRADE_SIGNOFF_CONFIG) -D stage=6_eco --only placement,macros,grid,routing,slack -j 4 --out $(SIGNOFF_OUT)/ci_grade_layout
+	python3 scripts/check_slices.py $(GRADE_BUILD)/slice_sites.txt $(GRADE_BUILD)/6_eco.def
+	$(MAKE) grade-equivalence GRADE_EQ_STAGE=6_eco
+
 # Sign-off: the whole flow with the hand-off views, the sign-off command, and the project's
-# own checks on the final database, first of release 1.0, then of the release 1.1 ECO on it.
-# Both sign-off runs take the release bars (--release: record and nothing pending) unless
-# SIGNOFF_FLAGS or ECO_SIGNOFF_FLAGS say otherwise; SIGNOFF_FLAGS=--record writes
-# runs/signoff.csv from the 1.0 run instead. The clock tree, repair and
-# hold buffers add about three points of utilization after placement, so the final database
-# is allowed four.
+# own checks on the final database, first of release 1.0, then of the release 1.1 ECO on it,
+# then of release 1.2. Each released final layout is checked against its digest before it is
+# signed off, and release 1.1's before release 1.2 is compared with it. All three sign-off runs
+# take the release bars (--release: record and nothing pending) unless SIGNOFF_FLAGS,
+# ECO_SIGNOFF_FLAGS or GRADE_SIGNOFF_FLAGS say otherwise; SIGNOFF_FLAGS=--record writes
+# runs/signoff.csv from the 1.0 run instead. The clock tree, repair and hold buffers add about
+# three points of utilization after placement, so the final database is allowed four.
 SIGNOFF_FLAGS ?= --release
 ECO_SIGNOFF_FLAGS ?= --release
+GRADE_SIGNOFF_FLAGS ?= --release
 signoff: final
+	$(MAKE) released-check-1.0
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN_NAME)
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/7_final.def --settings flow/settings.tcl --growth 4
 	python3 scripts/check_slices.py $(BUILD_DIR)/slice_sites.txt $(BUILD_DIR)/7_final.def
@@ -252,8 +388,12 @@ signoff: final
 	scripts/run_bench.sh --netlist $(BUILD_DIR)/7_final.v --four-state reset_traffic
 	scripts/reset_from_unknown.sh --threads $(THREADS)
 	$(MAKE) eco-final eco-equivalence
+	$(MAKE) released-check-1.1
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 4 $(ECO_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(ECO_NAME)
 	$(MAKE) eco-checks
+	$(MAKE) grade-pins grade-final grade-equivalence
+	signoff run $(GRADE_SIGNOFF_CONFIG) -j 4 $(GRADE_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(GRADE_NAME)
+	$(MAKE) grade-checks
 
 # The project's own checks on the ECO's final database, the bench and its scripts run from
 # the patched copy
@@ -265,6 +405,16 @@ eco-checks: $(ECO_DIR)/8_3_eco_final.odb
 	python3 scripts/scan_shift_sim.py --netlist $(ECO_DIR)/8_3_eco_final.v --chains $(ECO_DIR)/scan_chains.txt --work build/eco_scan_shift --threads $(THREADS)
 	cd $(ECO_SRC) && scripts/run_bench.sh --netlist $(ECO_DIR)/8_3_eco_final.v --four-state reset_traffic
 	cd $(ECO_SRC) && scripts/reset_from_unknown.sh --threads $(THREADS)
+
+# The project's own checks on release 1.2's final database, the bench and its scripts run from
+# its patched copy, and its functional-mode report of clock-gate enables and scan outputs
+.PHONY: grade-checks
+grade-checks: $(GRADE_DIR)/7_final.odb
+	python3 scripts/check_floorplan.py $(GRADE_DIR)/7_final.def --settings $(GRADE_FLOW)/released_settings.tcl --settings grade/flow/settings.tcl --growth 4
+	python3 scripts/check_slices.py $(GRADE_DIR)/slice_sites.txt $(GRADE_DIR)/7_final.def
+	python3 scripts/scan_shift_sim.py --netlist $(GRADE_DIR)/7_final.v --chains $(GRADE_DIR)/scan_chains.txt --work $(GRADE_BUILD)/scan_shift --threads $(THREADS)
+	cd $(GRADE_SRC) && scripts/run_bench.sh --netlist $(GRADE_DIR)/7_final.v --four-state reset_traffic
+	cd $(GRADE_SRC) && scripts/reset_from_unknown.sh --threads $(THREADS)
 
 clean:
 	rm -rf $(BUILD_DIR)
