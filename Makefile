@@ -91,11 +91,17 @@ $(RESULTS_DIR)/%.png: $(RESULTS_DIR)/%.odb $(SCRIPTS_DIR)/layout_image.tcl
 
 # Hand-off views: abstract, netlists, parasitics, constraints for each mode and corner, timing
 # models and layout, all from the final database of release 1.1, the ECO's, or with
-# RELEASE=1.0 from the final database of release 1.0. VIEWS_DB names another database.
+# RELEASE=1.0 or 1.2 from the final database of that release, whose functional constraints
+# they take. VIEWS_DB names another database.
 RELEASE ?= 1.1
+VIEWS_SDC := $(SDC_FILE)
 ifeq ($(RELEASE),1.0)
 VIEWS_RESULTS := $(RESULTS_DIR)
 VIEWS_STAGE := 7_final
+else ifeq ($(RELEASE),1.2)
+VIEWS_RESULTS := $(CURDIR)/$(or $(GRADE_BUILD),build/$(DESIGN_NAME)_r12)
+VIEWS_STAGE := 7_final
+VIEWS_SDC := $(CURDIR)/constraints/$(DESIGN_NAME)_r12.func.sdc
 else
 VIEWS_RESULTS := $(ECO_DIR)
 VIEWS_STAGE := 8_3_eco_final
@@ -108,13 +114,13 @@ views: $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .v _pg.v .spef .gds _ss.lib 
 
 $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .v _pg.v .spef) &: $(VIEWS_DB) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/settings.tcl
 	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
-	$(call run_views,physical)
+	SDC_FILE=$(VIEWS_SDC) $(call run_views,physical)
 
-$(VIEWS_DIR)/$(DESIGN_NAME).%.sdc: $(VIEWS_DIR)/$(DESIGN_NAME).spef $(wildcard constraints/$(DESIGN_NAME).*.sdc)
-	$(call run_views,constraints,$(basename $*),$(if $(filter %.ss,$*),slow,fast))
+$(VIEWS_DIR)/$(DESIGN_NAME).%.sdc: $(VIEWS_DIR)/$(DESIGN_NAME).spef $(wildcard constraints/$(DESIGN_NAME).*.sdc) $(VIEWS_SDC)
+	SDC_FILE=$(VIEWS_SDC) $(call run_views,constraints,$(basename $*),$(if $(filter %.ss,$*),slow,fast))
 
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME).func.%.sdc
-	$(call run_views,model,,$(if $(filter ss,$*),slow,fast))
+	SDC_FILE=$(VIEWS_SDC) $(call run_views,model,,$(if $(filter ss,$*),slow,fast))
 
 $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(VIEWS_RESULTS)/$(VIEWS_STAGE).gds
 	@mkdir -p $(VIEWS_DIR)
@@ -126,7 +132,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(VIEWS_RESULTS)/$(VIEWS_STAGE).gds
 .PHONY: views-check
 views-check: views
 	python3 $(SCRIPTS_DIR)/check_views.py all --views $(VIEWS_DIR) --def $(VIEWS_RESULTS)/$(VIEWS_STAGE).def \
-		--work $(VIEWS_CHECK_DIR) --threads $(THREADS)
+		--work $(VIEWS_CHECK_DIR) --threads $(THREADS) --func-sdc $(VIEWS_SDC)
 
 # Equivalence of a stage's netlist with the RTL, by default the final one
 EQ_STAGE ?= 7_final
@@ -249,17 +255,21 @@ $(GRADE_SRC)/patched.sha: $(GRADE_STAMP_DIR)/src.sha
 	cd $(GRADE_SRC) && sha256sum rtl/* > patched.sha
 
 # Assemble the grade's flow: its own scripts where it has them, else the released ones. The
-# released settings stay beside the grade's, which read them first.
+# released settings stay beside the grade's, which read them first. The list of the grade's
+# own scripts is part of every copy's prerequisites, so that a script dropped from grade/flow
+# gives way to the released one.
+GRADE_OVERLAY := $(sort $(wildcard grade/flow/*.tcl))
+$(GRADE_FLOW)/overlay.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(GRADE_OVERLAY) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(GRADE_FLOW)/released_settings.tcl: $(FLOW_DIR)/settings.tcl
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(GRADE_FLOW)/%.tcl: grade/flow/%.tcl
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(GRADE_FLOW)/%.tcl: $(FLOW_DIR)/%.tcl
-	@mkdir -p $(@D)
+.SECONDEXPANSION:
+$(GRADE_FLOW)/%.tcl: $$(firstword $$(wildcard grade/flow/$$*.tcl) $(FLOW_DIR)/$$*.tcl) $(GRADE_FLOW)/overlay.txt
 	cp $< $@
 
 # Synthesize the patched RTL at the grade's clock
@@ -273,7 +283,7 @@ $(GRADE_DIR)/1_synth.v: $(GRADE_STAMP_DIR)/1_synth.sha
 GRADE_COMMON := $(addprefix $(GRADE_FLOW)/,settings.tcl released_settings.tcl) $(GRADE_SDC) $(POST_SDC_TCL) tools/grade.mk
 
 $(GRADE_STAMP_DIR)/2_floorplan.sha: $(GRADE_DIR)/1_synth.v $(GRADE_COMMON) \
-		$(addprefix $(GRADE_FLOW)/,2_floorplan.tcl floorplan_outline.tcl macros.tcl pins.tcl released_pins.tcl pdn.tcl scan_replace.tcl) FORCE
+		$(addprefix $(GRADE_FLOW)/,2_floorplan.tcl floorplan_outline.tcl macros.tcl pins.tcl released_layout.tcl pdn.tcl scan_replace.tcl) FORCE
 	$(call stamp,$(PNR_VERSION))
 
 $(GRADE_STAMP_DIR)/3_place.sha: $(GRADE_DIR)/2_floorplan.odb $(GRADE_COMMON) \
@@ -305,11 +315,12 @@ $(GRADE_DIR)/%.png: $(GRADE_DIR)/%.odb $(SCRIPTS_DIR)/layout_image.tcl
 		openroad -threads $(THREADS) -no_splash -no_init -exit $(SCRIPTS_DIR)/layout_image.tcl \
 		> $(GRADE_DIR)/logs/$*_image.log 2>&1 || { tail -20 $(GRADE_DIR)/logs/$*_image.log; exit 1; }
 
-# Check that the committed pin table is that of the built release 1.1 final layout
-.PHONY: grade-pins
-grade-pins: $(ECO_DIR)/8_3_eco_final.odb
-	python3 scripts/released_pins.py $(ECO_DIR)/8_3_eco_final.def --out $(GRADE_DIR)/released_pins.tcl
-	cmp grade/flow/released_pins.tcl $(GRADE_DIR)/released_pins.tcl
+# Check that the committed outline and pin table are those of the built release 1.1 final layout
+.PHONY: grade-released
+grade-released: $(ECO_DIR)/8_3_eco_final.odb
+	@mkdir -p $(GRADE_DIR)
+	python3 scripts/released_layout.py $(ECO_DIR)/8_3_eco_final.def --out $(GRADE_DIR)/released_layout.tcl
+	cmp grade/flow/released_layout.tcl $(GRADE_DIR)/released_layout.tcl
 
 # Equivalence of a grade stage's netlist with the grade's RTL, by default the final one
 GRADE_EQ_STAGE ?= 7_final
@@ -333,9 +344,10 @@ released-check-routed: $(RESULTS_DIR)/6_eco.odb
 
 # Continuous integration: the sign-off command's function checks of the three configurations,
 # the placed designs' early checks and floorplan targets, then release 1.0 through detailed
-# routing and the repair after it, with its digest, and release 1.2 through the same stages
-# beside it, each with the layout and slack checks, the slice check and the equivalence of the
-# routed netlist, and the scan shift simulation of release 1.0
+# routing and the repair after it, with its digest, then its final layout and the ECO of
+# release 1.1 with their digests; release 1.2 goes through the same stages beside it, each with
+# the layout and slack checks, the slice check and the equivalence of the routed netlist, and
+# the scan shift simulation of release 1.0
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 ECO_SIGNOFF_CONFIG := signoff/$(ECO_NAME).toml
 GRADE_SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
@@ -358,11 +370,12 @@ ci-released:
 	python3 scripts/check_slices.py $(BUILD_DIR)/slice_sites.txt $(BUILD_DIR)/6_eco.def
 	python3 scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/6_eco.v --chains $(BUILD_DIR)/scan_chains.txt --work build/scan_shift --threads 4
 	$(MAKE) equivalence EQ_STAGE=6_eco
+	$(MAKE) released-check-1.0 released-check-1.1
 
 ci-grade:
 	$(MAKE) grade-place
 	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_BUILD)/3_place.def --out $(SIGNOFF_OUT)/ci_grade_early
-	python3 scripts/check_floorplan.py $(GRADE_BUILD)/3_place.def --settings $(GRADE_FLOW)/released_settings.tcl --settings grade/flow/settings.tcl
+	python3 scripts/check_floorplan.py $(GRADE_BUILD)/3_place.def --settings $(GRADE_FLOW)/released_settings.tcl
 	$(MAKE) grade-eco
 	signoff run $(GRADE_SIGNOFF_CONFIG) -D stage=6_eco --only placement,macros,grid,routing,slack -j 4 --out $(SIGNOFF_OUT)/ci_grade_layout
 	python3 scripts/check_slices.py $(GRADE_BUILD)/slice_sites.txt $(GRADE_BUILD)/6_eco.def
@@ -391,8 +404,9 @@ signoff: final
 	$(MAKE) released-check-1.1
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 4 $(ECO_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(ECO_NAME)
 	$(MAKE) eco-checks
-	$(MAKE) grade-pins grade-final grade-equivalence
+	$(MAKE) grade-released grade-final grade-equivalence
 	signoff run $(GRADE_SIGNOFF_CONFIG) -j 4 $(GRADE_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(GRADE_NAME)
+	python3 scripts/check_rail_drop.py $(SIGNOFF_OUT)/$(GRADE_NAME) --limit VDD=1.59 --limit VSS=1.83
 	$(MAKE) grade-checks
 
 # The project's own checks on the ECO's final database, the bench and its scripts run from
@@ -410,7 +424,7 @@ eco-checks: $(ECO_DIR)/8_3_eco_final.odb
 # its patched copy, and its functional-mode report of clock-gate enables and scan outputs
 .PHONY: grade-checks
 grade-checks: $(GRADE_DIR)/7_final.odb
-	python3 scripts/check_floorplan.py $(GRADE_DIR)/7_final.def --settings $(GRADE_FLOW)/released_settings.tcl --settings grade/flow/settings.tcl --growth 4
+	python3 scripts/check_floorplan.py $(GRADE_DIR)/7_final.def --settings $(GRADE_FLOW)/released_settings.tcl --growth 4
 	python3 scripts/check_slices.py $(GRADE_DIR)/slice_sites.txt $(GRADE_DIR)/7_final.def
 	python3 scripts/scan_shift_sim.py --netlist $(GRADE_DIR)/7_final.v --chains $(GRADE_DIR)/scan_chains.txt --work $(GRADE_BUILD)/scan_shift --threads $(THREADS)
 	cd $(GRADE_SRC) && scripts/run_bench.sh --netlist $(GRADE_DIR)/7_final.v --four-state reset_traffic

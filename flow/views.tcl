@@ -126,7 +126,8 @@ if {$step eq "physical"} {
     set mode $::env(VIEWS_MODE)
     read_spef $views/$design.spef
     set ::clock_tree_built 1
-    read_sdc [file dirname $::env(SDC_FILE)]/$design.$mode.sdc
+    set mode_sdc [expr {$mode eq "func" ? $::env(SDC_FILE) : "[file dirname $::env(SDC_FILE)]/$design.$mode.sdc"}]
+    read_sdc $mode_sdc
     set_propagated_clock [all_clocks]
 
     # Apply the flow's settings after the constraints, which time the block as sign-off does
@@ -153,7 +154,7 @@ if {$step eq "physical"} {
     set text [list \
         "# Stencil array, $mode mode at [dict get {ss {SS 0.63 V 100 C} ff {FF 0.77 V 0 C}} $tag]" \
         "#" \
-        "# Written by flow/views.tcl from constraints/$design.$mode.sdc on the routed database." \
+        "# Written by flow/views.tcl from constraints/[file tail $mode_sdc] on the routed database." \
         "# Port delays count from the clock edge at the core_clk port. Each is the budget plus the" \
         "# clock arrival at the register nearest the tree's mean ($reference_name)," \
         [format "# late (%.1f ps) for -max and early (%.1f ps) for -min; the mean is %.1f ps." $late $early $mean] \

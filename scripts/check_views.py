@@ -468,7 +468,7 @@ def reference_shift(path, direction, side):
     return late if side == "max" else -early
 
 
-def check_timing(views, work, env, threads):
+def check_timing(views, work, env, threads, func_sdc):
     work.mkdir(parents=True, exist_ok=True)
     wrapper = work / f"{DESIGN}_wrapper.v"
     write_wrapper(views / f"{DESIGN}.v", wrapper)
@@ -477,7 +477,8 @@ def check_timing(views, work, env, threads):
     for corner, tag in CORNERS.items():
         for mode in ("func", "shift"):
             reference = handoff_reference(views / f"{DESIGN}.{mode}.{tag}.sdc")
-            jobs.append((f"flat_{mode}_{tag}_project", "flat", corner, ROOT / "constraints" / f"{DESIGN}.{mode}.sdc",
+            project_sdc = func_sdc if mode == "func" else ROOT / "constraints" / f"{DESIGN}.{mode}.sdc"
+            jobs.append((f"flat_{mode}_{tag}_project", "flat", corner, project_sdc,
                          dict(flat, CHECK_REFERENCE=reference)))
             jobs.append((f"flat_{mode}_{tag}_views", "flat", corner, views / f"{DESIGN}.{mode}.{tag}.sdc", flat))
         model = {"CHECK_LEF": str(views / f"{DESIGN}.lef"), "CHECK_MODEL": str(views / f"{DESIGN}_{tag}.lib"),
@@ -747,6 +748,8 @@ def main():
     parser.add_argument("--run", default=None, help="run name for the generated text")
     parser.add_argument("--record", type=Path, help="run record whose generated section is renewed")
     parser.add_argument("--integration", type=Path, help="integration notes whose pin table is renewed")
+    parser.add_argument("--func-sdc", type=Path, default=ROOT / "constraints" / f"{DESIGN}.func.sdc",
+                        help="the project's functional-mode constraints that the block was built with")
     options = parser.parse_args()
 
     for tool in ("openroad",):
@@ -820,7 +823,7 @@ def main():
             if not path.exists():
                 say(f"FAIL: {path} is missing")
                 return 1
-        faults, comparisons = check_timing(options.views, options.work, env, options.threads)
+        faults, comparisons = check_timing(options.views, options.work, env, options.threads, options.func_sdc)
         for fault in faults:
             say(f"FAULT {fault}")
         for comparison in comparisons:

@@ -1,11 +1,14 @@
 # Release 1.2 L-shaped outline
 
-# Take die, notch and core inset from the released layout. The released flow sized them from
-# the synthesized area at 62 %, which a larger netlist would round up to a taller box.
-set die_width $released_die_width
-set die_height $released_die_height
-set notch_x $released_notch_x
-set notch_y $released_notch_y
+# Take die and notch from the release 1.1 layout. The released flow sized them from the
+# synthesized area at 62 %, which a larger netlist would round up to a taller box.
+source $::env(FLOW_DIR)/released_layout.tcl
+set xs [lmap {x y} $released_outline { set x }]
+set ys [lmap {x y} $released_outline { set y }]
+set die_width [tcl::mathfunc::max {*}$xs]
+set die_height [tcl::mathfunc::max {*}$ys]
+set notch_x [lindex [lsort -real -unique $xs] 1]
+set notch_y [lindex [lsort -real -unique $ys] 1]
 
 # Sum the standard cells at the area of their scan twins, for the report
 set block [ord::get_db_block]

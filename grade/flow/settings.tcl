@@ -3,12 +3,6 @@
 # Start from the released settings, which the grade changes only where named below
 source $::env(FLOW_DIR)/released_settings.tcl
 
-# Outline and core of the released layout, never sized from synthesis
-set released_die_width 362.880
-set released_die_height 181.440
-set released_notch_x 235.872
-set released_notch_y 99.360
-
 # Pipeline edge of a register, from the specification's pipeline table; control registers
 # and macros have none
 proc pipeline_edge {family} {
@@ -86,36 +80,48 @@ proc report_path_classes {stage} {
 }
 
 # Report the functional-mode slack into every clock-gate enable and out of every scan output,
-# setup at the slow corner and hold at the fast one, with the worst of each
+# setup at the slow corner and hold at the fast one, with scan_en held at 0 for the report.
+# At the final stage a negative or untimed end stops the flow.
 proc report_gates_and_scan_outputs {stage} {
     global reports
+    set_case_analysis 0 [get_ports scan_en]
     set report [open $reports/${stage}_gates_scan_out.rpt w]
     set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]
-    set groups [list "clock-gate enables" $gate_enables "scan outputs" [get_ports {scan_out[*]}]]
-    foreach {label ends} $groups {
+    set failures {}
+    foreach {label ends} [list "clock-gate enables" $gate_enables "scan outputs" [get_ports {scan_out[*]}]] {
+        if {![llength $ends]} {
+            lappend failures "no $label found"
+        }
         foreach {corner delay} {slow max fast min} {
             set worst ""
             foreach end $ends {
                 set paths [find_timing_paths -to $end -path_delay $delay -corner $corner]
                 if {![llength $paths]} {
                     puts $report [format "%-18s %-4s %-60s untimed" $label $corner [get_full_name $end]]
-                    set worst untimed
+                    lappend failures "[get_full_name $end] untimed at $corner"
                     continue
                 }
                 set slack [get_property [lindex $paths 0] slack]
                 puts $report [format "%-18s %-4s %-60s %8.1f ps" $label $corner [get_full_name $end] $slack]
-                if {$worst ne "untimed" && ($worst eq "" || $slack < $worst)} {
+                if {$worst eq "" || $slack < $worst} {
                     set worst $slack
                 }
             }
-            set summary [format "%s: %s, %d ends, worst %s slack at %s %s" $stage $label [llength $ends] \
-                [expr {$delay eq "max" ? "setup" : "hold"}] $corner \
-                [expr {[string is double -strict $worst] ? [format "%.1f ps" $worst] : $worst}]]
+            set check [expr {$delay eq "max" ? "setup" : "hold"}]
+            if {$worst ne "" && $worst < 0} {
+                lappend failures [format "%s %s at %s %.1f ps" $label $check $corner $worst]
+            }
+            set summary [format "%s: %s, %d ends, worst %s slack at %s %s" $stage $label [llength $ends] $check $corner \
+                [expr {$worst eq "" ? "none" : [format "%.1f ps" $worst]}]]
             puts $report $summary
             puts $summary
         }
     }
     close $report
+    unset_case_analysis [get_ports scan_en]
+    if {[llength $failures] && $stage eq "7_final"} {
+        error "$stage: functional-mode check of clock-gate enables and scan outputs failed: [join $failures {; }]"
+    }
 }
 
 # Report each stage as released, then its path classes, and at the end the gates and scan outputs
