@@ -406,8 +406,8 @@ signoff: final
 	$(MAKE) eco-checks
 	$(MAKE) grade-released grade-final grade-equivalence
 	signoff run $(GRADE_SIGNOFF_CONFIG) -j 4 $(GRADE_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(GRADE_NAME)
-	python3 scripts/check_rail_drop.py $(SIGNOFF_OUT)/$(GRADE_NAME) --limit VDD=1.59 --limit VSS=1.83
 	$(MAKE) grade-checks
+	python3 scripts/check_rail_drop.py $(SIGNOFF_OUT)/$(GRADE_NAME) --limit VDD=1.59 --limit VSS=1.83
 
 # The project's own checks on the ECO's final database, the bench and its scripts run from
 # the patched copy
