@@ -364,3 +364,45 @@ cells, and places the new cells in the freed and free sites beside the logic
 they join, with every cell of release 1.0 locked. The new flops join the
 scan chains and are clocked from the leaf of the nearest register behind the
 same clock gate. Repair works only on the ECO's cells and nets.
+
+Release 1.2: the 625 ps grade
+-----------------------------
+
+Release 1.2 has the function of release 1.1 and exactly its cycle behaviour
+at the ports, laid out anew from synthesis for core_clk at 625 ps (1.6 GHz).
+The latencies stay 12 and 14 cycles, and no register was added. It keeps the
+released outline, pins, pin order and M9 straps, which the grade's flow reads
+from the release 1.1 layout, so the parent places it in the same hole.
+
+=====================================  =============  =============
+Budget                                 Release 1.1    Release 1.2
+=====================================  =============  =============
+period, functional mode                680 ps         625 ps
+setup uncertainty, OCV                 20 ps, 5%      20 ps, 5%
+input delay (streams, reset)           270 ps         270 ps
+left after an input                    410 ps         355 ps
+output delay (streams)                 340 ps         340 ps
+left before an output                  340 ps         285 ps
+SRAM read, typical view + 10%          240 ps         240 ps
+left after the SRAM read               420 ps         365 ps
+static drop, VDD / VSS                 1.59 / 1.83%   at most 1.59 / 1.83%
+SLVT share of cells                    at most 28%    at most 28%
+=====================================  =============  =============
+
+The port delays stay in ps because the neighbours' own delays do not shrink
+with this block's clock. The register-to-register budget is 605 ps after the
+setup uncertainty. The SRAM read budget is the period less the uncertainty
+and the derated read, which the wire, the unpack multiplexers and the window
+registers' setup share.
+
+The grade starts at 62.6% utilization over the L (cells at their scan
+twins' area and the macros), inside the floorplan check's 62 +/- 2%, and the
+flow may add four points after placement. Every stage's position in the
+outline is that of release 1.0. The SRAM grid joins the M5 straps over each
+SRAM to every sixteenth M8 strap (8.64 um apart) instead of every eighth,
+which gives M6 more tracks over the columns. An SRAM draws about 1 mW, so
+its stacks carry little current.
+
+The clock tree is built as for release 1.0. In run r12-c2 the mean register
+arrival is 343.2 ps at SS and 202.4 ps at FF, and the port registers lie
+within 23.6 ps (SS) and 9.4 ps (FF) of it.

@@ -372,3 +372,83 @@ whose flow they match, and say what differed.
      - 0 (routing), DRC and LVS passed, frozen 6 of 6, record 20 of 20
      - 12,660 um2, power 90.1 mW, drop 1.59% / 1.83%
      - signoff_r2.rst
+   * - r12-base
+     - 76fb393 before the pin table (release 1.2, 1.1 RTL unchanged at 625 ps)
+     - final
+     - +13.4 (placed +28.1, CTS +7.4)
+     - 0
+     - +7.5
+     - 15 / 13
+     - 0
+     - 83,732 cells, 13,010 um2, 9.4%
+     - grade_r12.rst
+   * - signoff-r12-base
+     - sign-off of r12-base (run on its database during the closure)
+     - sign-off, frozen pins and pin order failed (80 output pins moved)
+     - +20.2
+     - 0
+     - +7.3 (FF)
+     - n/a
+     - DRC and LVS passed, routing 0
+     - drop 1.48% / 1.80%, power 99.5 mW
+     - grade_r12.rst
+   * - r12-a1
+     - pin table, router given all its rounds (working tree after 76fb393)
+     - final
+     - +10.1
+     - 0
+     - +7.0
+     - 24 / 16
+     - 0
+     - 83,448 cells, 13,049 um2, 8.8%
+     - grade_r12.rst
+   * - r12-a3
+     - a1 with a free site each side of AO32x1 and FAx1
+     - detailed route
+     - +8.6
+     - 0
+     - +6.6
+     - 50 / 50
+     - 0
+     - 84,782 cells, 13,096 um2, 9.7%
+     - grade_r12.rst
+   * - r12-a2
+     - a1 with the SRAM stacks at one in 16 M8 straps
+     - detailed route
+     - +11.6
+     - 0
+     - +7.4
+     - 22 / 12
+     - 0
+     - 82,853 cells, 12,874 um2, 11.8%
+     - grade_r12.rst
+   * - r12-a4
+     - a1 with routability-driven global placement
+     - detailed route
+     - +15.6
+     - 0
+     - +5.7
+     - 34 / 22
+     - 0
+     - 84,440 cells, 13,078 um2, 9.8%
+     - grade_r12.rst
+   * - r12-a5
+     - a2 with the adder tree's foot above the south band
+     - detailed route
+     - +13.0
+     - 0
+     - +7.7
+     - 32 / 33
+     - 0
+     - 84,395 cells, 13,092 um2, 6.8%
+     - grade_r12.rst
+   * - r12-c2
+     - de501b6 (r12-c1 before it, same DEF): pin table, SRAM stacks at one in 16
+     - final
+     - +11.6
+     - 0
+     - +7.4
+     - 22 / 12
+     - 0
+     - 82,853 cells, 12,874 um2, 11.8%
+     - grade_r12.rst

@@ -1,0 +1,237 @@
+Release 1.2: the 625 ps grade
+=============================
+
+Release 1.2 is release 1.1 (magnitude mode) laid out anew from synthesis at
+core_clk 625 ps (1.6 GHz), in the released outline, with the released pins
+and M9 supply straps. Its sources are the frozen RTL with the patches of
+``eco/`` and of ``grade/patches`` (none so far). Its flow is the released
+one with the scripts of ``grade/flow`` put over it, its constraints are
+``constraints/stencil_array_r12.func.sdc`` (the functional clock at 625 ps,
+every budget in ps as released) and its build folder is
+``build/stencil_array_r12``. Nothing that releases 1.0 and 1.1 read was
+changed, and ``make signoff`` checks their rebuilt final layouts against
+the digests of flow-r1 and eco-r1 before it signs either off or compares
+the grade with release 1.1.
+
+All runs below use 8 threads. Slack is the flow's own reading (SS setup, FF
+hold) unless sign-off is named. Overflow counts the gcell edges over the
+derated (25 %) global-route capacity, first after global routing and then
+after the repair on the global routes.
+
+Baseline (r12-base)
+-------------------
+
+The 1.1 RTL, unchanged, was synthesized whole at 625 ps and laid out by the
+released flow, with die and notch typed in from the released figures
+(commit 76fb393 before the pin table). Synthesis gave 75,831 cells (release
+1.1 at 680 ps: 74,275) and estimated a 25 ps miss. The starting utilization
+is 62.6 % (cells at their scan twins' area and macros over the L of
+55,416.1 um2).
+
+.. list-table:: Baseline by stage (flow timer)
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Failing ends
+     - Hold (ps)
+   * - placed (ideal clocks, after setup repair)
+     - +28.1
+     - 0
+     - 0
+     - -2.0 (repaired later)
+   * - clock tree
+     - +7.4
+     - 0
+     - 0
+     - +3.6
+   * - global route
+     - +12.6
+     - 0
+     - 0
+     - +7.4
+   * - final
+     - +13.4
+     - 0
+     - 0
+     - +7.5
+
+The 35 ps miss that the plan expected from release 1.1's +19.9 ps did not
+appear. Synthesis at 625 ps built faster multipliers and adders, and the
+repair at placement, clock tree and global route closed the rest. Sign-off
+timed the baseline final database at +20.2 ps setup (SS) and +7.3 ps hold
+(FF), every slack item passing (run signoff-r12-base, 36 of 36 items).
+
+The classes of setup ends within 35 ps of the worst, from
+``reports/*_classes.rpt`` (edge of the pipeline table in doc/spec.rst,
+section Pipeline; p marks the stitched pair's edges):
+
+.. list-table:: Baseline classes at placement and after the routed repair
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Edge
+     - Placed worst (ps), ends
+     - Routed worst (ps), ends
+   * - coefficient register
+     - partial products
+     - 3
+     - +28.1, 136
+     - +13.4, 293
+   * - partial products
+     - product register
+     - 4
+     - beyond 35 ps
+     - +15.5, 131
+   * - level 2 sums
+     - stage sum
+     - 7
+     - beyond 35 ps
+     - +21.6, 13
+   * - product register
+     - level 1 sums
+     - 5
+     - +39.8, 41
+     - +23.3, 152
+   * - level 1 sums
+     - level 2 sums
+     - 6
+     - +44.9, 9
+     - +24.1, 25
+   * - stage sum
+     - merge register
+     - 9p
+     - beyond 35 ps
+     - +27.9, 2
+   * - shift register, stage sum
+     - stage output register (post-processing)
+     - 8
+     - +35.9 (from the sum select), 20
+     - +28.4, 15 and +28.9, 13
+   * - window register
+     - partial products
+     - 3
+     - +43.2, 5
+     - +30.6, 6
+   * - stage control (word, stitch valid)
+     - stage control, SRAM inputs
+     - none
+     - +55.1 and later
+     - +27.5 to +31.4
+
+The SRAM read (macro output to the window registers) is not among the
+classes. An SRAM input (the write enable behind ``stitch_valid_q``) is, at
++28.6 ps, with three ends.
+
+Sign-off of the baseline failed ``frozen`` on pins and pin order: 80 output
+pins stood elsewhere on the east edge, because the released pin placer puts
+pins by the cells they connect to, and the grade's cells moved. The drop was
+1.48 % on VDD and 1.80 % on VSS at 99.5 mW.
+
+Pins and outline
+----------------
+
+``scripts/released_layout.py`` writes the die corners and every signal pin
+(layer, centre, size and whether the pin placer placed it) of the release
+1.1 final DEF into ``grade/flow/released_layout.tcl``, which the grade's
+outline and pin scripts read. ``make grade-released`` writes the table
+again from the rebuilt release 1.1 layout and fails on any difference, so
+the grade's outline and pins cannot drift from the released ones. The first
+floorplan with the table had every pin in place but three more M9 pieces
+at the west edge: pins fixed by ``place_pin`` keep the grid generator's
+stacks off them, and it cut the strap there. The pins that the released
+placer placed now get back that status, and the M9 shapes of the floorplan
+equal those of release 1.1.
+
+Global-route overflow
+---------------------
+
+The overflowing gcells of the baseline and of the later runs hold mostly the
+MAC arrays' nets (product, partial-product, window and coefficient
+registers) at the foot of stage 3's first channel near the south edge and
+in stage 1's channel, and the decoder's shadow registers with the stitch
+and merge sums in the band under stage 1. Each is one track over its
+derated capacity, and the router reports free tracks at all of them.
+
+.. list-table:: Attempts at the overflow
+   :header-rows: 1
+
+   * - Run
+     - Change (from the run above it, unless named)
+     - Overflow
+     - Setup after global route (ps)
+     - Kept
+   * - r12-base
+     - 1.1 RTL at 625 ps, released flow
+     - 15 / 13
+     - +12.6
+     - (baseline)
+   * - r12-a1
+     - pin table; the router given all 50 of its rounds
+     - 24 / 16
+     - +9.8
+     - pin table only. The router stopped after six rounds with or
+       without the option, so the rounds changed nothing, and the
+       rise came from the moved pins
+   * - r12-a3
+     - a1 with one free site each side of the Booth selects (AO32x1) and
+       full adders (FAx1)
+     - 50 / 50
+     - +7.5
+     - no. The spread cells filled the bands
+   * - r12-a2
+     - a1 with the SRAM grid's M5 to M8 stacks at one in 16 M8 straps
+       (8.64 um) instead of one in 8, opening M6 over the SRAMs
+     - 22 / 12
+     - +7.5 (routed +11.6)
+     - yes, best figure
+   * - r12-a4
+     - a1 with routability-driven global placement
+     - 34 / 22
+     - +15.6 (routed)
+     - no. It repeats release 1.0's flow-x7 (62 edges), which was known
+   * - r12-a5
+     - a2 with the adder tree's foot at the top of the band instead of the
+       south edge
+     - 32 / 33
+     - +13.0 (routed)
+     - no. Placed setup rose to +42.2 ps, but the clock tree lost it and
+       the channels filled
+   * - r12-c2
+     - pin table and SRAM stacks at one in 16 (a2 without the router
+       option), the grade's final configuration (commit de501b6)
+     - 22 / 12
+     - +11.6 (final)
+     - final DEF byte for byte that of r12-c1, the same configuration
+
+Three different attempts (a2 the SRAM grid, a3 the cells' spacing, a5 the
+slice sites) did not reach zero, and a4 repeated a known one. The best is
+12 edges after repair (r12-c2), against 10 in release 1.0. The global-route
+overflow target of release 1.2 stays missed, and detailed routing was
+started with those edges: the router ends with 0 violations. A change of the
+stage 3 floorplan (the SRAM sandwich next to stage 2's east column, whose
+band all east-bound routes share) was not tried.
+
+Functional-mode checks at 625 ps
+--------------------------------
+
+The grade's final stage times every clock-gate enable (20 ends) and every
+scan output (12 ports) in functional mode, with scan_en held at 0, and
+stops on a negative or untimed end. On r12-c2 the enables have +55.2 ps
+setup (SS) and +138.5 ps hold (FF), the scan outputs +50.5 ps and +20.5 ps.
+With a 700 ps output delay put on ``scan_out[3]`` in a copy of the session
+the check failed (-583.1 ps), as it must.
+
+Area budget
+-----------
+
+The project's floorplan check allows 62 +/- 2 % over the L at placement and
+four points more at the final stage (cells and macros, taps left out). The
+grade placed at 63.1 % and ended at 63.8 % (12,873.7 um2 of cells, 11.8 %
+SLVT), which leaves 0.9 point (about 500 um2) at placement and 4.2 points
+(about 2,330 um2) at the end. No upsizing pass was added. The released
+repair uses LVT cells first and SLVT only for what is left, which sizes up
+before it swaps to SLVT, the other way round from the grade's plan. The
+grade met 625 ps with that order, so it was kept.

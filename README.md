@@ -134,13 +134,17 @@ OpenROAD and KLayout, with the ASAP7 platform under `$FLOW_HOME`. Put
 | `scripts/run_bench.sh` | every bench case in Verilator and in four states |
 | `scripts/reset_from_unknown.sh` | the power-up case from random register states |
 | `make synth` ... `make final` | one flow stage each, each from the database of the one before |
-| `make views` | hand-off views of release 1.1 (`RELEASE=1.0` for release 1.0): GDS, abstract LEF, netlists, SPEF, SDC for each mode and corner, Liberty at SS and FF |
+| `make views` | hand-off views of release 1.1 (`RELEASE=1.0` or `RELEASE=1.2` for those releases): GDS, abstract LEF, netlists, SPEF, SDC for each mode and corner, Liberty at SS and FF |
 | `make views-check` | the views read back and timed against the block |
 | `make compare_timers COMPARE_SIGNOFF_DIR=...` | the flow's timer against a sign-off run at its worst ends |
-| `make signoff` | the whole flow from a clean checkout, then `signoff run --release` and the project's own checks, for release 1.0 and then for the ECO of release 1.1 (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv for 1.0 in place of the release bars) |
+| `make signoff` | the whole flow from a clean checkout, then `signoff run --release` and the project's own checks, for release 1.0, the ECO of release 1.1 and release 1.2, each released layout checked against its digest first (`SIGNOFF_FLAGS=--record` or `GRADE_SIGNOFF_FLAGS=--record` writes runs/signoff.csv for 1.0 or 1.2 in place of the release bars) |
 | `make eco-src` | the frozen sources copied to `build/stencil_array_eco/src` and patched with `eco/` |
 | `make eco-final` ... `make eco-equivalence` | the ECO of release 1.1 on the 1.0 final database, stage by stage, and its proof against the patched RTL |
 | `make eco-checks` | the project's own checks on the ECO's final database |
+| `make grade-src` ... `make grade-final` | release 1.2: the frozen sources patched with `eco/` and `grade/patches`, synthesized at 625 ps and laid out by the released flow with `grade/flow` over it, in `build/stencil_array_r12` (`GRADE_BUILD` names another folder) |
+| `make grade-released` | the grade's outline and pin table (`grade/flow/released_layout.tcl`) written again from the rebuilt release 1.1 layout and compared |
+| `make grade-equivalence`, `make grade-checks` | the grade's netlist proved against its RTL, and the project's own checks on its final database |
+| `make released-check-1.0`, `released-check-1.1` | the rebuilt final layouts of releases 1.0 and 1.1 against their digests in `signoff/released_layouts.md5` |
 
 To rebuild release 1.0, run `make final` (or `make signoff` up to its first
 sign-off run); to rebuild release 1.1, run `make eco-final`, which builds
