@@ -452,3 +452,53 @@ whose flow they match, and say what differed.
      - 0
      - 82,853 cells, 12,874 um2, 11.8%
      - grade_r12.rst
+   * - signoff-r12-c1
+     - sign-off of r12-c1 (de501b6's configuration), -j 2, stopped before mutants and DRC
+     - sign-off, every check it reached passed
+     - +17.3
+     - 0
+     - +7.0 (FF)
+     - n/a
+     - routing 0, LVS passed, DRC not run
+     - drop 1.74% / 1.83%
+     - grade_r12.rst
+   * - r12-drc-seed2
+     - DRC of r12-c2's GDS with ``--seed 2``
+     - sign-off, drc only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3 of 3 passed
+     - 141 more windows
+     - grade_r12.rst
+   * - flow-r3
+     - clean checkout of de501b6, ``make signoff GRADE_SIGNOFF_FLAGS=--record``
+     - final of 1.0, 1.1 and 1.2; 1.0 and 1.1 final DEFs equal to flow-r1 and eco-r1, the grade's to r12-c2
+     - as r12-c2 for the grade
+     - 0
+     - as r12-c2
+     - 22 / 12 (grade)
+     - 0
+     - 82,853 cells, 12,874 um2, 11.8% (grade)
+     - grade_r12.rst
+   * - signoff-r3-release
+     - flow-r3, release 1.0, --release, inside make signoff
+     - sign-off of release 1.0, SIGNOFF PASS, 29 checks
+     - as signoff-r2-release
+     - 0
+     - as signoff-r2-release
+     - n/a
+     - DRC and LVS passed
+     - own checks passed
+     - grade_r12.rst
+   * - signoff-eco-r3-release
+     - flow-r3, release 1.1, --release, inside make signoff
+     - stopped by the kernel for want of memory after the mutants; every check until then passed
+     - passed
+     - 0
+     - passed
+     - n/a
+     - DRC run on its own afterwards
+     - own checks passed on their own
+     - grade_r12.rst
