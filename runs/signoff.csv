@@ -35,3 +35,21 @@ stencil_array-eco,setup_slack_ns,0.019857
 stencil_array-eco,synth_cells,74259
 stencil_array-eco,timed_endpoints,65602
 stencil_array-eco,wire_length_um,694159
+stencil_array-r12,bench_cycles,7024
+stencil_array-r12,bench_latency_direct,2
+stencil_array-r12,bench_latency_pair,14
+stencil_array-r12,bench_latency_single,12
+stencil_array-r12,bench_latency_two_stages,22
+stencil_array-r12,bench_stage_macs_per_cycle,25
+stencil_array-r12,cell_area_um2,12873.7
+stencil_array-r12,core_area_um2,65840.9
+stencil_array-r12,die_area_um2,65840.9
+stencil_array-r12,excepted_endpoints,0
+stencil_array-r12,exceptions,2
+stencil_array-r12,hold_slack_ns,0.007028
+stencil_array-r12,period_ns,0.625
+stencil_array-r12,power_mw,98.612
+stencil_array-r12,setup_slack_ns,0.017343
+stencil_array-r12,synth_cells,75815
+stencil_array-r12,timed_endpoints,65602
+stencil_array-r12,wire_length_um,701254
