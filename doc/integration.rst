@@ -88,6 +88,84 @@ The chain order and polarity of release 1.1 are in
 ``build/stencil_array_eco/scan_chains.txt``. The ECO inserted 26 flops into
 the chains of release 1.0, so use that file, not the one of release 1.0.
 
+Release 1.2
+-----------
+
+Release 1.2 is a faster grade of release 1.1 for the sensor pairs that need
+more pixels per second. It has the function of release 1.1 and exactly its
+cycle behaviour at the ports, and runs core_clk at 625 ps (1.6 GHz). It is a
+new layout from synthesis in the outline of release 1.1, with the same pins,
+pin order, pin shapes and M9 supply straps, so it takes the same hole in the
+parent. The sign-off run of the grade compared it with the release 1.1
+layout (run signoff-r12-r3: frozen ports, pins, pin order, outline and the M9
+layer, no change).
+
+What you change at the parent:
+
+- the clock period of core_clk on the block's instance, 625 ps;
+- the clock latency and the port constraints, from the views of release 1.2
+  (``make views RELEASE=1.2`` writes them into
+  ``build/stencil_array_r12/views/``): the tree reaches the registers
+  343.2 ps (SS) and 202.4 ps (FF) after the core_clk pin, where
+  release 1.1 had 335.9 ps and 198.0 ps;
+- the netlists, SPEF, timing models and GDS, replaced together.
+
+What stays: the outline, the pins and their order, the M9 straps, the bump
+lattice of the section Power, the port budgets in ps (270 ps in, 340 ps
+out), the uncertainty and derates, and the scan chains' ports (their order
+and polarity are in ``build/stencil_array_r12/scan_chains.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (release 1.2)
+     - SS
+     - FF
+     - Source
+   * - mean arrival at the registers
+     - 343.2 ps
+     - 202.4 ps
+     - r12-c2
+   * - port registers from the mean (limit 30 ps)
+     - within 23.6 ps
+     - within 9.4 ps
+     - r12-c2
+   * - setup inside the block, functional mode
+     - +17.3 ps
+     - n/a
+     - signoff-r12-r3
+   * - hold inside the block, functional mode
+     - +20.9 ps
+     - +7.0 ps
+     - signoff-r12-r3
+   * - clock-gate enables and scan outputs, functional mode
+     - +55.2 and +50.5 ps setup
+     - +138.5 and +20.5 ps hold
+     - r12-c2, final stage check
+   * - static drop in the block, VDD / VSS
+     - 1.74% / 1.83% (estimate)
+     - n/a
+     - signoff-r12-r3
+   * - share left to the parent, VDD / VSS
+     - 1.26% / 1.17% (estimate)
+     - n/a
+     - 3% per rail less signoff-r12-r3
+   * - power at the workload, TT
+     - 98.6 mW (estimate)
+     - n/a
+     - signoff-r12-r3
+
+The VSS drop equals that of release 1.1, so the parent's ground share of
+1.17% stands. The VDD drop rose from 1.59% to 1.74%, over the aim of keeping
+release 1.1's figure, so the share that the parent's own supply grid may
+drop falls from 1.41% to 1.26% for release 1.2. The worst VDD point lies at
+a clock-tree buffer at the east end of a row in stage 2's channel, next to
+the SRAM column, where the rail is fed from one side only. A parent built
+to the release 1.1 shares must be read again for VDD with this block, or the
+block's VDD drop brought back under 1.59%, which is open work. What the
+section Timing margins at the parent says of release 1.0 holds for release
+1.2 with these figures.
+
 Views
 -----
 

@@ -305,13 +305,20 @@ A clean checkout of commit de501b6 with an empty build folder ran
   clocks, sdc, routing, macros, power, ir, gatesim and mutants, and was then
   stopped by the kernel for want of memory (``Killed``), while CI, the
   grade's sign-off and a DRC draw ran beside it. make signoff ended there.
-  Its DRC (``--only drc``) and ``make eco-checks`` were then run on their
-  own in the same checkout; the own checks passed (except list equal to the
-  run's 1,494 removals, floorplan, slices, scan shift, reset_traffic, 65 of
-  65).
+  Its DRC (``--only drc``, 3 of 3 passed) and ``make eco-checks`` were
+  then run on their own in the same checkout; the own checks passed (except
+  list equal to the run's 1,494 removals, floorplan, slices, scan shift,
+  reset_traffic, 65 of 65). Its goals and record were not judged in this
+  run.
 - The grade's sign-off (``--record``, the command that make signoff uses)
   and ``make grade-released`` and ``make grade-checks`` were run by hand in
-  the same checkout. The pin and outline table equals the one written from
+  the same checkout. The sign-off printed SIGNOFF PASS with 29 checks (run
+  signoff-r12-r3: mutants 29 of 30 and 20 of 20, coverage 100 % lines and
+  99.6 % branches, DRC 3 of 3 with no judged marker, goals 4 of 4, power
+  98.6 mW, the timing and drops of signoff-r12-c1) and wrote the grade's 18
+  figures into ``runs/signoff.csv``; ``scripts/check_rail_drop.py`` on it
+  fails on VDD (1.74 % against 1.59 %) and passes VSS (1.83 %). The release
+  bars were not run on the grade. The pin and outline table equals the one written from
   the rebuilt release 1.1 layout, and every own check passed: floorplan
   (utilization 63.8 %, SLVT 11.8 %), slices 0 of 8,264 moved, scan shift
   through 12 chains of 1,279 to 1,280 flops, four-state reset_traffic on

@@ -499,6 +499,16 @@ whose flow they match, and say what differed.
      - 0
      - passed
      - n/a
-     - DRC run on its own afterwards
+     - DRC run on its own afterwards, 3 of 3 passed
      - own checks passed on their own
+     - grade_r12.rst
+   * - signoff-r12-r3
+     - flow-r3, release 1.2, --record, run by hand in the same checkout
+     - sign-off of release 1.2, SIGNOFF PASS, 29 checks, goals 4 of 4
+     - +17.3
+     - 0
+     - +7.0 (FF)
+     - n/a
+     - routing 0, DRC and LVS passed
+     - power 98.6 mW, drop 1.74% / 1.83% (VDD over 1.59%)
      - grade_r12.rst

@@ -21,6 +21,11 @@ post-processing and decoder cones that the new ones replace. Its own sign-off co
 (`signoff/stencil_array_eco.toml`) holds the locked limits, a `[frozen]` table
 on the 1.0 layout and the ECO's goals.
 
+Release 1.2 is a 625 ps (1.6 GHz) grade of release 1.1, laid out anew from
+synthesis in the same outline with the same pins and straps. It is not
+signed off: its global routes and its VDD drop miss their targets (section
+Release 1.2 below).
+
 Releases 1.0 and 1.1 are signed off. One `make signoff` on a clean checkout
 of commit 87a7712, with an empty build folder, rebuilt release 1.0 and the
 ECO on it (run flow-r2, 2 hours 29 minutes in all), and printed SIGNOFF
@@ -120,6 +125,69 @@ The flow's timer now reads as sign-off's: at the 20 worst ends of
 signoff-r1 it is 5.3 ps pessimistic at SS setup on average and within 0.7 ps
 at FF hold, and the rest is the extraction (runs/timer_correlation.rst).
 
+## Release 1.2: targets and results
+
+Release 1.2 is a 625 ps (1.6 GHz) grade of release 1.1: the same function
+and cycle behaviour at the ports, laid out anew from synthesis in the
+released outline with the released pins and M9 straps. Its sources are the
+frozen RTL with the patches of `eco/` (no patch of its own was needed), its
+flow is the released one with `grade/flow` over it, and its sign-off
+configuration is `signoff/stencil_array_r12.toml`, whose `[frozen]` table
+starts from the release 1.1 final layout. The closure is recorded in
+runs/grade_r12.rst.
+
+Release 1.2 is not signed off. Two of its targets are missed. The global
+routes leave 12 gcell edges one track over their derated capacity after
+three different attempts (release 1.0 left 10), and the VDD drop is 1.74%,
+over release 1.1's 1.59%, so the parent's VDD share falls from 1.41% to
+1.26% (doc/integration.rst, section Release 1.2). Timing closed at 625 ps
+without an RTL change: the 1.1 RTL synthesized whole at 625 ps and the
+released flow met it, and sign-off reads +17.3 ps setup at SS and +7.0 ps
+hold at FF. The outline, pins, pin order and M9 straps are those of release
+1.1 (sign-off's frozen check, 0 changes).
+
+A clean checkout of commit de501b6 (run flow-r3) rebuilt releases 1.0, 1.1
+and 1.2. Release 1.0's final layout was byte for byte flow-r1's and signed
+off again with the release bars (SIGNOFF PASS, 29 checks, run
+signoff-r3-release), and its own checks passed. Release 1.1's final layout
+was byte for byte eco-r1's, and its sign-off run passed every check up to
+the mutants before the kernel stopped it for want of memory, while CI and
+the grade's sign-off ran beside it; its DRC and own checks were then run on
+their own. The grade's final layout equals that of r12-c1 and r12-c2. Its
+sign-off ran in the same checkout by hand, with the command that make signoff
+uses (`--record`), and printed SIGNOFF PASS with 29 checks (run
+signoff-r12-r3), goals 4 of 4 among them; it wrote the grade's rows into
+runs/signoff.csv. Its own checks passed there too, but the per-rail check
+fails on VDD. The release bars (`--release`) have not been run on the
+grade. So one uninterrupted `make signoff`
+of all three releases has not been seen yet (runs/grade_r12.rst).
+
+Figures are from the sign-off run signoff-r12-r3 on the grade's final database
+(DEF MD5 bce78e69..., the same in runs r12-c1, r12-c2 and the clean
+rebuild flow-r3), unless the row names another source.
+
+| Target | Specification | Measured | Source | State |
+|---|---|---|---|---|
+| core_clk setup, func, SS with 5% OCV and 20 ps | 625 ps | +17.3 ps slack (flow's own timer +11.6 ps) | signoff-r12-r3, slack | closed |
+| hold, func, SS / FF with 8 ps | >= 0 | +20.9 / +7.0 ps | signoff-r12-r3, slack | closed |
+| scan shift, 10 ns, setup | >= 0 | +4,796 ps | signoff-r12-r3, slack | closed |
+| clock-gate enables and scan outputs at 625 ps, func | >= 0 | +55.2 / +50.5 ps setup (SS), +138.5 / +20.5 ps hold (FF) | r12-c2, final-stage check (seen to fail on a planted 700 ps output delay) | closed |
+| latency: single stage / stitched pair | 12 / 14 cycles, binding | 12 / 14 cycles (locked 1.1 bench, unchanged) | bench, signoff-r12-r3 | closed |
+| throughput per stage | 25 MACs per cycle | 25.00 | bench workload, signoff-r12-r3 | closed |
+| outline, pins, pin order, M9 straps of release 1.1 | unchanged | 0 changes in ports, pins, pin order, outline and M9; the pin and outline table equals the rebuilt 1.1 layout | signoff-r12-r3, frozen; `make grade-released` | closed |
+| period goal | at most 0.625 ns | 0.625 ns | signoff-r12-r3, goals | closed |
+| static IR drop, VDD / VSS, 1.0 mW per SRAM | at most 1.59% / 1.83% | 1.74% / 1.83% | signoff-r12-r3, ir; scripts/check_rail_drop.py | open for VDD (no attempt yet; cause in runs/grade_r12.rst); VSS closed (estimate) |
+| power at the workload (TT) | expected 98 to 100 mW | 98.6 mW | signoff-r12-r3, power | measured (estimate) |
+| SLVT share of cells | at most 28% | 11.8% | r12-c2, scripts/check_floorplan.py | closed |
+| starting utilization, area budget | 62 +/- 2% at placement, four points more at the end | 62.6% at the floorplan, 63.1% placed, 63.8% final (about 500 um2 and 2,330 um2 left) | r12-c2, floorplan report and check | closed |
+| global routes within derated capacity before detailed routing | no overflow | 12 gcell edges one track over after repair (22 before it); baseline 13 | r12-c2, 5_route report | open: three attempts (runs/grade_r12.rst) |
+| routing: router DRC, opens, shorts | none | 0 | signoff-r12-r3, routing | closed |
+| DRC and LVS | as for 1.0 | DRC passed (3 items, 141 of 703 windows; seed 2 on the same GDS passed too), LVS passed | signoff-r12-r3, drc and lvs; r12-drc-seed2 | closed |
+| equivalence: final netlist against synthesis and RTL | proved | equiv 6 of 6, rtl 7 of 7 (306 of 48,338 points on random cycles); EQUIVALENT | signoff-r12-r3, equiv and rtl; flow-r3, equivalence checker | closed |
+| slice check, scan shift of 12 chains, four-state reset_traffic, 65 random starts, floorplan check | as for 1.0 | 0 of 8,264 moved; 12 chains of 1,279 to 1,280 flops shift; reset_traffic passes on the final netlist; 65 of 65; floorplan check passes | flow-r3, `make grade-checks` | closed |
+| bench on RTL and netlists, coverage, mutants | pass, 90%, 26 of 30 | 12 runs pass; gate-level pass; lines 100%, branches 99.6%; mutants 96.7% and 100% (survivor 12, caught by scripts/reset_from_unknown.sh) | signoff-r12-r3 | closed |
+| views of 1.2 | built and checked | abstract 107 pins, 0 faults, 4 planted faults caught; constraints within 0.02 ps; models within 0.6 ps (SS) and 0.4 ps (FF) of the flat block | flow-r3, `make views views-check RELEASE=1.2` | closed |
+
 ## Using the repository
 
 You need the machine's design tools on the PATH: the sign-off command
@@ -148,10 +216,15 @@ OpenROAD and KLayout, with the ASAP7 platform under `$FLOW_HOME`. Put
 
 To rebuild release 1.0, run `make final` (or `make signoff` up to its first
 sign-off run); to rebuild release 1.1, run `make eco-final`, which builds
-release 1.0 first and applies the ECO to it. CI runs `.ci/run`, which checks
+release 1.0 first and applies the ECO to it; to rebuild release 1.2, run
+`make grade-final`, which needs neither. CI runs `.ci/run`, which checks
 that the tools are there and calls `make ci`, with the bench of release 1.1
-among its checks. On a clean clone of commit 49093d7, with an empty home and
-build folder, it passed in 23 minutes.
+among its checks. It now also builds release 1.0's final layout and the 1.1
+ECO to check their digests, and runs release 1.2 through the repair after
+detailed routing beside release 1.0. On a clean clone of commit 6f54eca, with
+an empty home and build folder, it passed in 30.3 minutes, on a machine that
+ran two sign-off runs at the same time (it was 23 minutes for commit 49093d7
+before release 1.2).
 
 ## Documents
 
