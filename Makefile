@@ -316,11 +316,14 @@ $(GRADE_DIR)/%.png: $(GRADE_DIR)/%.odb $(SCRIPTS_DIR)/layout_image.tcl
 		> $(GRADE_DIR)/logs/$*_image.log 2>&1 || { tail -20 $(GRADE_DIR)/logs/$*_image.log; exit 1; }
 
 # Check that the committed outline and pin table are those of the built release 1.1 final layout
+define GRADE_RELEASED
+@mkdir -p $(GRADE_DIR)
+python3 scripts/released_layout.py $(ECO_DIR)/8_3_eco_final.def --out $(GRADE_DIR)/released_layout.tcl
+cmp grade/flow/released_layout.tcl $(GRADE_DIR)/released_layout.tcl
+endef
 .PHONY: grade-released
 grade-released: $(ECO_DIR)/8_3_eco_final.odb
-	@mkdir -p $(GRADE_DIR)
-	python3 scripts/released_layout.py $(ECO_DIR)/8_3_eco_final.def --out $(GRADE_DIR)/released_layout.tcl
-	cmp grade/flow/released_layout.tcl $(GRADE_DIR)/released_layout.tcl
+	$(GRADE_RELEASED)
 
 # Equivalence of a grade stage's netlist with the grade's RTL, by default the final one
 GRADE_EQ_STAGE ?= 7_final
@@ -381,54 +384,72 @@ ci-grade:
 	python3 scripts/check_slices.py $(GRADE_BUILD)/slice_sites.txt $(GRADE_BUILD)/6_eco.def
 	$(MAKE) grade-equivalence GRADE_EQ_STAGE=6_eco
 
-# Sign-off: the whole flow with the hand-off views, the sign-off command, and the project's
-# own checks on the final database, first of release 1.0, then of the release 1.1 ECO on it,
-# then of release 1.2. Each released final layout is checked against its digest before it is
-# signed off, and release 1.1's before release 1.2 is compared with it. All three sign-off runs
-# take the release bars (--release: record and nothing pending) unless SIGNOFF_FLAGS,
-# ECO_SIGNOFF_FLAGS or GRADE_SIGNOFF_FLAGS say otherwise; SIGNOFF_FLAGS=--record writes
-# runs/signoff.csv from the 1.0 run instead. The clock tree, repair and hold buffers add about
-# three points of utilization after placement, so the final database is allowed four.
+# Sign-off: the sign-off command and the project's own checks on each release's final database,
+# release 1.0, the release 1.1 ECO on it, and release 1.2. Each released final layout is checked
+# against its digest before it is signed off, and release 1.1's before release 1.2 is compared
+# with it. The three releases need nothing of each other after their layouts are built, so
+# make -j 3 signoff runs them side by side; their recipes call no further make, so that no two
+# of them write the same stamp. All three sign-off runs take the release bars (--release: record
+# and nothing pending) unless SIGNOFF_FLAGS, ECO_SIGNOFF_FLAGS or GRADE_SIGNOFF_FLAGS say
+# otherwise; --record writes that configuration's rows of runs/signoff.csv instead, which the
+# others' runs read, so use it on one configuration at a time. The clock tree, repair and hold
+# buffers add about three points of utilization after placement, so the final database is
+# allowed four.
 SIGNOFF_FLAGS ?= --release
 ECO_SIGNOFF_FLAGS ?= --release
 GRADE_SIGNOFF_FLAGS ?= --release
-signoff: final
-	$(MAKE) released-check-1.0
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
+signoff: signoff-1.0 signoff-1.1 signoff-1.2
+
+signoff-1.0: $(RESULTS_DIR)/7_final.gds $(RESULTS_DIR)/7_final.png
+	$(call released_check,build/$(DESIGN_NAME)/7_final.def)
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN_NAME)
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/7_final.def --settings flow/settings.tcl --growth 4
 	python3 scripts/check_slices.py $(BUILD_DIR)/slice_sites.txt $(BUILD_DIR)/7_final.def
 	python3 scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/7_final.v --chains $(BUILD_DIR)/scan_chains.txt --work build/scan_shift --threads $(THREADS)
 	scripts/run_bench.sh --netlist $(BUILD_DIR)/7_final.v --four-state reset_traffic
 	scripts/reset_from_unknown.sh --threads $(THREADS)
-	$(MAKE) eco-final eco-equivalence
-	$(MAKE) released-check-1.1
+
+signoff-1.1: $(ECO_DIR)/8_3_eco_final.gds $(ECO_DIR)/8_3_eco_final.png
+	$(call run_eco_equivalence,8_3_eco_final)
+	$(call released_check,build/$(ECO_NAME)/8_3_eco_final.def)
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 4 $(ECO_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(ECO_NAME)
-	$(MAKE) eco-checks
-	$(MAKE) grade-released grade-final grade-equivalence
+	$(ECO_CHECKS)
+
+signoff-1.2: $(GRADE_DIR)/7_final.gds $(GRADE_DIR)/7_final.png $(ECO_DIR)/8_3_eco_final.odb
+	$(call released_check,build/$(ECO_NAME)/8_3_eco_final.def)
+	$(GRADE_RELEASED)
+	$(call run_grade_equivalence,7_final)
 	signoff run $(GRADE_SIGNOFF_CONFIG) -j 4 $(GRADE_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(GRADE_NAME)
-	$(MAKE) grade-checks
+	$(GRADE_CHECKS)
 	python3 scripts/check_rail_drop.py $(SIGNOFF_OUT)/$(GRADE_NAME) --limit VDD=1.59 --limit VSS=1.83
 
 # The project's own checks on the ECO's final database, the bench and its scripts run from
 # the patched copy
+define ECO_CHECKS
+python3 scripts/eco_except.py $(ECO_DIR)/eco_removed_cells.txt $(ECO_SIGNOFF_CONFIG) --check
+python3 scripts/check_floorplan.py $(ECO_DIR)/8_3_eco_final.def --settings flow/settings.tcl --growth 4
+python3 scripts/check_slices.py $(BUILD_DIR)/slice_sites.txt $(ECO_DIR)/8_3_eco_final.def
+python3 scripts/scan_shift_sim.py --netlist $(ECO_DIR)/8_3_eco_final.v --chains $(ECO_DIR)/scan_chains.txt --work build/eco_scan_shift --threads $(THREADS)
+cd $(ECO_SRC) && scripts/run_bench.sh --netlist $(ECO_DIR)/8_3_eco_final.v --four-state reset_traffic
+cd $(ECO_SRC) && scripts/reset_from_unknown.sh --threads $(THREADS)
+endef
 .PHONY: eco-checks
 eco-checks: $(ECO_DIR)/8_3_eco_final.odb
-	python3 scripts/eco_except.py $(ECO_DIR)/eco_removed_cells.txt $(ECO_SIGNOFF_CONFIG) --check
-	python3 scripts/check_floorplan.py $(ECO_DIR)/8_3_eco_final.def --settings flow/settings.tcl --growth 4
-	python3 scripts/check_slices.py $(BUILD_DIR)/slice_sites.txt $(ECO_DIR)/8_3_eco_final.def
-	python3 scripts/scan_shift_sim.py --netlist $(ECO_DIR)/8_3_eco_final.v --chains $(ECO_DIR)/scan_chains.txt --work build/eco_scan_shift --threads $(THREADS)
-	cd $(ECO_SRC) && scripts/run_bench.sh --netlist $(ECO_DIR)/8_3_eco_final.v --four-state reset_traffic
-	cd $(ECO_SRC) && scripts/reset_from_unknown.sh --threads $(THREADS)
+	$(ECO_CHECKS)
 
 # The project's own checks on release 1.2's final database, the bench and its scripts run from
 # its patched copy, and its functional-mode report of clock-gate enables and scan outputs
+define GRADE_CHECKS
+python3 scripts/check_floorplan.py $(GRADE_DIR)/7_final.def --settings $(GRADE_FLOW)/released_settings.tcl --growth 4
+python3 scripts/check_slices.py $(GRADE_DIR)/slice_sites.txt $(GRADE_DIR)/7_final.def
+python3 scripts/scan_shift_sim.py --netlist $(GRADE_DIR)/7_final.v --chains $(GRADE_DIR)/scan_chains.txt --work $(GRADE_BUILD)/scan_shift --threads $(THREADS)
+cd $(GRADE_SRC) && scripts/run_bench.sh --netlist $(GRADE_DIR)/7_final.v --four-state reset_traffic
+cd $(GRADE_SRC) && scripts/reset_from_unknown.sh --threads $(THREADS)
+endef
 .PHONY: grade-checks
 grade-checks: $(GRADE_DIR)/7_final.odb
-	python3 scripts/check_floorplan.py $(GRADE_DIR)/7_final.def --settings $(GRADE_FLOW)/released_settings.tcl --growth 4
-	python3 scripts/check_slices.py $(GRADE_DIR)/slice_sites.txt $(GRADE_DIR)/7_final.def
-	python3 scripts/scan_shift_sim.py --netlist $(GRADE_DIR)/7_final.v --chains $(GRADE_DIR)/scan_chains.txt --work $(GRADE_BUILD)/scan_shift --threads $(THREADS)
-	cd $(GRADE_SRC) && scripts/run_bench.sh --netlist $(GRADE_DIR)/7_final.v --four-state reset_traffic
-	cd $(GRADE_SRC) && scripts/reset_from_unknown.sh --threads $(THREADS)
+	$(GRADE_CHECKS)
 
 clean:
 	rm -rf $(BUILD_DIR)

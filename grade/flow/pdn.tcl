@@ -75,6 +75,87 @@ puts [format "pdn: M9 pattern at %.2f um serves %d of %d narrow row pieces with 
 add_pdn_stripe -grid core -layer M9 -width $pdn_strap_width -spacing $pdn_strap_spacing \
     -pitch $pdn_strap_pitch -offset $pdn_strap_offset
 
+# Feed the rail ends beside the SRAM halos and the port strips. A rail gets its current from
+# the M2 to M9 stacks under the M9 straps of its net, and the M9 strap beyond a row end stands
+# over a halo with no rail below it, so up to 6.4 um of rail hangs from one stack. In the
+# sign-off drop of the first grade layout every VDD point over 1.59 % and every VSS point over
+# 1.75 % sat on such an end (clock-tree buffers at three of them). Where a rail end runs more
+# than 2 um past its last stack, each rail of that net gets a stack up to M8 just inside the
+# row end, the same stack as under an M9 strap, and an M8 piece joins its top to the M8 strap
+# of its net beside the rail; the M9 straps over the halo feed that M8 strap. The supply thus
+# stays on M8 and M9 with stacks between, as everywhere else in the grid. A feed whose column
+# would cross an SRAM is left out. The positions are found here, the stacks are drawn after
+# pdngen.
+set pdn_feed_limit 2.0
+set pdn_feed_width 0.4
+set pdn_feed_clear [expr {$pdn_strap_width / 2 + 0.3 + $pdn_feed_width / 2}]
+set pdn_m9_centres [dict create VSS {} VDD {}]
+set pdn_core_box [$pdn_block getCoreArea]
+set pdn_core_right [expr {double([$pdn_core_box xMax]) / $pdn_dbu}]
+for {set centre [expr {$pdn_core_left + $pdn_strap_offset}]} {$centre < $pdn_core_right} \
+        {set centre [expr {$centre + $pdn_strap_pitch}]} {
+    dict lappend pdn_m9_centres VSS $centre
+    dict lappend pdn_m9_centres VDD [expr {$centre + $pdn_pair}]
+}
+set pdn_macro_boxes {}
+foreach inst [$pdn_block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend pdn_macro_boxes [list [expr {double([$box xMin]) / $pdn_dbu - 1.0}] [expr {double([$box xMax]) / $pdn_dbu + 1.0}]]
+}
+proc pdn_feed_free {x} {
+    set half [expr {$::pdn_feed_width / 2}]
+    foreach feed $::pdn_feeds {
+        if {abs([lindex $feed 1] - $x) < $::pdn_feed_width + 0.2} { return 0 }
+    }
+    foreach net {VSS VDD} {
+        foreach centre [dict get $::pdn_m9_centres $net] {
+            if {abs($centre - $x) < $::pdn_feed_clear} { return 0 }
+        }
+    }
+    foreach span $::pdn_macro_boxes {
+        if {$x + $half > [lindex $span 0] && $x - $half < [lindex $span 1]} { return 0 }
+    }
+    return 1
+}
+set pdn_feeds {}
+set pdn_feeds_skipped {}
+set pdn_row_spans {}
+foreach row [$pdn_block getRows] {
+    set box [$row getBBox]
+    lappend pdn_row_spans [list [expr {double([$box xMin]) / $pdn_dbu}] [expr {double([$box xMax]) / $pdn_dbu}]]
+}
+foreach span [lsort -unique $pdn_row_spans] {
+    lassign $span left right
+    foreach net {VSS VDD} {
+        set inside {}
+        foreach centre [dict get $pdn_m9_centres $net] {
+            # pdngen stacks a strap that overlaps the row, and extends the rail to it
+            if {$centre + $pdn_strap_width / 2 > $left && $centre - $pdn_strap_width / 2 < $right} { lappend inside $centre }
+        }
+        if {![llength $inside]} continue
+        foreach {end last step} [list $left [tcl::mathfunc::min {*}$inside] 1 $right [tcl::mathfunc::max {*}$inside] -1] {
+            if {abs($last - $end) <= $pdn_feed_limit} continue
+            # The first place inward from the row end, on the M7 track grid, where the stack
+            # stands on the rail and clear of the M9 stacks and the other feeds
+            set x [expr {$end + $step * 0.3}]
+            set x [expr {0.016 + ($step > 0 ? ceil(($x - 0.016) / 0.064) : floor(($x - 0.016) / 0.064)) * 0.064}]
+            while {![pdn_feed_free $x] && abs($x - $end) < abs($last - $end) - $pdn_feed_clear} {
+                set x [expr {$x + $step * 0.064}]
+            }
+            if {[pdn_feed_free $x]} {
+                lappend pdn_feeds [list $net [format %.3f $x]]
+                set pdn_feeds [lsort -unique $pdn_feeds]
+            } else {
+                lappend pdn_feeds_skipped [list $net [format %.3f $end]]
+            }
+        }
+    }
+}
+set pdn_feeds [lsort -unique $pdn_feeds]
+puts "pdn: [llength $pdn_feeds] rail-end feed columns ([join $pdn_feeds {, }]);\
+    [llength $pdn_feeds_skipped] row ends left without one ([join $pdn_feeds_skipped {, }])"
+
 # Join the layers. Every cut in a stack keeps a 0.114 um pitch, which the V6 and V8 spacing rules need
 # (pdngen's own arrays break them), and the stacks keep M5 to M7 at minimum width to leave the
 # vertical signal tracks under the straps open.
@@ -134,3 +215,107 @@ foreach inst [$pdn_block getInsts] {
     }
 }
 puts "pdn: SRAM stacks thinned, $pdn_removed shapes removed and $pdn_kept kept"
+
+# Draw the rail-end feeds. The stack is copied from one that pdngen drew under an M9 strap (its
+# vias from M2 to M8 and the fill metal between them, with their shape types), so that its cuts
+# keep the same pitch and enclosures; the M8 piece covers the stack's top and reaches into the
+# M8 strap of the net.
+proc pdn_via_of {shape} {
+    expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}
+}
+set pdn_feed_stacks 0
+foreach net {VDD VSS} {
+    set net_obj [$pdn_block findNet $net]
+    set swire [lindex [$net_obj getSWires] 0]
+    # Template: the first M2 to M3 cut array under an M9 strap, and every shape of its stack
+    # below M8 within the strap's width and 60 nm of the rail
+    set template {}
+    set rails {}
+    set m8 {}
+    foreach sw [$net_obj getSWires] {
+        foreach shape [$sw getWires] {
+            if {[$shape isVia]} {
+                set via [pdn_via_of $shape]
+                if {$template eq "" && [[$via getBottomLayer] getName] eq "M2"
+                        && [$shape getDX] > [expr {round(0.3 * $pdn_dbu)}]} {
+                    set template [$shape getViaXY]
+                }
+                continue
+            }
+            set layer [[$shape getTechLayer] getName]
+            if {$layer eq "M2" && [$shape getDX] > [expr {round(2.0 * $pdn_dbu)}]} {
+                lappend rails [list [$shape xMin] [$shape xMax] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+            } elseif {$layer eq "M8" && [$shape getDX] > [expr {round(10.0 * $pdn_dbu)}]} {
+                lappend m8 [list [$shape xMin] [$shape xMax] [$shape yMin] [$shape yMax]]
+            }
+        }
+    }
+    if {$template eq ""} { error "pdn: no M2 stack of $net to copy for the rail-end feeds" }
+    lassign $template tx ty
+    set parts {}
+    set reach [expr {round(0.5 * $pdn_dbu)}]
+    set near [expr {round(0.06 * $pdn_dbu)}]
+    foreach sw [$net_obj getSWires] {
+        foreach shape [$sw getWires] {
+            set cx [expr {([$shape xMin] + [$shape xMax]) / 2}]
+            set cy [expr {([$shape yMin] + [$shape yMax]) / 2}]
+            if {abs($cx - $tx) > $reach || abs($cy - $ty) > $near} continue
+            if {[$shape isVia]} {
+                set via [pdn_via_of $shape]
+                if {[[$via getTopLayer] getName] in {M9}} continue
+                lassign [$shape getViaXY] vx vy
+                lappend parts [list via $via [expr {$vx - $tx}] [expr {$vy - $ty}] [$shape getWireShapeType]]
+            } else {
+                set layer [$shape getTechLayer]
+                if {[$layer getName] ni {M3 M4 M5 M6 M7}} continue
+                lappend parts [list wire $layer [expr {[$shape xMin] - $tx}] [expr {[$shape yMin] - $ty}] \
+                    [expr {[$shape xMax] - $tx}] [expr {[$shape yMax] - $ty}] [$shape getWireShapeType]]
+            }
+        }
+    }
+    set layers [lsort -unique [lmap part $parts { expr {[lindex $part 0] eq "via" ? [[[lindex $part 1] getBottomLayer] getName] : [[lindex $part 1] getName]} }]]
+    if {"M7" ni $layers || "M2" ni $layers} { error "pdn: the $net stack template lacks a level ($layers)" }
+    set m8_layer [[ord::get_db_tech] findLayer M8]
+    set half_pad [expr {round($pdn_feed_width / 2 * $pdn_dbu)}]
+    foreach feed $pdn_feeds {
+        lassign $feed feed_net x
+        if {$feed_net ne $net} continue
+        set fx [expr {round($x * $pdn_dbu)}]
+        foreach rail $rails {
+            lassign $rail x0 x1 ry
+            if {$x0 > $fx - $half_pad || $x1 < $fx + $half_pad} continue
+            # The M8 strap of the net nearest the rail
+            set strap {}
+            foreach wire $m8 {
+                lassign $wire sx0 sx1 sy0 sy1
+                if {$sx0 > $fx - $half_pad || $sx1 < $fx + $half_pad} continue
+                set gap [expr {min(abs($sy0 - $ry), abs($sy1 - $ry))}]
+                if {$gap < round(0.3 * $pdn_dbu) && ($strap eq "" || $gap < [lindex $strap 0])} {
+                    set strap [list $gap $sy0 $sy1]
+                }
+            }
+            if {$strap eq ""} continue
+            foreach part $parts {
+                if {[lindex $part 0] eq "via"} {
+                    lassign $part kind via dx dy type
+                    odb::dbSBox_create $swire $via [expr {$fx + $dx}] [expr {$ry + $dy}] $type
+                } else {
+                    lassign $part kind layer ax0 ay0 ax1 ay1 type
+                    odb::dbSBox_create $swire $layer [expr {$fx + $ax0}] [expr {$ry + $ay0}] [expr {$fx + $ax1}] [expr {$ry + $ay1}] $type
+                }
+            }
+            lassign $strap gap sy0 sy1
+            set pad [expr {round(0.04 * $pdn_dbu)}]
+            if {$sy0 > $ry} {
+                set y0 [expr {$ry - $pad}]
+                set y1 [expr {($sy0 + $sy1) / 2}]
+            } else {
+                set y0 [expr {($sy0 + $sy1) / 2}]
+                set y1 [expr {$ry + $pad}]
+            }
+            odb::dbSBox_create $swire $m8_layer [expr {$fx - $half_pad}] $y0 [expr {$fx + $half_pad}] $y1 STRIPE
+            incr pdn_feed_stacks
+        }
+    }
+}
+puts "pdn: $pdn_feed_stacks rail-end stacks drawn"
