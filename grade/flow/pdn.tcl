@@ -219,7 +219,7 @@ puts "pdn: SRAM stacks thinned, $pdn_removed shapes removed and $pdn_kept kept"
 # Draw the rail-end feeds. The stack is copied from one that pdngen drew under an M9 strap (its
 # vias from M2 to M8 and the fill metal between them, with their shape types), so that its cuts
 # keep the same pitch and enclosures; the M8 piece covers the stack's top and reaches into the
-# M8 strap of the net.
+# M8 strap of the net. The rail's own M1 to M2 cuts are not part of the copy.
 proc pdn_via_of {shape} {
     expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}
 }
@@ -253,6 +253,7 @@ foreach net {VDD VSS} {
     if {$template eq ""} { error "pdn: no M2 stack of $net to copy for the rail-end feeds" }
     lassign $template tx ty
     set parts {}
+    set top {}
     set reach [expr {round(0.5 * $pdn_dbu)}]
     set near [expr {round(0.06 * $pdn_dbu)}]
     foreach sw [$net_obj getSWires] {
@@ -260,10 +261,15 @@ foreach net {VDD VSS} {
             set cx [expr {([$shape xMin] + [$shape xMax]) / 2}]
             set cy [expr {([$shape yMin] + [$shape yMax]) / 2}]
             if {abs($cx - $tx) > $reach || abs($cy - $ty) > $near} continue
+            if {[$shape getDX] > 2 * $reach} continue
             if {[$shape isVia]} {
                 set via [pdn_via_of $shape]
-                if {[[$via getTopLayer] getName] in {M9}} continue
+                if {[[$via getBottomLayer] getName] ni {M2 M3 M4 M5 M6 M7}} continue
                 lassign [$shape getViaXY] vx vy
+                if {[[$via getBottomLayer] getName] eq "M7"} {
+                    set top [list [expr {[$shape xMin] - $tx}] [expr {[$shape yMin] - $ty}] \
+                        [expr {[$shape xMax] - $tx}] [expr {[$shape yMax] - $ty}]]
+                }
                 lappend parts [list via $via [expr {$vx - $tx}] [expr {$vy - $ty}] [$shape getWireShapeType]]
             } else {
                 set layer [$shape getTechLayer]
@@ -274,7 +280,8 @@ foreach net {VDD VSS} {
         }
     }
     set layers [lsort -unique [lmap part $parts { expr {[lindex $part 0] eq "via" ? [[[lindex $part 1] getBottomLayer] getName] : [[lindex $part 1] getName]} }]]
-    if {"M7" ni $layers || "M2" ni $layers} { error "pdn: the $net stack template lacks a level ($layers)" }
+    if {"M7" ni $layers || "M2" ni $layers || $top eq ""} { error "pdn: the $net stack template lacks a level ($layers)" }
+    lassign $top top_x0 top_y0 top_x1 top_y1
     set m8_layer [[ord::get_db_tech] findLayer M8]
     set half_pad [expr {round($pdn_feed_width / 2 * $pdn_dbu)}]
     foreach feed $pdn_feeds {
@@ -304,16 +311,18 @@ foreach net {VDD VSS} {
                     odb::dbSBox_create $swire $layer [expr {$fx + $ax0}] [expr {$ry + $ay0}] [expr {$fx + $ax1}] [expr {$ry + $ay1}] $type
                 }
             }
+            # The M8 piece keeps the width of the stack's top cut's enclosure, so that it stands
+            # no nearer the other net's strap than that enclosure does, and runs to the middle
+            # of the net's strap
             lassign $strap gap sy0 sy1
-            set pad [expr {round(0.04 * $pdn_dbu)}]
             if {$sy0 > $ry} {
-                set y0 [expr {$ry - $pad}]
+                set y0 [expr {$ry + $top_y0}]
                 set y1 [expr {($sy0 + $sy1) / 2}]
             } else {
                 set y0 [expr {($sy0 + $sy1) / 2}]
-                set y1 [expr {$ry + $pad}]
+                set y1 [expr {$ry + $top_y1}]
             }
-            odb::dbSBox_create $swire $m8_layer [expr {$fx - $half_pad}] $y0 [expr {$fx + $half_pad}] $y1 STRIPE
+            odb::dbSBox_create $swire $m8_layer [expr {$fx + $top_x0}] $y0 [expr {$fx + $top_x1}] $y1 STRIPE
             incr pdn_feed_stacks
         }
     }
