@@ -81,9 +81,10 @@ add_pdn_stripe -grid core -layer M9 -width $pdn_strap_width -spacing $pdn_strap_
 # sign-off drop of the first grade layout every VDD point over 1.59 % and every VSS point over
 # 1.75 % sat on such an end (clock-tree buffers at three of them). Where a rail end runs more
 # than 2 um past its last stack, each rail of that net gets a stack up to M8 just inside the
-# row end, the same stack as under an M9 strap, and an M8 piece joins its top to the M8 strap
-# of its net beside the rail; the M9 straps over the halo feed that M8 strap. The supply thus
-# stays on M8 and M9 with stacks between, as everywhere else in the grid. A feed whose column
+# row end, the same stack as under an M9 strap, whose M7 landing runs on 0.2 um to the M8
+# strap of its net beside the rail, with the cut to M8 on that strap; the M9 straps over the
+# halo feed the M8 strap. The supply thus stays on M8 and M9 with stacks between, as
+# everywhere else in the grid. A feed whose column
 # would cross an SRAM is left out. The positions are found here, the stacks are drawn after
 # pdngen.
 set pdn_feed_limit 2.0
@@ -218,8 +219,9 @@ puts "pdn: SRAM stacks thinned, $pdn_removed shapes removed and $pdn_kept kept"
 
 # Draw the rail-end feeds. The stack is copied from one that pdngen drew under an M9 strap (its
 # vias from M2 to M8 and the fill metal between them, with their shape types), so that its cuts
-# keep the same pitch and enclosures; the M8 piece covers the stack's top and reaches into the
-# M8 strap of the net. The rail's own M1 to M2 cuts are not part of the copy.
+# keep the same pitch and enclosures. The rail's own M1 to M2 cuts are not part of the copy. A
+# first version joined the stack's top to the strap with an M8 piece, which broke the M8
+# spacing rules against the other net's strap.
 proc pdn_via_of {shape} {
     expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}
 }
@@ -254,6 +256,7 @@ foreach net {VDD VSS} {
     lassign $template tx ty
     set parts {}
     set top {}
+    set landing {}
     set reach [expr {round(0.5 * $pdn_dbu)}]
     set near [expr {round(0.06 * $pdn_dbu)}]
     foreach sw [$net_obj getSWires] {
@@ -267,21 +270,30 @@ foreach net {VDD VSS} {
                 if {[[$via getBottomLayer] getName] ni {M2 M3 M4 M5 M6 M7}} continue
                 lassign [$shape getViaXY] vx vy
                 if {[[$via getBottomLayer] getName] eq "M7"} {
-                    set top [list [expr {[$shape xMin] - $tx}] [expr {[$shape yMin] - $ty}] \
-                        [expr {[$shape xMax] - $tx}] [expr {[$shape yMax] - $ty}]]
+                    # The cut to M8 moves onto the M8 strap, below
+                    set top [list $via [expr {$vx - $tx}] [$shape getWireShapeType]]
+                    continue
                 }
                 lappend parts [list via $via [expr {$vx - $tx}] [expr {$vy - $ty}] [$shape getWireShapeType]]
             } else {
                 set layer [$shape getTechLayer]
                 if {[$layer getName] ni {M3 M4 M5 M6 M7}} continue
+                if {[$layer getName] eq "M7"} {
+                    set landing [list $layer [expr {[$shape xMin] - $tx}] [expr {[$shape yMin] - $ty}] \
+                        [expr {[$shape xMax] - $tx}] [expr {[$shape yMax] - $ty}] [$shape getWireShapeType]]
+                    continue
+                }
                 lappend parts [list wire $layer [expr {[$shape xMin] - $tx}] [expr {[$shape yMin] - $ty}] \
                     [expr {[$shape xMax] - $tx}] [expr {[$shape yMax] - $ty}] [$shape getWireShapeType]]
             }
         }
     }
     set layers [lsort -unique [lmap part $parts { expr {[lindex $part 0] eq "via" ? [[[lindex $part 1] getBottomLayer] getName] : [[lindex $part 1] getName]} }]]
-    if {"M7" ni $layers || "M2" ni $layers || $top eq ""} { error "pdn: the $net stack template lacks a level ($layers)" }
-    lassign $top top_x0 top_y0 top_x1 top_y1
+    if {"M6" ni $layers || "M2" ni $layers || $top eq "" || $landing eq ""} {
+        error "pdn: the $net stack template lacks a level ($layers)"
+    }
+    lassign $top top_via top_dx top_type
+    lassign $landing land_layer land_x0 land_y0 land_x1 land_y1 land_type
     set m8_layer [[ord::get_db_tech] findLayer M8]
     set half_pad [expr {round($pdn_feed_width / 2 * $pdn_dbu)}]
     foreach feed $pdn_feeds {
@@ -311,18 +323,14 @@ foreach net {VDD VSS} {
                     odb::dbSBox_create $swire $layer [expr {$fx + $ax0}] [expr {$ry + $ay0}] [expr {$fx + $ax1}] [expr {$ry + $ay1}] $type
                 }
             }
-            # The M8 piece keeps the width of the stack's top cut's enclosure, so that it stands
-            # no nearer the other net's strap than that enclosure does, and runs to the middle
-            # of the net's strap
+            # The stack's M7 landing runs on from the rail to the middle of the net's M8 strap,
+            # where the cut to M8 stands, as pdngen puts it on a strap; M8 gets no new shape
             lassign $strap gap sy0 sy1
-            if {$sy0 > $ry} {
-                set y0 [expr {$ry + $top_y0}]
-                set y1 [expr {($sy0 + $sy1) / 2}]
-            } else {
-                set y0 [expr {($sy0 + $sy1) / 2}]
-                set y1 [expr {$ry + $top_y1}]
-            }
-            odb::dbSBox_create $swire $m8_layer [expr {$fx + $top_x0}] $y0 [expr {$fx + $top_x1}] $y1 STRIPE
+            set sy [expr {($sy0 + $sy1) / 2}]
+            set y0 [expr {min($ry + $land_y0, $sy + $land_y0)}]
+            set y1 [expr {max($ry + $land_y1, $sy + $land_y1)}]
+            odb::dbSBox_create $swire $land_layer [expr {$fx + $land_x0}] $y0 [expr {$fx + $land_x1}] $y1 $land_type
+            odb::dbSBox_create $swire $top_via [expr {$fx + $top_dx}] $sy $top_type
             incr pdn_feed_stacks
         }
     }
