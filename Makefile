@@ -388,8 +388,12 @@ ci-grade:
 # release 1.0, the release 1.1 ECO on it, and release 1.2. Each released final layout is checked
 # against its digest before it is signed off, and release 1.1's before release 1.2 is compared
 # with it. The three releases need nothing of each other after their layouts are built, so
-# make -j 3 signoff runs them side by side; their recipes call no further make, so that no two
-# of them write the same stamp. All three sign-off runs take the release bars (--release: record
+# make -j 3 signoff builds them side by side; their recipes call no further make, so that no two
+# of them write the same stamp. At most two sign-off runs share the machine: a run holds 9 to
+# 15 GB at its peak, and three side by side on 47 GB lost one to the kernel's out-of-memory
+# killer. Under the goal signoff, release 1.0's sign-off therefore waits for release 1.2's
+# (order only; make signoff-1.0 alone does not run the grade), so that the grade, the newest
+# layout, is judged first. All three sign-off runs take the release bars (--release: record
 # and nothing pending) unless SIGNOFF_FLAGS, ECO_SIGNOFF_FLAGS or GRADE_SIGNOFF_FLAGS say
 # otherwise; --record writes that configuration's rows of runs/signoff.csv instead, which the
 # others' runs read, so use it on one configuration at a time. The clock tree, repair and hold
@@ -400,6 +404,9 @@ ECO_SIGNOFF_FLAGS ?= --release
 GRADE_SIGNOFF_FLAGS ?= --release
 .PHONY: signoff-1.0 signoff-1.1 signoff-1.2
 signoff: signoff-1.0 signoff-1.1 signoff-1.2
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+signoff-1.0: | signoff-1.2
+endif
 
 signoff-1.0: $(RESULTS_DIR)/7_final.gds $(RESULTS_DIR)/7_final.png
 	$(call released_check,build/$(DESIGN_NAME)/7_final.def)
