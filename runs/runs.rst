@@ -512,3 +512,143 @@ whose flow they match, and say what differed.
      - routing 0, DRC and LVS passed
      - power 98.6 mW, drop 1.74% / 1.83% (VDD over 1.59%)
      - grade_r12.rst
+   * - ir-c2
+     - sign-off ``--only ir`` on r12-c2, to read its drop map again
+     - sign-off, ir only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - drop 1.74% / 1.83% (as signoff-r12-c1)
+     - grade_r12.rst
+   * - r12-v1
+     - 0b4369d with M7 rail-end feed straps (working tree)
+     - final
+     - +10.5
+     - 0
+     - +6.3
+     - 26 / 19
+     - 0
+     - 83,160 cells, 12,944 um2, 9.1%; drop 1.10% / 1.63% (ir-v1); floorplan check fails (supply on M7)
+     - grade_r12.rst
+   * - r12-v2
+     - r12-v1 with the bands under stage 3's channels at 50% density (working tree)
+     - global route, repaired
+     - +10.0
+     - 0
+     - +7.9
+     - 33 / 29
+     - n/a
+     - 85,082 cells, 13,116 um2, 9.0%
+     - grade_r12.rst
+   * - r12-v3
+     - 615db57's configuration: M2-to-M8 rail-end stacks joined to the M8 mesh (working tree, comments differ); DRC failed at the feeds (r12-v3-drc2)
+     - final
+     - +8.0
+     - 0
+     - +6.6
+     - 18 / 13
+     - 0
+     - 83,543 cells, 13,011 um2, 9.2%; drop 1.11% / 1.62% (ir-v3)
+     - grade_r12.rst
+   * - chk-v3
+     - sign-off ``--only lvs,routing,grid,frozen,slack`` on r12-v3
+     - sign-off, five checks, all passed
+     - +13.1
+     - 0
+     - +6.7 (FF)
+     - n/a
+     - routing 0, LVS passed
+     - frozen 5 of 5
+     - grade_r12.rst
+   * - r12-v3-drc2
+     - DRC of r12-v3's GDS with ``--seed 2``
+     - sign-off, drc only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3 of 9 passed: M8.S.1, M8.S.5, V1.S.1, V1.S.3, V1.M1.EN.1, V1.M2.EN.2 at the feeds
+     - cause in grade_r12.rst
+     - grade_r12.rst
+   * - r12-v4
+     - ba363e0's configuration (working tree): feeds copy vias from M2 up, M8 piece 0.054 um wide
+     - final
+     - +16.8
+     - 0
+     - +6.7
+     - 23 / 19
+     - 0
+     - 82,884 cells, 12,926 um2, 12.0%; drop 1.17% / 1.68% (flow-r4); DRC failed M8.S.5 at the feeds (signoff-r12-r4-release)
+     - grade_r12.rst
+   * - flow-r4
+     - clean clone of ba363e0, ``make -j 3 signoff`` (all three with ``--release``)
+     - final of 1.0, 1.1 and 1.2; 1.0 and 1.1 final DEFs equal to flow-r1 and eco-r1, the grade's to r12-v4
+     - as r12-v4 for the grade
+     - 0
+     - as r12-v4
+     - 23 / 19 (grade)
+     - 0
+     - as r12-v4 (grade)
+     - grade_r12.rst
+   * - signoff-r4-release
+     - flow-r4, release 1.0; first run stopped by the kernel for want of memory, run again by ``make signoff-1.0`` in the same checkout
+     - not finished: the rerun was ended by a restart of the machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no result
+     - grade_r12.rst
+   * - signoff-eco-r4-release
+     - flow-r4, release 1.1, --release, inside make signoff
+     - sign-off of release 1.1, SIGNOFF PASS, 30 checks, goals 7 of 7, record 20 of 20
+     - passed
+     - 0
+     - passed
+     - n/a
+     - DRC and LVS passed
+     - own checks passed (removed cells, floorplan, slices, scan shift, reset_traffic, 65 of 65)
+     - grade_r12.rst
+   * - signoff-r12-r4-release
+     - flow-r4, release 1.2 (ba363e0), --release, inside make signoff
+     - SIGNOFF FAIL: 29 passed, DRC failed (M8.S.5, 1,239 markers at the feeds)
+     - +23.3
+     - 0
+     - +6.8 (FF)
+     - n/a
+     - DRC failed, LVS passed
+     - drop 1.17% / 1.68%, power 98.8 mW, record 20 of 20
+     - grade_r12.rst
+   * - r12-v5
+     - 4ef7864's configuration (working tree): the stack's M7 landing runs on to the M8 strap, no new M8 shape
+     - final
+     - +13.4
+     - 0
+     - +5.3
+     - 12 / 10
+     - 0
+     - 83,375 cells, 12,906 um2, 11.4%
+     - grade_r12.rst
+   * - signoff-r12-v5-release
+     - ``signoff run --release`` on r12-v5, by hand
+     - not finished: ended by a restart of the machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no result
+     - grade_r12.rst
+   * - flow-r5
+     - clean clone of 4ef7864, ``make -j 3 signoff``; then of 5a33988
+     - first: flows rebuilt, 1.0 and 1.1 digests equal; the grade's sign-off stopped by the kernel for want of memory (three sign-off runs side by side); second: ended by a restart of the machine
+     - n/a
+     - n/a
+     - n/a
+     - 12 / 10 (grade)
+     - n/a
+     - no result
+     - grade_r12.rst
