@@ -84,9 +84,11 @@ add_pdn_stripe -grid core -layer M9 -width $pdn_strap_width -spacing $pdn_strap_
 # row end, the same stack as under an M9 strap, whose M7 landing runs on 0.2 um to the M8
 # strap of its net beside the rail, with the cut to M8 on that strap; the M9 straps over the
 # halo feed the M8 strap. The supply thus stays on M8 and M9 with stacks between, as
-# everywhere else in the grid. A feed whose column
-# would cross an SRAM is left out. The positions are found here, the stacks are drawn after
-# pdngen.
+# everywhere else in the grid. No feed stack is drawn within 1 um of an SRAM; a first version
+# left out every column whose x fell inside an SRAM's width (with 1 um more each side) anywhere
+# in the die, so the rails below stage 3's first SRAM, which start beside stage 2's last one,
+# kept 6.4 um ends and held the grade's worst VSS drop (2.02 %, at a clock-tree buffer there).
+# The positions are found here, the stacks are drawn after pdngen.
 set pdn_feed_limit 2.0
 set pdn_feed_width 0.4
 set pdn_feed_clear [expr {$pdn_strap_width / 2 + 0.3 + $pdn_feed_width / 2}]
@@ -102,10 +104,10 @@ set pdn_macro_boxes {}
 foreach inst [$pdn_block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    lappend pdn_macro_boxes [list [expr {double([$box xMin]) / $pdn_dbu - 1.0}] [expr {double([$box xMax]) / $pdn_dbu + 1.0}]]
+    lappend pdn_macro_boxes [list [expr {[$box xMin] - $pdn_dbu}] [expr {[$box yMin] - $pdn_dbu}] \
+        [expr {[$box xMax] + $pdn_dbu}] [expr {[$box yMax] + $pdn_dbu}]]
 }
 proc pdn_feed_free {x} {
-    set half [expr {$::pdn_feed_width / 2}]
     foreach feed $::pdn_feeds {
         if {abs([lindex $feed 1] - $x) < $::pdn_feed_width + 0.2} { return 0 }
     }
@@ -114,10 +116,16 @@ proc pdn_feed_free {x} {
             if {abs($centre - $x) < $::pdn_feed_clear} { return 0 }
         }
     }
-    foreach span $::pdn_macro_boxes {
-        if {$x + $half > [lindex $span 0] && $x - $half < [lindex $span 1]} { return 0 }
-    }
     return 1
+}
+# Whether a feed stack at (x, y) in database units would stand within 1 um of an SRAM
+proc pdn_near_macro {x y} {
+    set half [expr {round($::pdn_feed_width / 2 * $::pdn_dbu)}]
+    foreach box $::pdn_macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x + $half > $x0 && $x - $half < $x1 && $y > $y0 && $y < $y1} { return 1 }
+    }
+    return 0
 }
 set pdn_feeds {}
 set pdn_feeds_skipped {}
@@ -226,6 +234,7 @@ proc pdn_via_of {shape} {
     expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}
 }
 set pdn_feed_stacks 0
+set pdn_feed_near_macro 0
 foreach net {VDD VSS} {
     set net_obj [$pdn_block findNet $net]
     set swire [lindex [$net_obj getSWires] 0]
@@ -303,6 +312,10 @@ foreach net {VDD VSS} {
         foreach rail $rails {
             lassign $rail x0 x1 ry
             if {$x0 > $fx - $half_pad || $x1 < $fx + $half_pad} continue
+            if {[pdn_near_macro $fx $ry]} {
+                incr pdn_feed_near_macro
+                continue
+            }
             # The M8 strap of the net nearest the rail
             set strap {}
             foreach wire $m8 {
@@ -335,4 +348,4 @@ foreach net {VDD VSS} {
         }
     }
 }
-puts "pdn: $pdn_feed_stacks rail-end stacks drawn"
+puts "pdn: $pdn_feed_stacks rail-end stacks drawn, $pdn_feed_near_macro left out within 1 um of an SRAM"
