@@ -405,10 +405,21 @@ and the port strips.
      - r12-v4 with no new M8 shape: the stack's M7 landing runs on 0.2 um
        from the rail to the middle of the net's M8 strap, and the M7 to M8
        cut stands on the strap, where pdngen puts such cuts
-     - measured by the clean rebuild, below (flow-r6)
+     - 1.23 % / 2.02 % (signoff-r12-r6-release of the clean rebuild
+       flow-r6)
      - 12 / 10
      - +13.4 / +5.3 ps
-     - yes (commit 4ef7864)
+     - no (commit 4ef7864). VSS over the limit at a row end that the feed
+       script left unfed, below (flow-r6)
+   * - r12-v6
+     - r12-v5 with a feed stack left out only where it would stand within
+       1 um of an SRAM, so the rails below stage 3's first SRAM get a VSS
+       feed column (x 240.59 um; 17 columns, 4,336 stacks)
+     - 1.21 % / 1.58 % (signoff-r12-r8-release of the clean rebuild
+       flow-r8)
+     - 22 / 12
+     - +12.0 / +7.8 ps
+     - yes (commit 076365f)
 
 On r12-v3 the worst points no longer sit at row ends: VDD 1.11 % in stage
 2's channel at (193.0, 91.0) um and VSS 1.62 % in the south band at (40.4,
@@ -561,3 +572,113 @@ equivalence checker proved the grade's final netlist EQUIVALENT to its RTL
 and the ECO's final netlist EQUIVALENT to the patched RTL, and release
 1.1's final DEF passed its digest check. The sign-off runs of the grade and
 of release 1.1 started at 14:02; release 1.0's waits for the grade's.
+
+- Release 1.1: ``signoff run --release`` printed SIGNOFF PASS with 30
+  checks (run signoff-eco-r6-release: goals 7 of 7, record 20 of 20, DRC
+  on 141 windows, drop 1.59 % / 1.83 %), and its own checks passed in the
+  same make: the removed-cell list (1,494 cells), floorplan (63.4 %, SLVT
+  9.6 %), slices (0 of 8,264 moved), scan shift through 12 chains,
+  four-state reset_traffic and 65 of 65 random starts.
+- Release 1.2: ``signoff run --release`` (run signoff-r12-r6-release)
+  passed 29 checks and failed one, goals: ``ir_drop_pct`` 2.016 % against
+  at most 1.83 %. The drop is VSS's, 14.1 mV at a clock-tree buffer
+  (clkbuf_4_1__f__017403_ at (239.49, 12.42) um); VDD drops 1.23 %. Its
+  other figures: setup +19.2 ps (SS), hold +20.4 ps (SS) and +5.5 ps (FF),
+  shift +4,809 ps, power 98.3 mW, DRC passed (141 windows, 115,277 markers
+  in the 19 rules that stock blocks break too and none in any other), LVS
+  passed, routing 0 violations, frozen 5 of 5, equiv 6 of 6, rtl 7 of 7
+  (312 of 48,338 points on random cycles), coverage 100 % / 99.6 %, mutants
+  96.7 % and 100 %, record 20 of 20. make stopped at that failure, so the
+  grade's own checks and release 1.0's sign-off did not run in flow-r6.
+
+Cause of the VSS miss. The worst point lies at the west end of row 46,
+whose rails start at x 238.90 um, beside stage 2's last SRAM (x 219.15 to
+235.87 um, from y 12.48 um), and run below stage 3's first SRAM (x 235.87
+to 252.59 um, from y 15.36 um). The VSS strap at x 238.1 um stands west of
+the row end, over the halo, so the rail hangs 6.4 um from the stack at
+x 245.3 um. The floorplan log of r12-v5 lists that end (VSS 238.896) among
+the five left without a feed: the feed script refused every column whose
+x fell within an SRAM's width (1 um more each side) anywhere in the die,
+and x 240.6 um lies within the width of stage 3's first SRAM, although the
+rails that the column feeds lie below it. r12-v4 had the same end unfed
+and dropped 1.68 % on VSS; r12-v5's clock tree put a buffer at that end.
+r12-v6 (commit 076365f) leaves a feed stack out only where the stack
+itself would stand within 1 um of an SRAM, in x and y.
+
+r12-v6 and the clean rebuilds of commit 076365f (flow-r7, flow-r8)
+-------------------------------------------------------------------
+
+r12-v6 was built first in a worktree of 076365f from copies of flow-r6's
+1.0 and 1.1 builds. The floorplan log lists 17 feed columns, VSS 240.592
+among them, and 4 row ends without one (the three east ends of VSS at the
+die edge, 2.4 um or less out, and VDD 179.658, left without one in
+r12-v5 too and not examined further), and 4,336 stacks, none left out near an SRAM. The global
+routes overflow on 22 edges, 12 after the repair (r12-v5: 12 / 10); 11 of
+the 12 lie within the windows of ``scripts/overflow_columns.py`` at the
+strap columns and the twelfth 0.34 um east of one. The final stage reads
+setup +12.0 ps and hold +7.8 ps, 83,635 cells of 13,020.6 um2, 8.2 %
+SLVT, utilization 64.5 %; clock-gate enables +30.3 ps setup and +133.2 ps
+hold, scan outputs +46.9 ps and +20.2 ps; port registers within 10.3 ps
+(SS) and 6.6 ps (FF) of the tree's mean arrival of 339.0 ps and 199.3 ps.
+``make views views-check RELEASE=1.2`` passed on it: 107 pins, 0 faults,
+4 planted faults caught, constraints within 0.07 ps, models within 0.8 ps
+at SS and FF.
+
+.. image:: congestion_r12-v6.png
+   :alt: Overflowing gcell edges of r12-v6 (flow-r8) after the repair at global route
+
+flow-r7, a clean clone of 076365f, ran ``make -j 3 signoff`` from 15:13.
+Its grade's final DEF is 5675bccf..., the same as r12-v6's. While the
+views above were built beside its two sign-off runs, the kernel's
+out-of-memory killer stopped release 1.1's sign-off (12 GB) at about
+15:55, so flow-r7 cannot stand as the clean run. Its grade sign-off had
+read the drop as VDD 1.21 % and VSS 1.58 % (its ir logs) when it was
+stopped. flow-r8, another clean clone of 076365f,
+started at 15:58 with nothing else run beside it.
+
+flow-r8 ran with nothing beside it until its first two sign-off runs had
+ended; CI and a DRC draw then ran beside release 1.0's sign-off.
+
+- Release 1.2: the 1.1 digest check and the pin and outline table passed,
+  the equivalence checker proved the grade's final netlist EQUIVALENT to
+  its RTL, and ``signoff run --release`` printed SIGNOFF PASS with 30
+  checks (run signoff-r12-r8-release): setup +18.3 ps (SS), hold +21.9 ps
+  (SS) and +7.5 ps (FF), shift +4,791 ps, drop 1.21 % on VDD (at an SRAM
+  clock buffer at (190.35, 85.05) um) and 1.58 % on VSS (at a clock-tree
+  leaf buffer at (305.37, 1.62) um), power 98.5 mW, goals 4 of 4
+  (``ir_drop_pct`` 1.58), frozen 5 of 5, DRC on 141 windows with 114,232
+  markers in the 18 rules that stock blocks break too and none in any
+  other, LVS 7 of 7, routing 0 violations, equiv 6 of 6, rtl 7 of 7 (312 of
+  48,338 points on random cycles), coverage 100 % / 99.6 %, mutants 96.7 %
+  and 100 %, record 20 of 20, nothing pending. Its own checks passed in the
+  same make: floorplan (64.0 % of the L, SLVT 8.2 %), slices (0 of 8,264
+  moved), scan shift through 12 chains of 1,279 to 1,280 flops, four-state
+  reset_traffic on the final netlist, 65 of 65 random starts, and the
+  per-rail check (VDD 1.21 % against 1.59 %, VSS 1.58 % against 1.83 %).
+- Release 1.1: the ECO's final DEF passed its digest check, the
+  equivalence checker proved it EQUIVALENT to the patched RTL, and
+  ``signoff run --release`` printed SIGNOFF PASS with 30 checks (run
+  signoff-eco-r8-release, goals 7 of 7, record 20 of 20); its own checks
+  passed (removed cells, floorplan, slices, scan shift, reset_traffic, 65
+  of 65).
+- Release 1.0: its final DEF passed its digest check (flow-r1's), and
+  ``signoff run --release`` printed SIGNOFF PASS with 29 checks (run
+  signoff-r8-release, record 20 of 20; setup +22.4 ps, hold +6.3 ps at FF,
+  drop 1.73 %, power 89.7 mW, as signoff-r1). Its own checks passed:
+  floorplan (63.2 %), slices (0 of 8,264 moved), scan shift through 12
+  chains, four-state reset_traffic, 65 of 65 random starts. make ended
+  without an error at 19:14 (3 hours 16 minutes).
+- DRC draws on the grade's final GDS, each with its own output folder,
+  beside release 1.0's sign-off: ``--seed 2`` (run r12-r8-drc-seed2)
+  passed 3 of 3 items, 115,874 markers in the 18 rules that stock blocks
+  break too and none in any other; with the default draw of
+  signoff-r12-r8-release it covers 210 distinct windows of 703
+  (``scripts/drc_windows.py``). ``--seed 3`` (run r12-r8-drc-seed3)
+  passed 3 of 3 items, 112,095 markers in the 18 stock rules and none in
+  any other; the three draws cover 251 distinct windows of 703, and 452
+  windows stay unchecked.
+- CI (``.ci/run`` with an empty home) on a clean clone of 076365f passed
+  in 45.9 minutes, beside release 1.0's sign-off and the DRC draws: the
+  function checks of the three configurations, the 1.0, 1.1 and routed
+  digests, the grade through the repair after detailed routing with its
+  early, layout and slice checks, scan shift and both equivalence proofs.

@@ -652,3 +652,113 @@ whose flow they match, and say what differed.
      - n/a
      - no result
      - grade_r12.rst
+   * - flow-r6
+     - clean clone of 5a33988, ``make -j 3 signoff`` (all three with ``--release``)
+     - final of 1.0, 1.1 and 1.2; 1.1 final DEF equal to eco-r1's, the grade's to r12-v5's (d3176c59...)
+     - as r12-v5 for the grade
+     - 0
+     - as r12-v5
+     - 12 / 10 (grade)
+     - 0
+     - make stopped at the grade's failed goal, so release 1.0's sign-off did not run
+     - grade_r12.rst
+   * - signoff-eco-r6-release
+     - flow-r6, release 1.1, --release, inside make signoff
+     - SIGNOFF PASS, 30 checks, goals 7 of 7, record 20 of 20
+     - passed
+     - 0
+     - passed
+     - n/a
+     - DRC and LVS passed
+     - own checks passed (removed cells, floorplan, slices, scan shift, reset_traffic, 65 of 65)
+     - grade_r12.rst
+   * - signoff-r12-r6-release
+     - flow-r6, release 1.2 (r12-v5), --release, inside make signoff
+     - SIGNOFF FAIL: 29 passed, goals failed (ir_drop_pct 2.016, at most 1.83)
+     - +19.2
+     - 0
+     - +5.5 (FF)
+     - n/a
+     - DRC and LVS passed
+     - drop 1.23 % / 2.02 % (VSS at a row end left unfed), power 98.3 mW, record 20 of 20
+     - grade_r12.rst
+   * - r12-v6
+     - 076365f's configuration (worktree, from copies of flow-r6's 1.0 and 1.1 builds): a feed stack left out only within 1 um of an SRAM
+     - final
+     - +12.0
+     - 0
+     - +7.8
+     - 22 / 12
+     - 0
+     - 83,635 cells, 13,021 um2, 8.2%; views and views-check passed
+     - grade_r12.rst
+   * - flow-r7
+     - clean clone of 076365f, ``make -j 3 signoff``
+     - stopped: release 1.1's sign-off was killed by the kernel for want of memory while views were built beside it; the grade's sign-off then stopped by hand
+     - n/a
+     - n/a
+     - n/a
+     - 22 / 12 (grade)
+     - n/a
+     - grade DEF equal to r12-v6's; drop 1.21 % / 1.58 % in its ir logs
+     - grade_r12.rst
+   * - flow-r8
+     - clean clone of 076365f, ``make -j 3 signoff`` (all three with ``--release``)
+     - final of 1.0, 1.1 and 1.2; 1.0 and 1.1 final DEFs equal to flow-r1's and eco-r1's, the grade's to r12-v6's (5675bccf...)
+     - as r12-v6 for the grade
+     - 0
+     - as r12-v6
+     - 22 / 12 (grade)
+     - 0
+     - SIGNOFF PASS for the three (signoff-r12-r8-release, signoff-eco-r8-release, signoff-r8-release); own checks of the three passed
+     - grade_r12.rst
+   * - signoff-r12-r8-release
+     - flow-r8, release 1.2 (076365f), --release, inside make signoff
+     - SIGNOFF PASS, 30 checks, goals 4 of 4, record 20 of 20
+     - +18.3
+     - 0
+     - +7.5 (FF)
+     - n/a
+     - DRC and LVS passed
+     - drop 1.21 % / 1.58 %, power 98.5 mW; own checks and per-rail check passed
+     - grade_r12.rst
+   * - signoff-eco-r8-release
+     - flow-r8, release 1.1, --release, inside make signoff
+     - SIGNOFF PASS, 30 checks, goals 7 of 7, record 20 of 20
+     - +19.9
+     - 0
+     - +7.1 (FF)
+     - n/a
+     - DRC and LVS passed
+     - own checks passed (removed cells, floorplan, slices, scan shift, reset_traffic, 65 of 65)
+     - grade_r12.rst
+   * - r12-r8-drc-seed2
+     - DRC of flow-r8's grade GDS with ``--seed 2``
+     - sign-off, drc only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed, 3 of 3; with signoff-r12-r8-release 210 of 703 windows
+     - 115,874 markers in 18 stock rules, none in any other
+     - grade_r12.rst
+   * - r12-r8-drc-seed3
+     - DRC of flow-r8's grade GDS with ``--seed 3``
+     - sign-off, drc only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed, 3 of 3; the three draws cover 251 of 703 windows
+     - 112,095 markers in 18 stock rules, none in any other
+     - grade_r12.rst
+   * - signoff-r8-release
+     - flow-r8, release 1.0, --release, inside make signoff
+     - SIGNOFF PASS, 29 checks, record 20 of 20
+     - +22.4
+     - 0
+     - +6.3 (FF)
+     - n/a
+     - DRC and LVS passed
+     - figures equal to signoff-r1; own checks passed (floorplan, slices, scan shift, reset_traffic, 65 of 65)
+     - signoff_r8.rst
