@@ -97,8 +97,12 @@ cycle behaviour at the ports, and runs core_clk at 625 ps (1.6 GHz). It is a
 new layout from synthesis in the outline of release 1.1, with the same pins,
 pin order, pin shapes and M9 supply straps, so it takes the same hole in the
 parent. The sign-off run of the grade compared it with the release 1.1
-layout (run signoff-r12-r3: frozen ports, pins, pin order, outline and the M9
-layer, no change).
+layout (run signoff-r12-r8-release: frozen ports, pins, pin order, outline
+and the M9 layer, 0 changes in each). The sign-off command passes on it
+with the release bars, but release 1.2 is not signed off: one target of its
+closure, no global-route overflow, is missed by 12 gcell edges one track
+over their derated capacity (the router then ends with 0 violations). The
+figures below are those of its final layout.
 
 What you change at the parent:
 
@@ -106,14 +110,15 @@ What you change at the parent:
 - the clock latency and the port constraints, from the views of release 1.2
   (``make views RELEASE=1.2`` writes them into
   ``build/stencil_array_r12/views/``): the tree reaches the registers
-  343.2 ps (SS) and 202.4 ps (FF) after the core_clk pin, where
+  339.0 ps (SS) and 199.3 ps (FF) after the core_clk pin, where
   release 1.1 had 335.9 ps and 198.0 ps;
 - the netlists, SPEF, timing models and GDS, replaced together.
 
 What stays: the outline, the pins and their order, the M9 straps, the bump
 lattice of the section Power, the port budgets in ps (270 ps in, 340 ps
-out), the uncertainty and derates, and the scan chains' ports (their order
-and polarity are in ``build/stencil_array_r12/scan_chains.txt``).
+out), the uncertainty and derates, the parent's shares of the supply drop,
+and the scan chains' ports (their order and polarity are in
+``build/stencil_array_r12/scan_chains.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -123,48 +128,48 @@ and polarity are in ``build/stencil_array_r12/scan_chains.txt``).
      - FF
      - Source
    * - mean arrival at the registers
-     - 343.2 ps
-     - 202.4 ps
-     - r12-c2
+     - 339.0 ps
+     - 199.3 ps
+     - r12-v6, views
    * - port registers from the mean (limit 30 ps)
-     - within 23.6 ps
-     - within 9.4 ps
-     - r12-c2
+     - within 10.3 ps
+     - within 6.6 ps
+     - r12-v6, final stage
    * - setup inside the block, functional mode
-     - +17.3 ps
+     - +18.3 ps
      - n/a
-     - signoff-r12-r3
+     - signoff-r12-r8-release
    * - hold inside the block, functional mode
-     - +20.9 ps
-     - +7.0 ps
-     - signoff-r12-r3
+     - +21.9 ps
+     - +7.5 ps
+     - signoff-r12-r8-release
    * - clock-gate enables and scan outputs, functional mode
-     - +55.2 and +50.5 ps setup
-     - +138.5 and +20.5 ps hold
-     - r12-c2, final stage check
+     - +30.3 and +46.9 ps setup
+     - +133.2 and +20.2 ps hold
+     - r12-v6, final stage check
    * - static drop in the block, VDD / VSS
-     - 1.74% / 1.83% (estimate)
+     - 1.21% / 1.58% (estimate)
      - n/a
-     - signoff-r12-r3
+     - signoff-r12-r8-release
    * - share left to the parent, VDD / VSS
-     - 1.26% / 1.17% (estimate)
+     - 1.41% / 1.17% (estimate), as for release 1.1
      - n/a
-     - 3% per rail less signoff-r12-r3
+     - 3% per rail less release 1.1's 1.59% / 1.83%
    * - power at the workload, TT
-     - 98.6 mW (estimate)
+     - 98.5 mW (estimate)
      - n/a
-     - signoff-r12-r3
+     - signoff-r12-r8-release
 
-The VSS drop equals that of release 1.1, so the parent's ground share of
-1.17% stands. The VDD drop rose from 1.59% to 1.74%, over the aim of keeping
-release 1.1's figure, so the share that the parent's own supply grid may
-drop falls from 1.41% to 1.26% for release 1.2. The worst VDD point lies at
-a clock-tree buffer at the east end of a row in stage 2's channel, next to
-the SRAM column, where the rail is fed from one side only. A parent built
-to the release 1.1 shares must be read again for VDD with this block, or the
-block's VDD drop brought back under 1.59%, which is open work. What the
-section Timing margins at the parent says of release 1.0 holds for release
-1.2 with these figures.
+Both rails drop less than in release 1.1 (1.59% on VDD, 1.83% on VSS), so
+the parent's shares of release 1.1 stand: a parent grid built to them needs
+no new reading for release 1.2. The first layouts of the grade dropped
+1.74% on VDD, at clock-tree buffers at row ends beside the SRAM halos whose
+rails hung from one stack; each such rail end now has a stack of its own to
+the M8 mesh (runs/grade_r12.rst, section Rail-end feeds), including the VSS
+rails below stage 3's first SRAM, whose unfed ends had dropped 2.02% in one
+layout of the grade. What the section
+Timing margins at the parent says of release 1.0 holds for release 1.2 with
+these figures.
 
 Views
 -----

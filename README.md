@@ -22,9 +22,11 @@ post-processing and decoder cones that the new ones replace. Its own sign-off co
 on the 1.0 layout and the ECO's goals.
 
 Release 1.2 is a 625 ps (1.6 GHz) grade of release 1.1, laid out anew from
-synthesis in the same outline with the same pins and straps. It is not
-signed off: its global routes and its VDD drop miss their targets (section
-Release 1.2 below).
+synthesis in the same outline with the same pins and straps. It is not signed off: the sign-off command passes on it with the release
+bars in one clean `make signoff` of the three releases (run flow-r8,
+SIGNOFF PASS), but one target of its closure stays missed, the global
+routes overflow on 12 gcell edges, one track each
+(section Release 1.2 below).
 
 Releases 1.0 and 1.1 are signed off. One `make signoff` on a clean checkout
 of commit 87a7712, with an empty build folder, rebuilt release 1.0 and the
@@ -136,57 +138,62 @@ configuration is `signoff/stencil_array_r12.toml`, whose `[frozen]` table
 starts from the release 1.1 final layout. The closure is recorded in
 runs/grade_r12.rst.
 
-Release 1.2 is not signed off. Two of its targets are missed. The global
-routes leave 12 gcell edges one track over their derated capacity after
-three different attempts (release 1.0 left 10), and the VDD drop is 1.74%,
-over release 1.1's 1.59%, so the parent's VDD share falls from 1.41% to
-1.26% (doc/integration.rst, section Release 1.2). Timing closed at 625 ps
+Release 1.2 is not signed off. One target is missed: the grade's global
+routes must have no overflow, and they leave 12 gcell edges one track over
+their derated capacity after the repair (22 before it). The best figure
+seen is 10 edges (r12-v5, whose VSS drop missed its limit), the same as
+release 1.0's. Five attempts at the overflow itself (the SRAM grid's
+stacks, cell spacing, routability-driven placement, the adder tree's slice
+sites, a density limit under stage 3's channels) did not reach zero. What
+limits it: every overflowing gcell of the grade, and every one of release
+1.0's, lies at a column of the M2-to-M9 supply stacks under an M9 strap,
+whose M4 and M6 landings take horizontal tracks where the placement's
+demand peaks (runs/grade_r12.rst, section Where the remaining overflow
+lies; `scripts/overflow_columns.py`). Fewer stacks per column would trade
+the overflow against the drop and was not tried. Detailed routing was
+started with those edges, and the router ends with 0 violations.
+
+Everything else is met. `make -j 3 signoff` on a clean clone of commit
+076365f with an empty build folder (run flow-r8, from 15:58) rebuilt the
+three releases, checked the rebuilt 1.0 and 1.1 final DEFs against their
+digests (byte for byte those of flow-r1 and eco-r1), and printed SIGNOFF
+PASS with the release bars (`--release`: record, nothing pending) for the
+grade (30 checks, run signoff-r12-r8-release) and for release 1.1 (30
+checks, run signoff-eco-r8-release), and then for release 1.0 (29 checks,
+run signoff-r8-release; its figures equal signoff-r1's). The project's own checks
+passed on each database in the same run, and the equivalence checker proved
+the grade's final netlist EQUIVALENT to its RTL. Timing closed at 625 ps
 without an RTL change: the 1.1 RTL synthesized whole at 625 ps and the
-released flow met it, and sign-off reads +17.3 ps setup at SS and +7.0 ps
-hold at FF. The outline, pins, pin order and M9 straps are those of release
-1.1 (sign-off's frozen check, 0 changes).
+released flow met it. The drop per rail is below release 1.1's (VDD 1.21%,
+VSS 1.58%), after rail-end feeds that the floorplan draws beside the SRAM
+halos (runs/grade_r12.rst, section Rail-end feeds).
 
-A clean checkout of commit de501b6 (run flow-r3) rebuilt releases 1.0, 1.1
-and 1.2. Release 1.0's final layout was byte for byte flow-r1's and signed
-off again with the release bars (SIGNOFF PASS, 29 checks, run
-signoff-r3-release), and its own checks passed. Release 1.1's final layout
-was byte for byte eco-r1's, and its sign-off run passed every check up to
-the mutants before the kernel stopped it for want of memory, while CI and
-the grade's sign-off ran beside it; its DRC and own checks were then run on
-their own. The grade's final layout equals that of r12-c1 and r12-c2. Its
-sign-off ran in the same checkout by hand, with the command that make signoff
-uses (`--record`), and printed SIGNOFF PASS with 29 checks (run
-signoff-r12-r3), goals 4 of 4 among them; it wrote the grade's rows into
-runs/signoff.csv. Its own checks passed there too, but the per-rail check
-fails on VDD. The release bars (`--release`) have not been run on the
-grade. So one uninterrupted `make signoff`
-of all three releases has not been seen yet (runs/grade_r12.rst).
-
-Figures are from the sign-off run signoff-r12-r3 on the grade's final database
-(DEF MD5 bce78e69..., the same in runs r12-c1, r12-c2 and the clean
-rebuild flow-r3), unless the row names another source.
+Figures are from the sign-off run signoff-r12-r8-release on the grade's
+final database of flow-r8 (DEF MD5 5675bccf..., the same as the trial
+build r12-v6), unless the row names another source.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| core_clk setup, func, SS with 5% OCV and 20 ps | 625 ps | +17.3 ps slack (flow's own timer +11.6 ps) | signoff-r12-r3, slack | closed |
-| hold, func, SS / FF with 8 ps | >= 0 | +20.9 / +7.0 ps | signoff-r12-r3, slack | closed |
-| scan shift, 10 ns, setup | >= 0 | +4,796 ps | signoff-r12-r3, slack | closed |
-| clock-gate enables and scan outputs at 625 ps, func | >= 0 | +55.2 / +50.5 ps setup (SS), +138.5 / +20.5 ps hold (FF) | r12-c2, final-stage check (seen to fail on a planted 700 ps output delay) | closed |
-| latency: single stage / stitched pair | 12 / 14 cycles, binding | 12 / 14 cycles (locked 1.1 bench, unchanged) | bench, signoff-r12-r3 | closed |
-| throughput per stage | 25 MACs per cycle | 25.00 | bench workload, signoff-r12-r3 | closed |
-| outline, pins, pin order, M9 straps of release 1.1 | unchanged | 0 changes in ports, pins, pin order, outline and M9; the pin and outline table equals the rebuilt 1.1 layout | signoff-r12-r3, frozen; `make grade-released` | closed |
-| period goal | at most 0.625 ns | 0.625 ns | signoff-r12-r3, goals | closed |
-| static IR drop, VDD / VSS, 1.0 mW per SRAM | at most 1.59% / 1.83% | 1.74% / 1.83% | signoff-r12-r3, ir; scripts/check_rail_drop.py | open for VDD (no attempt yet; cause in runs/grade_r12.rst); VSS closed (estimate) |
-| power at the workload (TT) | expected 98 to 100 mW | 98.6 mW | signoff-r12-r3, power | measured (estimate) |
-| SLVT share of cells | at most 28% | 11.8% | r12-c2, scripts/check_floorplan.py | closed |
-| starting utilization, area budget | 62 +/- 2% at placement, four points more at the end | 62.6% at the floorplan, 63.1% placed, 63.8% final (about 500 um2 and 2,330 um2 left) | r12-c2, floorplan report and check | closed |
-| global routes within derated capacity before detailed routing | no overflow | 12 gcell edges one track over after repair (22 before it); baseline 13 | r12-c2, 5_route report | open: three attempts (runs/grade_r12.rst) |
-| routing: router DRC, opens, shorts | none | 0 | signoff-r12-r3, routing | closed |
-| DRC and LVS | as for 1.0 | DRC passed (3 items, 141 of 703 windows; seed 2 on the same GDS passed too), LVS passed | signoff-r12-r3, drc and lvs; r12-drc-seed2 | closed |
-| equivalence: final netlist against synthesis and RTL | proved | equiv 6 of 6, rtl 7 of 7 (306 of 48,338 points on random cycles); EQUIVALENT | signoff-r12-r3, equiv and rtl; flow-r3, equivalence checker | closed |
-| slice check, scan shift of 12 chains, four-state reset_traffic, 65 random starts, floorplan check | as for 1.0 | 0 of 8,264 moved; 12 chains of 1,279 to 1,280 flops shift; reset_traffic passes on the final netlist; 65 of 65; floorplan check passes | flow-r3, `make grade-checks` | closed |
-| bench on RTL and netlists, coverage, mutants | pass, 90%, 26 of 30 | 12 runs pass; gate-level pass; lines 100%, branches 99.6%; mutants 96.7% and 100% (survivor 12, caught by scripts/reset_from_unknown.sh) | signoff-r12-r3 | closed |
-| views of 1.2 | built and checked | abstract 107 pins, 0 faults, 4 planted faults caught; constraints within 0.02 ps; models within 0.6 ps (SS) and 0.4 ps (FF) of the flat block | flow-r3, `make views views-check RELEASE=1.2` | closed |
+| core_clk setup, func, SS with 5% OCV and 20 ps | 625 ps | +18.3 ps slack (flow's own timer +12.0 ps) | signoff-r12-r8-release, slack | closed |
+| hold, func, SS / FF with 8 ps | >= 0 | +21.9 / +7.5 ps | signoff-r12-r8-release, slack | closed |
+| scan shift, 10 ns, setup | >= 0 | +4,791 ps | signoff-r12-r8-release, slack | closed |
+| clock-gate enables and scan outputs at 625 ps, func | >= 0 | +30.3 / +46.9 ps setup (SS), +133.2 / +20.2 ps hold (FF) | flow-r8, final-stage check (seen to fail on a planted 700 ps output delay) | closed |
+| latency: single stage / stitched pair | 12 / 14 cycles, binding | 12 / 14 cycles (locked 1.1 bench, unchanged) | bench, signoff-r12-r8-release | closed |
+| throughput per stage | 25 MACs per cycle | 25.00 | bench workload, signoff-r12-r8-release | closed |
+| outline, pins, pin order, M9 straps of release 1.1 | unchanged | 0 changes in ports, pins, pin order, outline and M9; the pin and outline table equals the rebuilt 1.1 layout | signoff-r12-r8-release, frozen; flow-r8, `make grade-released` | closed |
+| period goal | at most 0.625 ns | 0.625 ns | signoff-r12-r8-release, goals | closed |
+| static IR drop, VDD / VSS, 1.0 mW per SRAM | at most 1.59% / 1.83% (release 1.1's) | 1.21% / 1.58% | signoff-r12-r8-release, ir and goals; scripts/check_rail_drop.py in flow-r8 | closed (estimate) |
+| power at the workload (TT) | expected 98 to 100 mW | 98.5 mW | signoff-r12-r8-release, power | measured (estimate) |
+| SLVT share of cells | at most 28% | 8.2% | flow-r8, scripts/check_floorplan.py | closed |
+| starting utilization, area budget | 62 +/- 2% at placement, four points more at the end | 62.6% at the floorplan, 63.6% placed, 64.5% final (the floorplan check reads 64.0% on the final DEF, allowed 60 to 68%) | flow-r8, stage reports and floorplan check | closed |
+| global routes within derated capacity before detailed routing | no overflow | 12 gcell edges one track over after repair (22 before it); best 10 (r12-v5); baseline 13; release 1.0 10 | flow-r8, 5_route report | open: five attempts; limited by the supply stack columns (runs/grade_r12.rst) |
+| routing: router DRC, opens, shorts | none | 0 | signoff-r12-r8-release, routing | closed |
+| DRC and LVS | as for 1.0 | DRC 3 of 3 (141 of 703 windows; 114,232 markers in the 18 rules that stock blocks break too, none in any other); two more draws (`--seed 2`, `--seed 3`) passed too, the three covering 251 of 703 windows; LVS 7 of 7 | signoff-r12-r8-release, drc and lvs; r12-r8-drc-seed2 and r12-r8-drc-seed3 | closed |
+| equivalence: final netlist against synthesis and RTL | proved | equiv 6 of 6, rtl 7 of 7 (312 of 48,338 points on random cycles); EQUIVALENT | signoff-r12-r8-release, equiv and rtl; flow-r8, equivalence checker | closed |
+| slice check, scan shift of 12 chains, four-state reset_traffic, 65 random starts, floorplan check | as for 1.0 | 0 of 8,264 moved; 12 chains of 1,279 to 1,280 flops shift; reset_traffic passes on the final netlist; 65 of 65; floorplan check passes | flow-r8, inside `make signoff` | closed |
+| bench on RTL and netlists, coverage, mutants | pass, 90%, 26 of 30 | 12 runs pass; gate-level 24 of 24; lines 100%, branches 99.6%; mutants 96.7% and 100% (survivor 12, caught by scripts/reset_from_unknown.sh) | signoff-r12-r8-release | closed |
+| views of 1.2 | built and checked | abstract 107 pins, 0 faults, 4 planted faults caught; constraints within 0.07 ps; models within 0.8 ps (SS and FF) of the flat block | r12-v6 (same final DEF as flow-r8), `make views views-check RELEASE=1.2` | closed |
+| one clean `make signoff` of the three releases, `--release` on the grade | SIGNOFF PASS each, own checks pass | SIGNOFF PASS with the release bars: 30 checks (1.2), 30 (1.1), 29 (1.0); own checks of the three pass; 1.0 and 1.1 final DEFs equal to flow-r1's and eco-r1's | flow-r8 (commit 076365f; runs/signoff_r8.rst) | closed |
 
 ## Using the repository
 
@@ -205,7 +212,7 @@ OpenROAD and KLayout, with the ASAP7 platform under `$FLOW_HOME`. Put
 | `make views` | hand-off views of release 1.1 (`RELEASE=1.0` or `RELEASE=1.2` for those releases): GDS, abstract LEF, netlists, SPEF, SDC for each mode and corner, Liberty at SS and FF |
 | `make views-check` | the views read back and timed against the block |
 | `make compare_timers COMPARE_SIGNOFF_DIR=...` | the flow's timer against a sign-off run at its worst ends |
-| `make signoff` | the whole flow from a clean checkout, then `signoff run --release` and the project's own checks, for release 1.0, the ECO of release 1.1 and release 1.2, each released layout checked against its digest first (`SIGNOFF_FLAGS=--record` or `GRADE_SIGNOFF_FLAGS=--record` writes runs/signoff.csv for 1.0 or 1.2 in place of the release bars) |
+| `make signoff` | the whole flow from a clean checkout, then `signoff run --release` and the project's own checks, for release 1.0, the ECO of release 1.1 and release 1.2, each released layout checked against its digest first; `make -j 3 signoff` builds the three side by side and runs at most two sign-off runs at once, the grade's and release 1.1's first, then release 1.0's (3 hours 16 minutes in flow-r8, up to about 35 GB of memory; run nothing large beside it: views built beside two sign-off runs lost one to the out-of-memory killer in flow-r7), and `make signoff-1.0`, `signoff-1.1` or `signoff-1.2` runs one (`SIGNOFF_FLAGS=--record` or `GRADE_SIGNOFF_FLAGS=--record` writes runs/signoff.csv for 1.0 or 1.2 in place of the release bars) |
 | `make eco-src` | the frozen sources copied to `build/stencil_array_eco/src` and patched with `eco/` |
 | `make eco-final` ... `make eco-equivalence` | the ECO of release 1.1 on the 1.0 final database, stage by stage, and its proof against the patched RTL |
 | `make eco-checks` | the project's own checks on the ECO's final database |
@@ -221,10 +228,14 @@ release 1.0 first and applies the ECO to it; to rebuild release 1.2, run
 that the tools are there and calls `make ci`, with the bench of release 1.1
 among its checks. It now also builds release 1.0's final layout and the 1.1
 ECO to check their digests, and runs release 1.2 through the repair after
-detailed routing beside release 1.0. On a clean clone of commit 6f54eca, with
-an empty home and build folder, it passed in 30.3 minutes, on a machine that
-ran two sign-off runs at the same time (it was 23 minutes for commit 49093d7
-before release 1.2).
+detailed routing beside release 1.0. On a clean clone of commit 076365f,
+with an empty home and build folder, it passed in 45.9 minutes, on a machine
+that ran release 1.0's sign-off and a DRC draw at the same time; for commit
+6f54eca it passed in 30.3 minutes beside two sign-off runs, and it was 23
+minutes for commit 49093d7 before release 1.2. Release 1.2's part is its flow
+through the repair after detailed routing, run beside the release branch,
+and its function, early, layout, slice and equivalence checks; its time was
+not measured apart.
 
 ## Documents
 
