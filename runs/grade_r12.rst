@@ -498,7 +498,8 @@ earlier attempts changed. The fix that the cause points to, fewer stacks
 per strap column (each rail fed at every other strap of its net, staggered),
 lengthens every rail's run between stacks from 7.2 um to 14.4 um and so
 raises the drop that the feeds above brought down to the limit; it was
-not tried, and the overflow target stays missed at 10 edges.
+not tried, and the overflow target stays missed: 10 edges in r12-v5, 12
+in r12-v6, the configuration kept (below).
 
 Clean rebuild of the three releases (flow-r4)
 ---------------------------------------------
