@@ -65,6 +65,7 @@ run_equivalence = rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in \
 # Hooks that the stage scripts source
 export POST_SDC_TCL = $(CURDIR)/tools/hooks/post_sdc.tcl
 export PRE_DETAIL_ROUTE_TCL = $(CURDIR)/tools/hooks/pre_detail_route.tcl
+export ROUTE_OVERFLOW_TCL = $(CURDIR)/tools/hooks/route_overflow.tcl
 
 # Synthesis of the patched RTL of the ECO, in the patched copy, whose file list counts from there
 RUN_ECO_SYNTH = mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs && cd $(ECO_SRC) \
