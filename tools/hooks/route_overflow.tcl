@@ -5,10 +5,12 @@
 # a route (full or incremental) ends with overflow, GRT-9010 with the number of gcell edges
 # over the adjusted capacity and their tracks. An incremental route that ends without
 # overflow prints neither, and the congestion report file (-congestion_report_file) is written
-# only when edges overflow, one entry an edge. The count is taken from the statement and
-# checked against the report: a statement that cannot be read, a full route without its
-# Total row, a missing report where edges overflow, or a report whose entries differ from the
-# statement stops the stage. A capture that lacks the command's own closing line (LPN-0001)
+# only when edges overflow: an entry for each gcell with its tracks over capacity, so that two
+# overflowing edges of one gcell make one entry (18 edges and 18 tracks in 17 entries, one of
+# them over by 2, in one grade route). The count is taken from the statement and checked
+# against the report: a statement that cannot be read, a full route without its Total row, a
+# missing report where edges overflow, or a report whose tracks differ from the statement's,
+# or with more entries than stated edges, stops the stage. A capture that lacks the command's own closing line (LPN-0001)
 # also stops it, so that an empty capture never reads as no overflow.
 #
 #   route_overflow_begin
@@ -63,10 +65,18 @@ proc route_overflow_read {text report_file mode} {
     }
     if {[file exists $report_file]} {
         set channel [open $report_file]
-        set entries [regexp -all {violation type:} [read $channel]]
+        set report [read $channel]
         close $channel
-        if {$entries != $edges} {
-            error "route_overflow: the congestion report $report_file holds $entries entries, the router states $edges overflowing edges"
+        set entries [regexp -all {violation type:} $report]
+        set counts [regexp -all -inline {comment: capacity:\d+ usage:\d+ congestion:(\d+)} $report]
+        if {[llength $counts] != 2 * $entries} {
+            error "route_overflow: an entry of the congestion report $report_file has no congestion count that can be read"
+        }
+        set over 0
+        foreach {line count} $counts { incr over $count }
+        if {$over != $tracks || $entries > $edges} {
+            error "route_overflow: the congestion report $report_file holds $entries entries over by $over tracks,\
+                the router states $edges overflowing edges over by $tracks tracks"
         }
     }
     return $edges

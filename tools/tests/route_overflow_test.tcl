@@ -5,7 +5,7 @@
 # full_22 and incremental_12 from the grade's route stage of run r12-v6 (22 edges after
 # global routing, 12 after the repair), full_0 and incremental_0 from a global route of the
 # same placement with the layers derated by 0.10 instead of 0.25, which ended without
-# overflow. Each good case must give its count; each planted bad case (a Total row or
+# overflow, and full_18 from the first grid revision (18 edges in 17 report entries). Each good case must give its count; each planted bad case (a Total row or
 # closing line taken out, a report missing or from another route, an empty capture) must
 # stop with an error. The test exits 1 on the first case that goes the other way.
 #
@@ -59,6 +59,7 @@ expect_count "incremental route, 12 edges" $incremental_12 $data/incremental_12.
 expect_count "full route, no overflow, no report" $full_0 $missing full 0
 expect_count "incremental route, no overflow, no report" $incremental_0 $missing incremental 0
 expect_count "full route, no overflow, empty report" $full_0 $empty_report full 0
+expect_count "full route, 18 edges in 17 report entries" [slurp $data/full_18.log] $data/full_18.rpt full 18
 
 # Planted bad cases
 regsub {\nTotal [^\n]*\n} $full_22 "\n" no_total
@@ -79,6 +80,11 @@ expect_stop "full route, GRT-9010 and Total row disagree" $off_by_one $data/full
 regsub {GRT-9010\] 12 gcell edges exceed} $incremental_12 {GRT-9010] twelve gcell edges exceed} unreadable
 expect_stop "incremental route, GRT-9010 unreadable" $unreadable $data/incremental_12.rpt incremental
 expect_stop "unknown mode" $full_22 $data/full_22.rpt partial
+set planted $scratch/no_count.rpt
+set channel [open $planted w]
+puts -nonewline $channel [regsub {comment: capacity:15 usage:14 congestion:1} [slurp $data/incremental_12.rpt] {comment: capacity:15 usage:14}]
+close $channel
+expect_stop "incremental route, a report entry without its count" $incremental_12 $planted incremental
 
 file delete -force $scratch
 if {$failures} {
