@@ -66,7 +66,8 @@ $(STAMP_DIR)/3_place.sha: $(RESULTS_DIR)/2_floorplan.odb $(LAYOUT_COMMON) \
 $(STAMP_DIR)/4_cts.sha: $(RESULTS_DIR)/3_place.odb $(LAYOUT_COMMON) $(FLOW_DIR)/4_cts.tcl FORCE
 	$(call stamp,$(PNR_VERSION))
 
-$(STAMP_DIR)/5_route.sha: $(RESULTS_DIR)/4_cts.odb $(LAYOUT_COMMON) $(FLOW_DIR)/5_route.tcl $(PRE_DETAIL_ROUTE_TCL) FORCE
+$(STAMP_DIR)/5_route.sha: $(RESULTS_DIR)/4_cts.odb $(LAYOUT_COMMON) $(FLOW_DIR)/5_route.tcl $(PRE_DETAIL_ROUTE_TCL) \
+		$(ROUTE_OVERFLOW_TCL) FORCE
 	$(call stamp,$(PNR_VERSION))
 
 $(STAMP_DIR)/6_eco.sha: $(RESULTS_DIR)/5_route.odb $(LAYOUT_COMMON) $(FLOW_DIR)/6_eco.tcl FORCE
@@ -293,7 +294,8 @@ $(GRADE_STAMP_DIR)/3_place.sha: $(GRADE_DIR)/2_floorplan.odb $(GRADE_COMMON) \
 $(GRADE_STAMP_DIR)/4_cts.sha: $(GRADE_DIR)/3_place.odb $(GRADE_COMMON) $(GRADE_FLOW)/4_cts.tcl FORCE
 	$(call stamp,$(PNR_VERSION))
 
-$(GRADE_STAMP_DIR)/5_route.sha: $(GRADE_DIR)/4_cts.odb $(GRADE_COMMON) $(GRADE_FLOW)/5_route.tcl $(PRE_DETAIL_ROUTE_TCL) FORCE
+$(GRADE_STAMP_DIR)/5_route.sha: $(GRADE_DIR)/4_cts.odb $(GRADE_COMMON) $(GRADE_FLOW)/5_route.tcl $(PRE_DETAIL_ROUTE_TCL) \
+		$(ROUTE_OVERFLOW_TCL) FORCE
 	$(call stamp,$(PNR_VERSION))
 
 $(GRADE_STAMP_DIR)/6_eco.sha: $(GRADE_DIR)/5_route.odb $(GRADE_COMMON) $(GRADE_FLOW)/6_eco.tcl FORCE
@@ -357,6 +359,7 @@ GRADE_SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
 SIGNOFF_OUT := build/signoff
 .PHONY: ci-released ci-grade
 ci:
+	tclsh tools/tests/route_overflow_test.tcl
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_function
 	$(MAKE) eco-src grade-src
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci_eco_function

@@ -11,33 +11,31 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # router's own check below judges whether the real tracks have room.
 set_global_routing_layer_adjustment $signal_layers 0.25
 
-# Count the overflowing gcell edges that a global route leaves, from its congestion report
-proc global_route_overflow {report_file} {
-    if {![file exists $report_file]} {
-        return 0
-    }
-    set channel [open $report_file]
-    set count [llength [regexp -all -inline {violation type} [read $channel]]]
-    close $channel
-    return $count
-}
+# Count the overflowing gcell edges that a global route leaves from the router's own statement
+# of it (the route_overflow hook), which stops the stage where that statement or the
+# congestion report that it names cannot be read
+source $::env(ROUTE_OVERFLOW_TCL)
 
 file delete $reports/5_route_congestion.rpt $reports/5_route_congestion_repaired.rpt
+route_overflow_begin
 global_route -verbose -congestion_report_file $reports/5_route_congestion.rpt
-puts "5_route: [global_route_overflow $reports/5_route_congestion.rpt] overflowing gcell edges after global routing"
+set overflow_global [route_overflow_end $reports/5_route_congestion.rpt full]
+puts "5_route: $overflow_global overflowing gcell edges after global routing"
 
 # Repair timing on the global routes, then route the changed nets again
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_all
 check_placement -verbose
+route_overflow_begin
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repaired.rpt
+set overflow_repaired [route_overflow_end $reports/5_route_congestion_repaired.rpt incremental]
 global_connect
 
 estimate_parasitics -global_routing
 report_stage 5_route_global
 
-puts "5_route: [global_route_overflow $reports/5_route_congestion_repaired.rpt] overflowing gcell edges after repair"
+puts "5_route: $overflow_repaired overflowing gcell edges after repair"
 
 # Route in detail only when the routes have room and timing on the global routes is nearly
 # met. The floor lies 60 ps below zero, because the global routes read about 16 ps worse than
