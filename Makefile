@@ -332,27 +332,32 @@ GRADE_EQ_STAGE ?= 7_final
 grade-equivalence: $(GRADE_DIR)/$(GRADE_EQ_STAGE).odb
 	$(call run_grade_equivalence,$(GRADE_EQ_STAGE))
 
-# Released layouts: a rebuild of release 1.0 or 1.1 must give the final layout of flow-r1 or
-# eco-r1 byte for byte (and, in CI, release 1.0's routed layout before its last stage)
+# Released layouts: a rebuild of release 1.0, 1.1 or 1.2 must give the final layout of
+# flow-r1, eco-r1 or, for the grade, run r12-g2 byte for byte (and, in CI, release 1.0's
+# routed layout before its last stage)
 RELEASED_DIGESTS := signoff/released_layouts.md5
 released_check = grep -F ' $(1)' $(RELEASED_DIGESTS) | md5sum --check --strict -
 
-.PHONY: released-check-1.0 released-check-1.1 released-check-routed
+.PHONY: released-check-1.0 released-check-1.1 released-check-1.2 released-check-routed
 released-check-1.0: $(RESULTS_DIR)/7_final.odb
 	$(call released_check,build/$(DESIGN_NAME)/7_final.def)
 
 released-check-1.1: $(ECO_DIR)/8_3_eco_final.odb
 	$(call released_check,build/$(ECO_NAME)/8_3_eco_final.def)
 
+released-check-1.2: $(GRADE_DIR)/7_final.odb
+	$(call released_check,build/$(GRADE_NAME)/7_final.def)
+
 released-check-routed: $(RESULTS_DIR)/6_eco.odb
 	$(call released_check,build/$(DESIGN_NAME)/6_eco.def)
 
-# Continuous integration: the sign-off command's function checks of the three configurations,
-# the placed designs' early checks and floorplan targets, then release 1.0 through detailed
-# routing and the repair after it, with its digest, then its final layout and the ECO of
-# release 1.1 with their digests; release 1.2 goes through the same stages beside it, each with
-# the layout and slack checks, the slice check and the equivalence of the routed netlist, and
-# the scan shift simulation of release 1.0
+# Continuous integration: the test of the route stage's overflow count, the sign-off command's
+# function checks of the three configurations, the placed designs' early checks and floorplan
+# targets, then release 1.0 through detailed routing and the repair after it, with its digest,
+# then its final layout and the ECO of release 1.1 with their digests; release 1.2 goes through
+# the same stages beside it, each with the layout and slack checks, the slice check and the
+# equivalence of the routed netlist, then its final layout with its digest, and the scan shift
+# simulation of release 1.0
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 ECO_SIGNOFF_CONFIG := signoff/$(ECO_NAME).toml
 GRADE_SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
@@ -386,6 +391,7 @@ ci-grade:
 	signoff run $(GRADE_SIGNOFF_CONFIG) -D stage=6_eco --only placement,macros,grid,routing,slack -j 4 --out $(SIGNOFF_OUT)/ci_grade_layout
 	python3 scripts/check_slices.py $(GRADE_BUILD)/slice_sites.txt $(GRADE_BUILD)/6_eco.def
 	$(MAKE) grade-equivalence GRADE_EQ_STAGE=6_eco
+	$(MAKE) released-check-1.2
 
 # Sign-off: the sign-off command and the project's own checks on each release's final database,
 # release 1.0, the release 1.1 ECO on it, and release 1.2. Each released final layout is checked
@@ -428,6 +434,7 @@ signoff-1.1: $(ECO_DIR)/8_3_eco_final.gds $(ECO_DIR)/8_3_eco_final.png
 
 signoff-1.2: $(GRADE_DIR)/7_final.gds $(GRADE_DIR)/7_final.png $(ECO_DIR)/8_3_eco_final.odb
 	$(call released_check,build/$(ECO_NAME)/8_3_eco_final.def)
+	$(call released_check,build/$(GRADE_NAME)/7_final.def)
 	$(GRADE_RELEASED)
 	$(call run_grade_equivalence,7_final)
 	signoff run $(GRADE_SIGNOFF_CONFIG) -j 4 $(GRADE_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(GRADE_NAME)
