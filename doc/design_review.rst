@@ -514,3 +514,76 @@ records; the grade's build cannot change what 1.0 and 1.1 read; the order of
 the checks in ``make signoff``; the baseline's timing at 625 ps (sign-off
 +20.2 ps setup, +7.3 ps hold, inputs +52 ps, outputs +102 ps) and its
 power (99.5 mW).
+
+Review of the grid revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan to take the supply stacks out of the strap columns (the run record
+of release 1.2, section Where the remaining overflow lies) was reviewed
+against the requirements, the grade's records and its grid script before
+the revision was written. Two faults and a third point were found; the
+revision carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12-6
+     - The top rail of the core (y 181.44 um) is VSS, and its own M8 strap
+       would lie outside the core, so its nearest VSS strap is 0.345 um
+       away, past the 0.3 um reach of the feed join, which then skipped
+       without a message. Moving its stacks would leave the top row without
+       VSS.
+     - high
+     - The die-edge rail keeps its stacks under the M9 straps. The grid
+       script stops wherever a stack finds no strap of its net. The top
+       rail's four ends, which hung 2.9 to 6.1 um in flow-r8's grade, are
+       fed from the next VSS strap by an M7 landing past the VDD rail.
+     - The grid script's error, seen on a planted case (reach cut to
+       0.3 um: 4 stacks without a strap); sign-off grid, ir and LVS of the
+       grade in flow-r9.
+   * - R12-7
+     - The rail-end rule measured a row end from the nearest M9 strap
+       centre, not from a drawn stack, so moving a column's stacks could
+       lengthen a hanging end to 3.7 to 6 um, where the grade's worst drop
+       lay.
+     - high
+     - Only interior stacks move; the stacks that end a rail stay. The
+       2 um rule is applied after the stacks are drawn, to the nearest
+       drawn stack, and an unfed end stops the script.
+     - The script stopped the first floorplan at the top rail's four ends,
+       and on a planted case (feed columns emptied: 4,435 ends); r12-g2's
+       longest end is 1.964 um; sign-off ir and
+       ``scripts/check_rail_drop.py`` on r12-g2 and in flow-r9.
+   * - R12-8
+     - The route stage's overflow counter returned 0 when the congestion
+       report was missing, so "no overflow" could be read from a route
+       that wrote no report; the router writes none when nothing
+       overflows.
+     - medium
+     - The count comes from the router's own statement (the congestion
+       table's Total row and its overflow message), checked against the
+       report by tracks; a statement or needed report that is missing or
+       unreadable stops the stage.
+     - ``tools/tests/route_overflow_test.tcl`` in ``make ci`` (6 recorded
+       routes, 13 planted bad cases); its first version stopped r12-g1's
+       route stage on a report with one entry for two edges of a gcell.
+
+Checked and found sound by the review: only the grade's grid script
+changes, so releases 1.0 and 1.1 and their digests are untouched; the drop
+margins then (0.38 and 0.25 points); the stack count and current per stack;
+the ``[frozen]`` comparison of M9 counts the cuts on it. The review also
+took the overflow figure to be one report entry per gcell edge over the
+derated capacity; that does not hold (an entry stands for a gcell, and two
+edges of one gcell make one entry), so the figure is the router's count of
+edges, as R12-8 says. Not checked by the review: M8 and via resistance in the sign-off drop
+model, whether staggering relieves the router, and DRC between stacks of
+both nets in adjacent rows and near the east-edge pins. The candidates
+answered two of these: staggering with four-cut arrays did not relieve the
+router (r12-g1), and a feed 0.3 um from the east edge broke M4 rules
+against six pins there (r12-g1), which led to the 0.5 um edge clearance.

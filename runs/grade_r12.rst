@@ -683,3 +683,162 @@ ended; CI and a DRC draw then ran beside release 1.0's sign-off.
   function checks of the three configurations, the 1.0, 1.1 and routed
   digests, the grade through the repair after detailed routing with its
   early, layout and slice checks, scan shift and both equivalence proofs.
+
+Grid revision: the stacks off the strap columns (r12-g1 to r12-g4)
+--------------------------------------------------------------------
+
+The cause found above acts through the stacks' landings, so the grade's own
+grid script (``grade/flow/pdn.tcl``) was revised; releases 1.0 and 1.1 keep
+theirs. Each candidate was built in a build folder of its own from flow-r8's
+synthesized netlist (the synthesis stage reran on the same inputs) and judged
+at global route; the counts below are the router's own statement (next
+paragraph), before and after the repair at global route.
+
+The overflow count. The route stage's counter read a missing congestion
+report as zero. It now takes the count from the router's own statement
+(``tools/hooks/route_overflow.tcl``): the Total row of the congestion table
+after the full route and the router's message of overflowing edges, checked
+against the congestion report, and it stops the stage where the statement
+or a report it needs is missing or unreadable. Its first version compared
+the report's entries with the edges and stopped r12-g1's route stage: the
+router stated 18 edges over by 18 tracks, and the report held 17 entries,
+one of them over by 2, since an entry stands for a gcell. The check now
+compares tracks. Its test (``tools/tests/route_overflow_test.tcl``, in
+``make ci``) gives the count on six recorded routes and stops on thirteen
+planted bad ones (a Total row, a closing line or a report taken out, a
+report of another route, an unreadable count); a copy that skipped the
+report check failed four of them. A global route of r12-v6's placement
+with the layers derated by 0.10 instead of 0.25 showed what the router
+prints without overflow: the Total row reads 0, no overflow message, no
+report file; an incremental route that ends clean prints no count at all.
+
+What the script now does (its header gives the reasons in full):
+
+- Every interior stack of a rail moves its M2-to-M7 part off the column
+  under its M9 strap, VDD stacks east and VSS stacks west, by 0.98, 1.55 or
+  2.12 um in turn from rail to rail, and its M7 landing runs on to the M8
+  strap of its net beside the rail, with the cut to M8 on that strap, as
+  at the rail-end feeds. The old stack's M8 piece and V8 cuts stay under
+  the M9 strap, joined to it, so M9 and the cuts on it are release 1.1's.
+  The stacks that end a rail (its first and last drawn stack, feeds
+  included) stay in place (review R12-7).
+- Every stack has single cuts from M2 to M4 instead of four-cut arrays,
+  with M3 and M4 pieces at their minimum areas, the shapes pdngen itself
+  draws where a strap only touches a rail.
+- The die-edge VSS rail at the top of the core keeps its stacks under the
+  M9 straps (R12-6). Its four row ends (x 4.968, 64.206, 103.680 and
+  140.184 um) hung 2.9 to 6.1 um from their nearest stack in flow-r8's
+  grade, where the feeds there found no VSS strap within 0.3 um and were
+  left out without a message; they are now fed from the next VSS strap,
+  0.345 um below the rail's edge, by an M7 landing past the VDD rail.
+- Where no feed place meets the old clearances (0.98 um from every M9
+  strap centre), a second pass lets a feed come to 0.45 um of a strap of
+  the other net, whose stacks lie in other rows. This feeds the VDD row end
+  at 179.658 um that the floorplan log of flow-r8 listed without a feed
+  (at 179.984 um, 0.52 um west of the VSS strap at 180.5 um, which had
+  blocked every place under the old rule) and the VSS ends at the east die
+  edge (361.488 um). No stack stands within 0.5 um of the core's west and
+  east edges, where the pins lie on M4.
+- The script stops wherever a stack finds no M8 strap of its net and
+  wherever a rail end lies more than 2 um from its nearest drawn stack,
+  measured after the stacks are drawn. The first floorplan of r12-g1
+  stopped on the second rule at the top rail's four ends above, before the
+  feed join to the next strap was written; each rule was also seen to stop
+  the floorplan on a planted case in a scratch copy: the die-edge reach cut
+  to 0.3 um (4 stacks without a strap) and the feed columns emptied (4,435
+  rail ends unfed). r12-g2's floorplan leaves no end more than 1.964 um
+  from a stack.
+
+The ``[frozen]`` check of the grade's sign-off configuration ran first, on
+r12-g1's floorplan (``-D stage=2_floorplan --only frozen``): 5 of 5 items
+passed (ports, pins, pin order, outline, M9 with its cuts).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 12 14 26
+
+   * - Run
+     - Grid
+     - Overflow before / after repair
+     - Setup / hold at global route (ps)
+     - Notes
+   * - r12-v6 (flow-r8)
+     - stacks in the strap columns, four cuts
+     - 22 / 12
+     - +6.2 / +7.4
+     - the configuration of flow-r8
+   * - r12-g1
+     - interior stacks moved, four cuts (a feed then allowed 0.3 um from
+       the east edge)
+     - 18 / 16
+     - +8.1 / +7.5
+     - detailed routing left 17 violations, all between the VSS feed at
+       362.576 um and six M4 pins on the east edge; hence the 0.5 um edge
+       clearance
+   * - r12-g3
+     - stacks in the columns, single cuts
+     - 19 / 12
+     - +6.9 / +6.4
+     - as r12-v6 after the repair
+   * - r12-g2
+     - interior stacks moved, single cuts
+     - 8 / 2
+     - +8.0 / +6.6
+     - kept (commit 6051719); final stage setup +13.3 ps, hold +6.8 ps
+   * - r12-g4
+     - r12-g2, with a feed column drawn only on the rails whose ends it
+       serves (425 of 4,860 feed stacks fewer)
+     - 18 / 10
+     - +7.9 / +6.8
+     - not kept
+
+Reading the candidates. Moving the stacks alone (r12-g1) took the
+overflow out of the strap columns but put it where the moved stacks and
+the feed columns now stand (x 114.0 to 115.1 um, 0.98 to 1.55 um west of
+the VSS strap at 115.7 um, and at the feed columns at 104.0 and 104.7 um),
+and vertical overflow appeared beside them: the four-cut arrays' M3 pieces
+(0.36 um wide on a vertical layer) take ten M3 tracks each. Single cuts
+alone (r12-g3) left the horizontal landings in the one column. Together
+(r12-g2) the router's M3 resource rose from 1,006,441 to 1,145,031 track
+units (+13.8 %) and M4's by 1.4 %, and the count fell to 8 and 2. M6 is
+unchanged: every stack keeps pdngen's M6 pad (54 by 108 nm, the V5 and V6
+landing), and 5 of r12-g2's 8 edges before the repair are on M6. r12-g4
+shows how much the count at this level moves with a small change: 425 of
+4,860 feed stacks fewer, in the rail interiors only, gave 18 and 10, since
+the drop estimate that the repair uses to move cells off sagging rails,
+and so the placement and the routes, changed with them. No further
+candidate was tried: r12-g2 is the best of four, and the two edges left
+are recorded as the missed target.
+
+The two edges left by r12-g2 after the repair (congestion map below): one
+horizontal, x 269.61 to 270.18 um and y 2.28 to 2.85 um, in the south band
+below stage 3's first channel, where every earlier grade layout also
+overflowed, holding a VDD stack moved 1.55 um east of the strap at
+268.36 um; and one vertical, x 31.35 to 31.92 um and y 119.70 to
+120.27 um, in stage 0's channel, holding a VDD stack moved 0.98 um east of
+the strap at 30.76 um. What limits the figure: the stacks' M6 pads and M7
+landings, which every stack keeps, in the two places where the placement's
+demand is highest. Fewer stacks per rail (every other strap) was not
+tried, since r12-g2's drop leaves 0.02 points on VSS (below) and such a
+grid doubles each rail's run between stacks.
+
+.. image:: congestion_r12-g2.png
+   :alt: Overflowing gcell edges of r12-g2 after the repair at global route
+
+The drop map of r12-g2 (``signoff run --only ir``, run r12-g2-ir, and
+``scripts/check_rail_drop.py``): VDD 1.45 % (limit 1.59 %), worst at
+an SRAM clock buffer at (119.77, 87.75) um in stage 1's channel; VSS
+1.81 % (limit 1.83 %), worst at a clock-tree leaf buffer
+(clkbuf_leaf_78__017403_) at (311.36, 2.70) um in the south band, on a
+rail whose stacks, moved 2.12 um west, now stand at about 307.98 and
+315.18 um, so that the buffer sits near the middle of a 7.2 um run. Both
+pass, VSS with 0.02 points to spare; flow-r8 had 1.21 % and 1.58 %. The
+single cuts add at most about 0.5 mV a stack (0.07 points); the rest of
+the rise comes from where the moves put the stacks against the
+high-current cells. The ir of r12-g1 and r12-g3 was not run, so the two
+parts of the rise were not measured apart.
+
+r12-g2 was rebuilt in a second build folder from the committed script
+(run r12-g2b): the same counts and a final DEF byte for byte the same
+(ad4546c7...), now kept in ``signoff/released_layouts.md5`` and checked by
+``make signoff`` (``released-check-1.2``) and in CI.

@@ -762,3 +762,73 @@ whose flow they match, and say what differed.
      - DRC and LVS passed
      - figures equal to signoff-r1; own checks passed (floorplan, slices, scan shift, reset_traffic, 65 of 65)
      - signoff_r8.rst
+   * - ci-quiet
+     - b3f3278, clean clone, empty home and build folder
+     - ``.ci/run``, alone on the machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed in 29.9 min; part costs in the README
+     - README
+   * - r12-g1
+     - 6051719's grid with stacks moved and four cuts, a feed 0.3 um from the east edge (working tree)
+     - final
+     - +8.1 at global route
+     - 0
+     - +7.5 at global route
+     - 18 / 16
+     - 17 router violations (east-edge pins)
+     - frozen check on its floorplan: 5 of 5
+     - grade_r12.rst
+   * - r12-g3
+     - 6051719's grid with the stacks left in the columns, single cuts (working tree)
+     - final
+     - +6.9 at global route
+     - 0
+     - +6.4 at global route
+     - 19 / 12
+     - n/a
+     - n/a
+     - grade_r12.rst
+   * - r12-g2
+     - 6051719 (working tree, same code)
+     - final
+     - +13.3 (flow); +8.0 at global route
+     - 0
+     - +6.8 (flow); +6.6 at global route
+     - 8 / 2
+     - 0 router violations
+     - 83,213 cells, 12,924.2 um2, 10.3 % SLVT, utilization 64.3 %; DEF ad4546c7...
+     - grade_r12.rst
+   * - r12-g2-ir
+     - r12-g2's final database
+     - sign-off, ir only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - VDD 1.45 %, VSS 1.81 %; check_rail_drop passed
+     - grade_r12.rst
+   * - r12-g4
+     - r12-g2 with feeds only on rails whose ends they serve (working tree)
+     - final
+     - +7.9 at global route
+     - 0
+     - +6.8 at global route
+     - 18 / 10
+     - n/a
+     - 425 feed stacks fewer
+     - grade_r12.rst
+   * - r12-g2b
+     - 6051719 (second build folder)
+     - final
+     - +13.3 (flow)
+     - 0
+     - +6.8 (flow)
+     - 8 / 2
+     - 0 router violations
+     - final DEF equal to r12-g2's
+     - grade_r12.rst

@@ -219,23 +219,32 @@ OpenROAD and KLayout, with the ASAP7 platform under `$FLOW_HOME`. Put
 | `make grade-src` ... `make grade-final` | release 1.2: the frozen sources patched with `eco/` and `grade/patches`, synthesized at 625 ps and laid out by the released flow with `grade/flow` over it, in `build/stencil_array_r12` (`GRADE_BUILD` names another folder) |
 | `make grade-released` | the grade's outline and pin table (`grade/flow/released_layout.tcl`) written again from the rebuilt release 1.1 layout and compared |
 | `make grade-equivalence`, `make grade-checks` | the grade's netlist proved against its RTL, and the project's own checks on its final database |
-| `make released-check-1.0`, `released-check-1.1` | the rebuilt final layouts of releases 1.0 and 1.1 against their digests in `signoff/released_layouts.md5` |
+| `make released-check-1.0`, `released-check-1.1`, `released-check-1.2` | the rebuilt final layouts of releases 1.0, 1.1 and 1.2 against their digests in `signoff/released_layouts.md5` |
 
 To rebuild release 1.0, run `make final` (or `make signoff` up to its first
 sign-off run); to rebuild release 1.1, run `make eco-final`, which builds
 release 1.0 first and applies the ECO to it; to rebuild release 1.2, run
 `make grade-final`, which needs neither. CI runs `.ci/run`, which checks
-that the tools are there and calls `make ci`, with the bench of release 1.1
-among its checks. It now also builds release 1.0's final layout and the 1.1
-ECO to check their digests, and runs release 1.2 through the repair after
-detailed routing beside release 1.0. On a clean clone of commit 076365f,
-with an empty home and build folder, it passed in 45.9 minutes, on a machine
-that ran release 1.0's sign-off and a DRC draw at the same time; for commit
-6f54eca it passed in 30.3 minutes beside two sign-off runs, and it was 23
-minutes for commit 49093d7 before release 1.2. Release 1.2's part is its flow
-through the repair after detailed routing, run beside the release branch,
-and its function, early, layout, slice and equivalence checks; its time was
-not measured apart.
+that the tools are there and calls `make ci`. Alone on the machine, on a
+clean clone of commit b3f3278 with an empty home and build folder (run
+ci-quiet, from 20:09; only two floorplan runs of under a minute and one
+`--only frozen` check ran beside it), it passed in 29.9 minutes:
+
+| Part of `make ci` | Wall time |
+|---|---|
+| function checks: release 1.0's lock, design, bench, coverage and mutants (2.9 min), the lock, design and bench of 1.1 and 1.2 (0.9 min), 65 random power-up starts (0.4 min) | 4.3 min |
+| then two branches side by side | 25.6 min |
+| release 1.0 branch: synthesis and placement (1.7 min), early checks of the placed design (3.6 min), the flow to the repair after detailed routing with the routed digest (3.2 min), layout and slack checks of the sign-off command on it (14.5 min), slices, scan shift and equivalence (0.8 min), release 1.0's final stage and the 1.1 ECO with their digests (2.0 min) | 25.6 min |
+| release 1.2 branch: synthesis and placement (1.7 min), early checks (3.3 min), the flow to the repair after detailed routing (3.8 min), layout and slack checks (14.0 min), slices and equivalence (0.6 min) | 23.6 min |
+
+The layout and slack checks of the sign-off command (routing and slack take
+12 to 14 minutes each) are most of both branches. Later commits add the
+route stage's overflow test (under a second) to the function checks and
+the grade's final stage with its digest (under a minute) to its branch,
+which still ends before the release branch. Earlier figures: 45.9 minutes
+for commit 076365f beside release 1.0's sign-off and a DRC draw, 30.3
+minutes for 6f54eca beside two sign-off runs, and 23 minutes for 49093d7
+before release 1.2.
 
 ## Documents
 
