@@ -97,12 +97,15 @@ cycle behaviour at the ports, and runs core_clk at 625 ps (1.6 GHz). It is a
 new layout from synthesis in the outline of release 1.1, with the same pins,
 pin order, pin shapes and M9 supply straps, so it takes the same hole in the
 parent. The sign-off run of the grade compared it with the release 1.1
-layout (run signoff-r12-r8-release: frozen ports, pins, pin order, outline
-and the M9 layer, 0 changes in each). The sign-off command passes on it
-with the release bars, but release 1.2 is not signed off: one target of its
-closure, no global-route overflow, is missed by 12 gcell edges one track
-over their derated capacity (the router then ends with 0 violations). The
-figures below are those of its final layout.
+layout (run signoff-r12-r9-release: frozen ports, pins, pin order, outline
+and the M9 layer with its cuts, 0 changes in each). Release 1.2 is signed
+off (run flow-r9, SIGNOFF PASS with the release bars and the project's own
+checks); one closure target beyond that stays open, as in releases 1.0 and
+1.1: its global routes leave 2 gcell edges one track over their derated
+capacity (the router then ends with 0 violations). The figures below are
+those of its final layout, which the supply grid's revision (the rail
+stacks moved off the columns under the M9 straps and given single cuts
+from M2 to M4) changed from the grade of flow-r8.
 
 What you change at the parent:
 
@@ -110,8 +113,9 @@ What you change at the parent:
 - the clock latency and the port constraints, from the views of release 1.2
   (``make views RELEASE=1.2`` writes them into
   ``build/stencil_array_r12/views/``): the tree reaches the registers
-  339.0 ps (SS) and 199.3 ps (FF) after the core_clk pin, where
-  release 1.1 had 335.9 ps and 198.0 ps;
+  357.4 ps (SS) and 208.0 ps (FF) after the core_clk pin on the mean, where
+  the grade of flow-r8 had 339.0 ps and 199.3 ps and release 1.1 335.9 ps
+  and 198.0 ps;
 - the netlists, SPEF, timing models and GDS, replaced together.
 
 What stays: the outline, the pins and their order, the M9 straps, the bump
@@ -128,48 +132,51 @@ and the scan chains' ports (their order and polarity are in
      - FF
      - Source
    * - mean arrival at the registers
-     - 339.0 ps
-     - 199.3 ps
-     - r12-v6, views
+     - 357.4 ps
+     - 208.0 ps
+     - flow-r9, final stage
    * - port registers from the mean (limit 30 ps)
-     - within 10.3 ps
-     - within 6.6 ps
-     - r12-v6, final stage
+     - within 11.9 ps
+     - within 6.9 ps
+     - flow-r9, final stage
    * - setup inside the block, functional mode
-     - +18.3 ps
+     - +17.7 ps
      - n/a
-     - signoff-r12-r8-release
+     - signoff-r12-r9-release
    * - hold inside the block, functional mode
-     - +21.9 ps
-     - +7.5 ps
-     - signoff-r12-r8-release
+     - +21.5 ps
+     - +6.5 ps
+     - signoff-r12-r9-release
    * - clock-gate enables and scan outputs, functional mode
-     - +30.3 and +46.9 ps setup
-     - +133.2 and +20.2 ps hold
-     - r12-v6, final stage check
+     - +39.2 and +44.5 ps setup
+     - +133.3 and +24.9 ps hold
+     - flow-r9, final stage check
    * - static drop in the block, VDD / VSS
-     - 1.21% / 1.58% (estimate)
+     - 1.45% / 1.81% (estimate)
      - n/a
-     - signoff-r12-r8-release
+     - signoff-r12-r9-release
    * - share left to the parent, VDD / VSS
      - 1.41% / 1.17% (estimate), as for release 1.1
      - n/a
      - 3% per rail less release 1.1's 1.59% / 1.83%
    * - power at the workload, TT
-     - 98.5 mW (estimate)
+     - 98.3 mW (estimate)
      - n/a
-     - signoff-r12-r8-release
+     - signoff-r12-r9-release
 
-Both rails drop less than in release 1.1 (1.59% on VDD, 1.83% on VSS), so
-the parent's shares of release 1.1 stand: a parent grid built to them needs
-no new reading for release 1.2. The first layouts of the grade dropped
-1.74% on VDD, at clock-tree buffers at row ends beside the SRAM halos whose
-rails hung from one stack; each such rail end now has a stack of its own to
-the M8 mesh (runs/grade_r12.rst, section Rail-end feeds), including the VSS
-rails below stage 3's first SRAM, whose unfed ends had dropped 2.02% in one
-layout of the grade. What the section
-Timing margins at the parent says of release 1.0 holds for release 1.2 with
-these figures.
+Both rails still drop less than in release 1.1 (1.59% on VDD, 1.83% on
+VSS), so the parent's shares of release 1.1 stand: a parent grid built to
+them needs no new reading for release 1.2. The margin is small on VSS: the
+grade's 1.81% is 0.02 points under release 1.1's 1.83%, at a clock-tree
+leaf buffer in the south band whose rail's stacks the revision moved 2.12 um
+west (runs/grade_r12.rst, section Grid revision); the grade of flow-r8 had
+1.21% and 1.58%. The grade's first layouts dropped 1.74% on VDD and 2.02% on
+VSS at row ends beside the SRAM halos whose rails hung from one stack;
+every rail end now lies within 2 um of a stack, and the grid script stops
+otherwise. Hold at FF inside the block is +6.5 ps (flow-r8: +7.5 ps); what
+the section Timing margins at the parent says of release 1.0 holds for
+release 1.2 with these figures, so a parent that reads the block flat and
+finds a hold miss inside it sends it back to the block owner.
 
 Views
 -----

@@ -842,3 +842,65 @@ r12-g2 was rebuilt in a second build folder from the committed script
 (run r12-g2b): the same counts and a final DEF byte for byte the same
 (ad4546c7...), now kept in ``signoff/released_layouts.md5`` and checked by
 ``make signoff`` (``released-check-1.2``) and in CI.
+
+Clean rebuild of the three releases (flow-r9)
+---------------------------------------------
+
+A clean clone of commit 89ce445 with an empty build folder ran
+``make -j 3 signoff`` on 8 threads from 21:15 (runs/signoff_r9.rst). The
+three flows were rebuilt by 21:23. Release 1.0's route stage, now counting
+with the router's statement, reported 10 edges before and after the repair,
+as before; the grade's reported 8 and 2, as r12-g2. The rebuilt final DEFs
+of releases 1.1 and 1.2 passed their digest checks before the grade's
+sign-off (the grade's ad4546c7..., r12-g2's), the equivalence checker
+proved the grade's final netlist EQUIVALENT to its RTL and the ECO's to
+the patched RTL, and the grade's and release 1.1's sign-off runs ran side
+by side.
+
+- Release 1.2: ``signoff run --release`` printed SIGNOFF PASS with 30
+  checks (run signoff-r12-r9-release): setup +17.7 ps (SS), hold +21.5 ps
+  (SS) and +6.5 ps (FF), shift +4,811 ps, drop 1.45 % on VDD and 1.81 % on
+  VSS (``ir_drop_pct`` 1.81 against the goal's 1.83), power 98.3 mW, goals
+  4 of 4, frozen 5 of 5 (M9 with its cuts unchanged), grid 7 of 7, DRC on
+  141 windows with 86,211 markers in the 17 rules that stock blocks break
+  too and none in any other (flow-r8: 114,232 in 18), LVS 7 of 7, routing
+  0 violations, equiv 6 of 6, rtl 7 of 7 (302 of 48,338 points on random
+  cycles), coverage 100 % / 99.6 %, mutants 96.7 % and 100 %, record 20 of
+  20, nothing pending. Its own checks passed in the same make: floorplan
+  (63.9 % of the L, SLVT 10.3 %), slices (0 of 8,264 moved), scan shift
+  through 12 chains of 1,279 to 1,280 flops, four-state reset_traffic on the
+  final netlist, 65 of 65 random starts, and the per-rail check (VDD
+  1.45 % against 1.59 %, VSS 1.81 % against 1.83 %). The final stage's own
+  report: setup +13.3 ps, hold +6.8 ps, clock-gate enables +39.2 ps setup
+  and +133.3 ps hold, scan outputs +44.5 ps and +24.9 ps, port registers
+  within 11.9 ps (SS) and 6.9 ps (FF) of the tree's mean arrival of
+  357.4 ps and 208.0 ps (flow-r8: 339.0 ps and 199.3 ps).
+- Release 1.1: ``signoff run --release`` printed SIGNOFF PASS with 30
+  checks (run signoff-eco-r9-release; goals 7 of 7, record 20 of 20;
+  setup +19.9 ps, hold +7.1 ps at FF, drop 1.59 % / 1.83 %, power
+  90.1 mW, as before), and its own checks passed (removed cells,
+  floorplan, slices, scan shift, reset_traffic, 65 of 65). Its ECO route
+  states 11 overflowing edges after its incremental route.
+- Release 1.0: its final DEF passed its digest check (flow-r1's), and
+  ``signoff run --release`` printed SIGNOFF PASS with 29 checks (run
+  signoff-r9-release, goals 2 of 2, record 20 of 20; setup +22.4 ps, hold
+  +6.3 ps at FF, drop 1.59 % / 1.73 %, power 89.7 mW, as signoff-r1). Its
+  own checks passed: floorplan (63.2 %), slices, scan shift through 12
+  chains, four-state reset_traffic, 65 of 65 random starts. make ended
+  without an error at 23:47 (2 hours 32 minutes; exit 0).
+- Views: ``make views views-check RELEASE=1.2`` ran on r12-g2b's build
+  (final DEF ad4546c7..., flow-r9's) beside release 1.0's sign-off and
+  passed: 107 pins, 0 faults, 4 planted faults caught, constraints within
+  0.06 ps, models within 1.5 ps (SS) and 1.0 ps (FF) of the flat block.
+- DRC draws on the grade's final GDS: two draws on r12-g2's GDS (``--seed
+  2`` and ``--seed 3``), started beside the candidates, were stopped at
+  21:31 to keep memory for flow-r9's two sign-off runs (5 GB were left
+  free); they were run again on flow-r9's GDS beside release 1.0's
+  sign-off. ``--seed 2`` (run r12-r9-drc-seed2) passed 3 of 3 items,
+  87,412 markers in the 17 rules that stock blocks break too and none in
+  any other; ``--seed 3`` (run r12-r9-drc-seed3) passed 3 of 3 items,
+  84,538 markers in the same rules and none in any other. With the default
+  draw of signoff-r12-r9-release the three cover 251 distinct windows of
+  703 (``scripts/drc_windows.py``); 452 windows stay unchecked. The moved
+  and narrowed stacks are in every window drawn, since they stand on every
+  rail.

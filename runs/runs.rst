@@ -832,3 +832,83 @@ whose flow they match, and say what differed.
      - 0 router violations
      - final DEF equal to r12-g2's
      - grade_r12.rst
+   * - r12-g2-drc-seed2, r12-g2-drc-seed3
+     - r12-g2's and r12-g2b's GDS
+     - sign-off, drc only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - stopped at 21:31 to keep memory for flow-r9, no verdict
+     - run again on flow-r9's GDS (below)
+     - grade_r12.rst
+   * - flow-r9
+     - 89ce445, clean clone, empty build folder
+     - ``make -j 3 signoff``, 8 threads, 21:15 to 23:47
+     - +17.7 (1.2), +19.9 (1.1), +22.4 (1.0)
+     - 0
+     - +6.5 (1.2), +7.1 (1.1), +6.3 (1.0)
+     - 8 / 2 (1.2), 11 (1.1), 10 / 10 (1.0)
+     - DRC and LVS passed in each sign-off run
+     - SIGNOFF PASS for the three with the release bars; own checks of the three pass; digests of 1.0, 1.1 and 1.2 match
+     - signoff_r9.rst, grade_r12.rst
+   * - signoff-r12-r9-release
+     - flow-r9, release 1.2, --release, inside make signoff
+     - SIGNOFF PASS, 30 checks, record 20 of 20
+     - +17.7
+     - 0
+     - +6.5 (FF)
+     - n/a
+     - 3 of 3, 86,211 markers in 17 stock rules
+     - drop 1.45 % / 1.81 %, power 98.3 mW, goals 4 of 4, frozen 5 of 5
+     - signoff_r9.rst
+   * - signoff-eco-r9-release
+     - flow-r9, release 1.1, --release, inside make signoff
+     - SIGNOFF PASS, 30 checks, record 20 of 20
+     - +19.9
+     - 0
+     - +7.1 (FF)
+     - n/a
+     - 3 of 3
+     - figures equal to signoff-eco-r1; own checks passed
+     - signoff_r9.rst
+   * - signoff-r9-release
+     - flow-r9, release 1.0, --release, inside make signoff
+     - SIGNOFF PASS, 29 checks, record 20 of 20
+     - +22.4
+     - 0
+     - +6.3 (FF)
+     - n/a
+     - 3 of 3
+     - figures equal to signoff-r1; own checks passed
+     - signoff_r9.rst
+   * - r12-r9-drc-seed2
+     - DRC of flow-r9's grade GDS with ``--seed 2``
+     - sign-off, drc only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed, 3 of 3
+     - 87,412 markers in 17 stock rules, none in any other
+     - grade_r12.rst
+   * - r12-r9-drc-seed3
+     - DRC of flow-r9's grade GDS with ``--seed 3``
+     - sign-off, drc only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed, 3 of 3; the three draws cover 251 of 703 windows
+     - 84,538 markers in 17 stock rules, none in any other
+     - grade_r12.rst
+   * - views-r12-g2b
+     - r12-g2b's build (final DEF of flow-r9)
+     - ``make views views-check RELEASE=1.2``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS: 107 pins, 0 faults, 4 planted faults caught, models within 1.5 ps (SS) and 1.0 ps (FF)
+     - grade_r12.rst

@@ -22,13 +22,21 @@ post-processing and decoder cones that the new ones replace. Its own sign-off co
 on the 1.0 layout and the ECO's goals.
 
 Release 1.2 is a 625 ps (1.6 GHz) grade of release 1.1, laid out anew from
-synthesis in the same outline with the same pins and straps. It is not signed off: the sign-off command passes on it with the release
-bars in one clean `make signoff` of the three releases (run flow-r8,
-SIGNOFF PASS), but one target of its closure stays missed, the global
-routes overflow on 12 gcell edges, one track each
-(section Release 1.2 below).
+synthesis in the same outline with the same pins and straps. The three
+releases are signed off by the project's definition: one `make -j 3
+signoff` on a clean clone of commit 89ce445 with an empty build folder (run
+flow-r9) printed SIGNOFF PASS with the release bars for each, and the
+project's own checks of each passed in the same run (section Release 1.2
+below). One closure target stays open in each release, the same in kind:
+the global routes that detailed routing starts from overflow their derated
+capacity on 10 gcell edges in release 1.0, on 11 after the ECO's
+incremental route in release 1.1, and on 2 after the repair in release 1.2,
+one track each; the edges of 1.0 and 1.2 lie where the supply grid's stacks
+take tracks (runs/grade_r12.rst), and 1.1's were not placed, since its ECO
+route writes no congestion report. The router then ends with 0 violations
+in each.
 
-Releases 1.0 and 1.1 are signed off. One `make signoff` on a clean checkout
+Releases 1.0 and 1.1 were first signed off together by one `make signoff` on a clean checkout
 of commit 87a7712, with an empty build folder, rebuilt release 1.0 and the
 ECO on it (run flow-r2, 2 hours 29 minutes in all), and printed SIGNOFF
 PASS for both configurations with the release bars: 29 checks for 1.0 (run
@@ -118,6 +126,7 @@ own.
 | coverage, mutants on the patched RTL | 90%, 26 of 30 | lines 100%, branches 99.6%; mutants 29 of 30 and 20 of 20 | signoff-eco-r1 | closed |
 | static IR drop per rail | 3% | VDD 1.59%, VSS 1.83% | signoff-eco-r1, ir | closed (estimate) |
 | DRC and LVS | as for 1.0 | DRC 3 of 3 (141 of 703 windows), LVS 7 of 7 | signoff-eco-r1 | closed |
+| global routes within derated capacity before detailed routing | no overflow | 11 gcell edges one track over after the ECO's incremental route (the router's statement) | flow-r9, 8_2_eco_route log | open: not placed against the grid (the ECO route writes no congestion report); release 1.0's 10 edges lie at the stack columns |
 | power at the workload (TT) | estimate 92 mW | 90.1 mW | signoff-eco-r1, power | measured (estimate) |
 | release bars of the ECO configuration | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 30 checks, record 20 of 20, nothing pending | signoff-eco-r1-release (`--release` from af269c2 on the database of eco-r1), and again signoff-eco-r2-release | closed |
 | one clean `make signoff` signs off both releases | SIGNOFF PASS for both, own checks pass | SIGNOFF PASS with the release bars: 29 checks (1.0) and 30 checks (1.1); own checks of both pass; final DEFs equal to flow-r1's and eco-r1's | flow-r2, signoff-r2-release, signoff-eco-r2-release (commit 87a7712, runs/signoff_r2.rst) | closed |
@@ -138,62 +147,69 @@ configuration is `signoff/stencil_array_r12.toml`, whose `[frozen]` table
 starts from the release 1.1 final layout. The closure is recorded in
 runs/grade_r12.rst.
 
-Release 1.2 is not signed off. One target is missed: the grade's global
-routes must have no overflow, and they leave 12 gcell edges one track over
-their derated capacity after the repair (22 before it). The best figure
-seen is 10 edges (r12-v5, whose VSS drop missed its limit), the same as
-release 1.0's. Five attempts at the overflow itself (the SRAM grid's
-stacks, cell spacing, routability-driven placement, the adder tree's slice
-sites, a density limit under stage 3's channels) did not reach zero. What
-limits it: every overflowing gcell of the grade, and every one of release
-1.0's, lies at a column of the M2-to-M9 supply stacks under an M9 strap,
-whose M4 and M6 landings take horizontal tracks where the placement's
-demand peaks (runs/grade_r12.rst, section Where the remaining overflow
-lies; `scripts/overflow_columns.py`). Fewer stacks per column would trade
-the overflow against the drop and was not tried. Detailed routing was
-started with those edges, and the router ends with 0 violations.
+Release 1.2 is signed off, by the project's definition: one `make -j 3
+signoff` on a clean clone of commit 89ce445 with an empty build folder (run
+flow-r9, 21:15 to 23:47, 2 hours 32 minutes, without an error) rebuilt the three releases and printed SIGNOFF PASS
+with the release bars (`--release`: record, nothing pending) for the grade
+(30 checks, run signoff-r12-r9-release), release 1.1 (30 checks, run
+signoff-eco-r9-release) and release 1.0 (29 checks, run signoff-r9-release; its figures equal signoff-r1's), and the project's own
+checks of each passed in the same run; the equivalence checker proved the
+grade's final netlist EQUIVALENT to its RTL and the ECO's to the patched
+RTL, and the rebuilt final layouts of 1.0, 1.1 and 1.2 matched their
+digests. The grade's final DEF (ad4546c7...) is that of the trial build
+r12-g2, and is now kept by its digest in `signoff/released_layouts.md5`
+beside those of 1.0 and 1.1 (checked by `make signoff` and CI). The grade
+of flow-r8 (DEF 5675bccf...), never called signed off, is superseded; its
+figures stay in the run records.
 
-Everything else is met. `make -j 3 signoff` on a clean clone of commit
-076365f with an empty build folder (run flow-r8, from 15:58) rebuilt the
-three releases, checked the rebuilt 1.0 and 1.1 final DEFs against their
-digests (byte for byte those of flow-r1 and eco-r1), and printed SIGNOFF
-PASS with the release bars (`--release`: record, nothing pending) for the
-grade (30 checks, run signoff-r12-r8-release) and for release 1.1 (30
-checks, run signoff-eco-r8-release), and then for release 1.0 (29 checks,
-run signoff-r8-release; its figures equal signoff-r1's). The project's own checks
-passed on each database in the same run, and the equivalence checker proved
-the grade's final netlist EQUIVALENT to its RTL. Timing closed at 625 ps
-without an RTL change: the 1.1 RTL synthesized whole at 625 ps and the
-released flow met it. The drop per rail is below release 1.1's (VDD 1.21%,
-VSS 1.58%), after rail-end feeds that the floorplan draws beside the SRAM
-halos (runs/grade_r12.rst, section Rail-end feeds).
+One closure target beyond the sign-off stays open, as for releases 1.0 and
+1.1: the global routes that detailed routing starts from must have no
+overflow, and the grade's leave 2 gcell edges one track over their derated
+capacity after the repair (8 before it), down from 12 (22) in flow-r8. The
+count is the router's own statement of it (the route stage stops if that
+statement or a report it needs cannot be read). The cause was the supply
+grid's M2-to-M9 stacks, all standing in the one gcell column under each M9
+strap; the grid script now moves each rail's interior stacks off that
+column, staggered over three gcell columns, joins them to the M8 strap of
+their net, and gives every stack single cuts from M2 to M4. Four candidates
+were judged at global route (moves alone 16 edges after the repair, single
+cuts alone 12, both 2, both with fewer feed stacks 10). The two edges left
+lie in the south band below stage 3's first channel and in stage 0's
+channel, on gcells that hold moved stacks, whose M6 pads and M7 landings
+every stack keeps; fewer stacks per rail was not tried, since the VSS drop
+has 0.02 points to spare (runs/grade_r12.rst, section Grid revision).
 
-Figures are from the sign-off run signoff-r12-r8-release on the grade's
-final database of flow-r8 (DEF MD5 5675bccf..., the same as the trial
-build r12-v6), unless the row names another source.
+![Release 1.2, routed (flow-r9)](runs/layout_r12.png)
+
+![Release 1.2, the two overflowing gcell edges after the repair (flow-r9, the same as r12-g2)](runs/congestion_r12-g2.png)
+
+Figures are from the sign-off run signoff-r12-r9-release on the grade's
+final database of flow-r9, unless the row names another source.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| core_clk setup, func, SS with 5% OCV and 20 ps | 625 ps | +18.3 ps slack (flow's own timer +12.0 ps) | signoff-r12-r8-release, slack | closed |
-| hold, func, SS / FF with 8 ps | >= 0 | +21.9 / +7.5 ps | signoff-r12-r8-release, slack | closed |
-| scan shift, 10 ns, setup | >= 0 | +4,791 ps | signoff-r12-r8-release, slack | closed |
-| clock-gate enables and scan outputs at 625 ps, func | >= 0 | +30.3 / +46.9 ps setup (SS), +133.2 / +20.2 ps hold (FF) | flow-r8, final-stage check (seen to fail on a planted 700 ps output delay) | closed |
-| latency: single stage / stitched pair | 12 / 14 cycles, binding | 12 / 14 cycles (locked 1.1 bench, unchanged) | bench, signoff-r12-r8-release | closed |
-| throughput per stage | 25 MACs per cycle | 25.00 | bench workload, signoff-r12-r8-release | closed |
-| outline, pins, pin order, M9 straps of release 1.1 | unchanged | 0 changes in ports, pins, pin order, outline and M9; the pin and outline table equals the rebuilt 1.1 layout | signoff-r12-r8-release, frozen; flow-r8, `make grade-released` | closed |
-| period goal | at most 0.625 ns | 0.625 ns | signoff-r12-r8-release, goals | closed |
-| static IR drop, VDD / VSS, 1.0 mW per SRAM | at most 1.59% / 1.83% (release 1.1's) | 1.21% / 1.58% | signoff-r12-r8-release, ir and goals; scripts/check_rail_drop.py in flow-r8 | closed (estimate) |
-| power at the workload (TT) | expected 98 to 100 mW | 98.5 mW | signoff-r12-r8-release, power | measured (estimate) |
-| SLVT share of cells | at most 28% | 8.2% | flow-r8, scripts/check_floorplan.py | closed |
-| starting utilization, area budget | 62 +/- 2% at placement, four points more at the end | 62.6% at the floorplan, 63.6% placed, 64.5% final (the floorplan check reads 64.0% on the final DEF, allowed 60 to 68%) | flow-r8, stage reports and floorplan check | closed |
-| global routes within derated capacity before detailed routing | no overflow | 12 gcell edges one track over after repair (22 before it); best 10 (r12-v5); baseline 13; release 1.0 10 | flow-r8, 5_route report | open: five attempts; limited by the supply stack columns (runs/grade_r12.rst) |
-| routing: router DRC, opens, shorts | none | 0 | signoff-r12-r8-release, routing | closed |
-| DRC and LVS | as for 1.0 | DRC 3 of 3 (141 of 703 windows; 114,232 markers in the 18 rules that stock blocks break too, none in any other); two more draws (`--seed 2`, `--seed 3`) passed too, the three covering 251 of 703 windows; LVS 7 of 7 | signoff-r12-r8-release, drc and lvs; r12-r8-drc-seed2 and r12-r8-drc-seed3 | closed |
-| equivalence: final netlist against synthesis and RTL | proved | equiv 6 of 6, rtl 7 of 7 (312 of 48,338 points on random cycles); EQUIVALENT | signoff-r12-r8-release, equiv and rtl; flow-r8, equivalence checker | closed |
-| slice check, scan shift of 12 chains, four-state reset_traffic, 65 random starts, floorplan check | as for 1.0 | 0 of 8,264 moved; 12 chains of 1,279 to 1,280 flops shift; reset_traffic passes on the final netlist; 65 of 65; floorplan check passes | flow-r8, inside `make signoff` | closed |
-| bench on RTL and netlists, coverage, mutants | pass, 90%, 26 of 30 | 12 runs pass; gate-level 24 of 24; lines 100%, branches 99.6%; mutants 96.7% and 100% (survivor 12, caught by scripts/reset_from_unknown.sh) | signoff-r12-r8-release | closed |
-| views of 1.2 | built and checked | abstract 107 pins, 0 faults, 4 planted faults caught; constraints within 0.07 ps; models within 0.8 ps (SS and FF) of the flat block | r12-v6 (same final DEF as flow-r8), `make views views-check RELEASE=1.2` | closed |
-| one clean `make signoff` of the three releases, `--release` on the grade | SIGNOFF PASS each, own checks pass | SIGNOFF PASS with the release bars: 30 checks (1.2), 30 (1.1), 29 (1.0); own checks of the three pass; 1.0 and 1.1 final DEFs equal to flow-r1's and eco-r1's | flow-r8 (commit 076365f; runs/signoff_r8.rst) | closed |
+| core_clk setup, func, SS with 5% OCV and 20 ps | 625 ps | +17.7 ps slack (flow's own timer +13.3 ps) | signoff-r12-r9-release, slack | closed |
+| hold, func, SS / FF with 8 ps | >= 0 | +21.5 / +6.5 ps | signoff-r12-r9-release, slack | closed |
+| scan shift, 10 ns, setup | >= 0 | +4,811 ps | signoff-r12-r9-release, slack | closed |
+| clock-gate enables and scan outputs at 625 ps, func | >= 0 | +39.2 / +44.5 ps setup (SS), +133.3 / +24.9 ps hold (FF) | flow-r9, final-stage check (seen to fail on a planted 700 ps output delay) | closed |
+| latency: single stage / stitched pair | 12 / 14 cycles, binding | 12 / 14 cycles (locked 1.1 bench, unchanged) | bench, signoff-r12-r9-release | closed |
+| throughput per stage | 25 MACs per cycle | 25.00 | bench workload, signoff-r12-r9-release | closed |
+| outline, pins, pin order, M9 straps of release 1.1 | unchanged | 0 changes in ports, pins, pin order, outline and M9 with its cuts; the pin and outline table equals the rebuilt 1.1 layout | signoff-r12-r9-release, frozen; flow-r9, `make grade-released` | closed |
+| period goal | at most 0.625 ns | 0.625 ns | signoff-r12-r9-release, goals | closed |
+| static IR drop, VDD / VSS, 1.0 mW per SRAM | at most 1.59% / 1.83% (release 1.1's) | 1.45% / 1.81% | signoff-r12-r9-release, ir and goals; scripts/check_rail_drop.py in flow-r9 | closed (estimate; VSS 0.02 points under its limit) |
+| every rail end within 2 um of a supply stack | as stated (review R12-7) | longest 1.964 um; the top VSS rail's four ends (2.9 to 6.1 um in flow-r8) and the VDD end at 179.658 um now fed | flow-r9, floorplan log (the grid script stops otherwise) | closed |
+| power at the workload (TT) | expected 98 to 100 mW | 98.3 mW | signoff-r12-r9-release, power | measured (estimate) |
+| SLVT share of cells | at most 28% | 10.3% | flow-r9, scripts/check_floorplan.py | closed |
+| starting utilization, area budget | 62 +/- 2% at placement, four points more at the end | 63.0% at the floorplan, 63.6% placed, 64.3% final (the floorplan check reads 63.9% on the final DEF, allowed 60 to 68%) | flow-r9, stage reports and floorplan check | closed |
+| global routes within derated capacity before detailed routing | no overflow | 2 gcell edges one track over after the repair (8 before it); flow-r8 12 (22); release 1.0 10 | flow-r9, route stage (the router's statement) | open: four candidates on the cause; the last two edges sit on gcells of moved stacks in the two busiest places (runs/grade_r12.rst) |
+| routing: router DRC, opens, shorts | none | 0 | signoff-r12-r9-release, routing | closed |
+| DRC and LVS | as for 1.0 | DRC 3 of 3 (141 of 703 windows; 86,211 markers in the 17 rules that stock blocks break too, none in any other); two more draws on the same GDS (`--seed 2`, `--seed 3`, 87,412 and 84,538 markers in the same 17 rules) passed too, the three covering 251 of 703 windows (452 unchecked); LVS 7 of 7 | signoff-r12-r9-release, drc and lvs; r12-r9-drc-seed2 and r12-r9-drc-seed3 | closed |
+| equivalence: final netlist against synthesis and RTL | proved | equiv 6 of 6, rtl 7 of 7 (302 of 48,338 points on random cycles); EQUIVALENT | signoff-r12-r9-release, equiv and rtl; flow-r9, equivalence checker | closed |
+| slice check, scan shift of 12 chains, four-state reset_traffic, 65 random starts, floorplan check | as for 1.0 | 0 of 8,264 moved; 12 chains of 1,279 to 1,280 flops shift; reset_traffic passes on the final netlist; 65 of 65; floorplan check passes | flow-r9, inside `make signoff` | closed |
+| bench on RTL and netlists, coverage, mutants | pass, 90%, 26 of 30 | 12 runs pass; gate-level 24 of 24; lines 100%, branches 99.6%; mutants 96.7% and 100% (survivor 12, caught by scripts/reset_from_unknown.sh) | signoff-r12-r9-release | closed |
+| views of 1.2 | built and checked | abstract 107 pins, 0 faults, 4 planted faults caught; constraints within 0.06 ps; models within 1.5 ps (SS) and 1.0 ps (FF) of the flat block | `make views views-check RELEASE=1.2` on r12-g2b's build, whose final DEF is flow-r9's (ad4546c7...) | closed |
+| final layout kept | digest in `signoff/released_layouts.md5` | ad4546c7..., the same in r12-g2, r12-g2b and flow-r9 | `make released-check-1.2` in flow-r9 | closed |
+| one clean `make signoff` of the three releases, `--release` on each | SIGNOFF PASS each, own checks pass | SIGNOFF PASS with the release bars: 30 checks (1.2), 30 (1.1), 29 (1.0); own checks of the three pass; 1.0, 1.1 and 1.2 final DEFs equal to their digests | flow-r9 (commit 89ce445; runs/signoff_r9.rst) | closed |
 
 ## Using the repository
 
