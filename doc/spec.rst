@@ -403,6 +403,22 @@ SRAM to every sixteenth M8 strap (8.64 um apart) instead of every eighth,
 which gives M6 more tracks over the columns. An SRAM draws about 1 mW, so
 its stacks carry little current.
 
-The clock tree is built as for release 1.0. In run r12-c2 the mean register
-arrival is 343.2 ps at SS and 202.4 ps at FF, and the port registers lie
-within 23.6 ps (SS) and 9.4 ps (FF) of it.
+The grade's rails reach the mesh through stacks of their own placing, not
+only through the M2-to-M9 stacks that stand under each M9 strap. Each rail
+keeps a stack every 7.2 um of its net, but the interior ones stand 0.98,
+1.55 or 2.12 um beside the M9 strap (VDD east, VSS west, in turn from rail
+to rail) and end on the M8 strap of their net beside the rail; the stacks
+that end a rail, and those of the VSS rail on the core's top edge, which
+has no VSS M8 strap within reach, stay under the M9 straps. Every stack has
+single cuts from M2 to M4. Where a rail runs more than 2 um past its last
+strap stack, a feed stack up to the M8 strap stands just inside the row
+end, and no rail end lies more than 2 um from a stack (the grid script
+stops otherwise). M9 and the cuts on it are those of release 1.1. This
+keeps the stacks' landings out of the one gcell column under each strap,
+where every overflowing gcell edge of the first grade layouts lay
+(runs/grade_r12.rst, section Grid revision).
+
+The clock tree is built as for release 1.0. In run flow-r9 the mean
+register arrival is 357.4 ps at SS and 208.0 ps at FF, and the port
+registers lie within 11.9 ps (SS) and 6.9 ps (FF) of it (run r12-c2, with
+release 1.1's grid: 343.2 ps and 202.4 ps).
