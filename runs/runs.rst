@@ -912,3 +912,13 @@ whose flow they match, and say what differed.
      - n/a
      - PASS: 107 pins, 0 faults, 4 planted faults caught, models within 1.5 ps (SS) and 1.0 ps (FF)
      - grade_r12.rst
+   * - ci-final
+     - 8fec109, clean clone, empty home and build folder
+     - ``.ci/run``, alone on the machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed in 27.8 min; digests of 1.0 (routed and final), 1.1 and 1.2 OK
+     - README

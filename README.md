@@ -228,7 +228,7 @@ OpenROAD and KLayout, with the ASAP7 platform under `$FLOW_HOME`. Put
 | `make views` | hand-off views of release 1.1 (`RELEASE=1.0` or `RELEASE=1.2` for those releases): GDS, abstract LEF, netlists, SPEF, SDC for each mode and corner, Liberty at SS and FF |
 | `make views-check` | the views read back and timed against the block |
 | `make compare_timers COMPARE_SIGNOFF_DIR=...` | the flow's timer against a sign-off run at its worst ends |
-| `make signoff` | the whole flow from a clean checkout, then `signoff run --release` and the project's own checks, for release 1.0, the ECO of release 1.1 and release 1.2, each released layout checked against its digest first; `make -j 3 signoff` builds the three side by side and runs at most two sign-off runs at once, the grade's and release 1.1's first, then release 1.0's (3 hours 16 minutes in flow-r8, up to about 35 GB of memory; run nothing large beside it: views built beside two sign-off runs lost one to the out-of-memory killer in flow-r7), and `make signoff-1.0`, `signoff-1.1` or `signoff-1.2` runs one (`SIGNOFF_FLAGS=--record` or `GRADE_SIGNOFF_FLAGS=--record` writes runs/signoff.csv for 1.0 or 1.2 in place of the release bars) |
+| `make signoff` | the whole flow from a clean checkout, then `signoff run --release` and the project's own checks, for release 1.0, the ECO of release 1.1 and release 1.2, each released layout checked against its digest first; `make -j 3 signoff` builds the three side by side and runs at most two sign-off runs at once, the grade's and release 1.1's first, then release 1.0's (2 hours 32 minutes in flow-r9, 3 hours 16 minutes in flow-r8, up to about 35 GB of memory; two DRC draws beside the first two sign-off runs left 5 GB free and were stopped; run nothing large beside it: views built beside two sign-off runs lost one to the out-of-memory killer in flow-r7), and `make signoff-1.0`, `signoff-1.1` or `signoff-1.2` runs one (`SIGNOFF_FLAGS=--record` or `GRADE_SIGNOFF_FLAGS=--record` writes runs/signoff.csv for 1.0 or 1.2 in place of the release bars) |
 | `make eco-src` | the frozen sources copied to `build/stencil_array_eco/src` and patched with `eco/` |
 | `make eco-final` ... `make eco-equivalence` | the ECO of release 1.1 on the 1.0 final database, stage by stage, and its proof against the patched RTL |
 | `make eco-checks` | the project's own checks on the ECO's final database |
@@ -257,7 +257,10 @@ The layout and slack checks of the sign-off command (routing and slack take
 12 to 14 minutes each) are most of both branches. Later commits add the
 route stage's overflow test (under a second) to the function checks and
 the grade's final stage with its digest (under a minute) to its branch,
-which still ends before the release branch. Earlier figures: 45.9 minutes
+which still ends before the release branch: on a clean clone of commit
+8fec109, alone on the machine with an empty home and build folder (run
+ci-final), CI passed in 27.8 minutes, the grade's final layout matching its
+digest. Earlier figures: 45.9 minutes
 for commit 076365f beside release 1.0's sign-off and a DRC draw, 30.3
 minutes for 6f54eca beside two sign-off runs, and 23 minutes for 49093d7
 before release 1.2.
