@@ -23,6 +23,7 @@ export DESIGN_NAME THREADS PLATFORM_DIR RESULTS_DIR REPORTS_DIR LOG_DIR FLOW_DIR
 
 include tools/tools.mk
 include tools/grade.mk
+include tools/spares.mk
 
 .DELETE_ON_ERROR:
 
@@ -92,7 +93,7 @@ $(RESULTS_DIR)/%.png: $(RESULTS_DIR)/%.odb $(SCRIPTS_DIR)/layout_image.tcl
 
 # Hand-off views: abstract, netlists, parasitics, constraints for each mode and corner, timing
 # models and layout, all from the final database of release 1.1, the ECO's, or with
-# RELEASE=1.0 or 1.2 from the final database of that release, whose functional constraints
+# RELEASE=1.0, 1.2 or 1.3 from the final database of that release, whose functional constraints
 # they take. VIEWS_DB names another database.
 RELEASE ?= 1.1
 VIEWS_SDC := $(SDC_FILE)
@@ -101,6 +102,10 @@ VIEWS_RESULTS := $(RESULTS_DIR)
 VIEWS_STAGE := 7_final
 else ifeq ($(RELEASE),1.2)
 VIEWS_RESULTS := $(CURDIR)/$(or $(GRADE_BUILD),build/$(DESIGN_NAME)_r12)
+VIEWS_STAGE := 7_final
+VIEWS_SDC := $(CURDIR)/constraints/$(DESIGN_NAME)_r12.func.sdc
+else ifeq ($(RELEASE),1.3)
+VIEWS_RESULTS := $(CURDIR)/$(or $(SPARE_BUILD),build/$(DESIGN_NAME)_r13)
 VIEWS_STAGE := 7_final
 VIEWS_SDC := $(CURDIR)/constraints/$(DESIGN_NAME)_r12.func.sdc
 else
@@ -332,13 +337,113 @@ GRADE_EQ_STAGE ?= 7_final
 grade-equivalence: $(GRADE_DIR)/$(GRADE_EQ_STAGE).odb
 	$(call run_grade_equivalence,$(GRADE_EQ_STAGE))
 
+# Release 1.3: release 1.2 laid out again from its synthesized netlist with groups of spare
+# cells over the rows, for metal-only changes. It shares the grade's sources and constraints;
+# its flow is the grade's with the scripts of spares/flow put over it, in a build folder of its own.
+SPARE_NAME := $(DESIGN_NAME)_r13
+SPARE_BUILD ?= build/$(SPARE_NAME)
+SPARE_DIR := $(CURDIR)/$(SPARE_BUILD)
+SPARE_FLOW := $(SPARE_DIR)/flow
+SPARE_SRC := $(SPARE_DIR)/src
+SPARE_STAMP_DIR := $(SPARE_DIR)/stamps
+SPARE_SDC := $(GRADE_SDC)
+SPARES_IN_USE := spares/in_use.txt
+
+.PHONY: spare-src spare-floorplan spare-place spare-cts spare-route spare-eco spare-final spare-equivalence
+spare-src: $(SPARE_SRC)/patched.sha
+spare-floorplan: $(SPARE_DIR)/2_floorplan.odb
+spare-place: $(SPARE_DIR)/3_place.odb $(SPARE_DIR)/3_place.png
+spare-cts: $(SPARE_DIR)/4_cts.odb
+spare-route: $(SPARE_DIR)/5_route.odb
+spare-eco: $(SPARE_DIR)/6_eco.odb
+spare-final: $(SPARE_DIR)/7_final.gds $(SPARE_DIR)/7_final.png
+
+# Assemble the flow: release 1.3's scripts, else the grade's, else the released ones, and the
+# grade's grid script, which release 1.3's reshapes
+SPARE_OVERLAY := $(sort $(wildcard spares/flow/*.tcl))
+$(SPARE_FLOW)/overlay.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(SPARE_OVERLAY) $(GRADE_OVERLAY) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SPARE_FLOW)/released_settings.tcl: $(FLOW_DIR)/settings.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(SPARE_FLOW)/grade_pdn.tcl: grade/flow/pdn.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(SPARE_FLOW)/%.tcl: $$(firstword $$(wildcard spares/flow/$$*.tcl grade/flow/$$*.tcl) $(FLOW_DIR)/$$*.tcl) $(SPARE_FLOW)/overlay.txt
+	cp $< $@
+
+# Copy the grade's patched sources, so that release 1.3's benches work in a folder of their own
+$(SPARE_SRC)/patched.sha: $(GRADE_SRC)/patched.sha
+	rm -rf $(SPARE_SRC) && mkdir -p $(SPARE_SRC)
+	cd $(GRADE_SRC) && cp -r rtl tb model tests scripts tools design.json $(SPARE_SRC)/
+	cp $< $@
+
+# Start from the grade's synthesized netlist and its stage files for the equivalence hints
+$(SPARE_DIR)/1_synth.v: $(GRADE_DIR)/1_synth.v
+	@mkdir -p $(@D)
+	rm -rf $(SPARE_DIR)/1_synth_stages && cp -r $(GRADE_DIR)/1_synth_stages $(SPARE_DIR)/
+	cp $< $@
+
+# Layout stages, each from the database of the one before
+SPARE_COMMON := $(addprefix $(SPARE_FLOW)/,settings.tcl released_settings.tcl) $(SPARE_SDC) $(POST_SDC_TCL) tools/spares.mk
+
+$(SPARE_STAMP_DIR)/2_floorplan.sha: $(SPARE_DIR)/1_synth.v $(SPARE_COMMON) \
+		$(addprefix $(SPARE_FLOW)/,2_floorplan.tcl floorplan_outline.tcl macros.tcl pins.tcl released_layout.tcl pdn.tcl grade_pdn.tcl \
+		scan_replace.tcl) FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(SPARE_STAMP_DIR)/3_place.sha: $(SPARE_DIR)/2_floorplan.odb $(SPARE_COMMON) \
+		$(addprefix $(SPARE_FLOW)/,3_place.tcl slice_place.tcl spare_cells.tcl scan_stitch.tcl) FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(SPARE_STAMP_DIR)/4_cts.sha: $(SPARE_DIR)/3_place.odb $(SPARE_COMMON) $(SPARE_FLOW)/4_cts.tcl FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(SPARE_STAMP_DIR)/5_route.sha: $(SPARE_DIR)/4_cts.odb $(SPARE_COMMON) $(SPARE_FLOW)/5_route.tcl $(PRE_DETAIL_ROUTE_TCL) \
+		$(ROUTE_OVERFLOW_TCL) FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(SPARE_STAMP_DIR)/6_eco.sha: $(SPARE_DIR)/5_route.odb $(SPARE_COMMON) $(SPARE_FLOW)/6_eco.tcl FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(SPARE_STAMP_DIR)/7_final.sha: $(SPARE_DIR)/6_eco.odb $(SPARE_COMMON) $(SPARE_FLOW)/7_final.tcl FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(SPARE_DIR)/%.odb: $(SPARE_STAMP_DIR)/%.sha
+	$(call run_spare_pnr,$*)
+
+$(SPARE_DIR)/7_final.gds: $(SPARE_DIR)/7_final.odb $(SCRIPTS_DIR)/merge_gds.py
+	klayout -zz -rd def=$(SPARE_DIR)/7_final.def -rd gds=$@ -rd platform=$(PLATFORM_DIR) \
+		-r $(SCRIPTS_DIR)/merge_gds.py > $(SPARE_DIR)/logs/7_final_gds.log 2>&1 \
+		|| { tail -20 $(SPARE_DIR)/logs/7_final_gds.log; exit 1; }
+
+$(SPARE_DIR)/%.png: $(SPARE_DIR)/%.odb $(SCRIPTS_DIR)/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(SPARE_DIR)/$*.def IMAGE_PNG=$@ \
+		openroad -threads $(THREADS) -no_splash -no_init -exit $(SCRIPTS_DIR)/layout_image.tcl \
+		> $(SPARE_DIR)/logs/$*_image.log 2>&1 || { tail -20 $(SPARE_DIR)/logs/$*_image.log; exit 1; }
+
+# Equivalence of a release 1.3 stage's netlist with the grade's RTL, by default the final one
+SPARE_EQ_STAGE ?= 7_final
+spare-equivalence: $(SPARE_DIR)/$(SPARE_EQ_STAGE).odb $(SPARE_SRC)/patched.sha
+	$(call run_spare_equivalence,$(SPARE_EQ_STAGE))
+
+# Spare check of a release 1.3 stage's DEF against the spare table and the list in use
+SPARE_LEFS := $(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	--lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+spare_check = python3 scripts/check_spares.py $(SPARE_DIR)/spare_cells.txt $(SPARE_DIR)/$(1).def --in-use $(SPARES_IN_USE) $(SPARE_LEFS)
+
 # Released layouts: a rebuild of release 1.0, 1.1 or 1.2 must give the final layout of
 # flow-r1, eco-r1 or, for the grade, run r12-g2 byte for byte (and, in CI, release 1.0's
 # routed layout before its last stage)
 RELEASED_DIGESTS := signoff/released_layouts.md5
 released_check = grep -F ' $(1)' $(RELEASED_DIGESTS) | md5sum --check --strict -
 
-.PHONY: released-check-1.0 released-check-1.1 released-check-1.2 released-check-routed
+.PHONY: released-check-1.0 released-check-1.1 released-check-1.2 released-check-1.3 released-check-routed
 released-check-1.0: $(RESULTS_DIR)/7_final.odb
 	$(call released_check,build/$(DESIGN_NAME)/7_final.def)
 
@@ -348,36 +453,45 @@ released-check-1.1: $(ECO_DIR)/8_3_eco_final.odb
 released-check-1.2: $(GRADE_DIR)/7_final.odb
 	$(call released_check,build/$(GRADE_NAME)/7_final.def)
 
+released-check-1.3: $(SPARE_DIR)/7_final.odb
+	$(call released_check,build/$(SPARE_NAME)/7_final.def)
+
 released-check-routed: $(RESULTS_DIR)/6_eco.odb
 	$(call released_check,build/$(DESIGN_NAME)/6_eco.def)
 
-# Continuous integration: the test of the route stage's overflow count, the sign-off command's
-# function checks of the three configurations, the placed designs' early checks and floorplan
-# targets, then release 1.0 through detailed routing and the repair after it, with its digest,
-# then its final layout and the ECO of release 1.1 with their digests; release 1.2 goes through
-# the same stages beside it, each with the layout and slack checks, the slice check and the
-# equivalence of the routed netlist, then its final layout with its digest, and the scan shift
-# simulation of release 1.0
+# Continuous integration: the tests of the route stage's overflow count and of the spare check,
+# the sign-off command's function checks of the configurations, then three branches side by side.
+# Release 1.0 goes through detailed routing and the repair after it, with its early and floorplan
+# checks, its digest, the slice check, the scan shift simulation and the equivalence of the
+# routed netlist, then its final layout and the ECO of release 1.1 with their digests. Release 1.2
+# goes through its final layout with the same early checks, slice check and equivalence, and its
+# digest. Release 1.3 goes through detailed routing and the repair with its early and floorplan
+# checks, the sign-off layout and slack checks, the slice and spare checks, the scan shift
+# simulation and the equivalence of the routed netlist. The layout and slack checks are left out
+# where a layout must match a released digest, since its release's sign-off passed them on that
+# very layout.
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 ECO_SIGNOFF_CONFIG := signoff/$(ECO_NAME).toml
 GRADE_SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
+SPARE_SIGNOFF_CONFIG := signoff/$(SPARE_NAME).toml
 SIGNOFF_OUT := build/signoff
-.PHONY: ci-released ci-grade
+.PHONY: ci-released ci-grade ci-spares
 ci:
 	tclsh tools/tests/route_overflow_test.tcl
+	python3 tests/spares/test_check_spares.py
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_function
-	$(MAKE) eco-src grade-src
+	$(MAKE) eco-src grade-src spare-src
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci_eco_function
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci_grade_function
+	signoff run $(SPARE_SIGNOFF_CONFIG) --only lock,design -j $(THREADS) --out $(SIGNOFF_OUT)/ci_spare_function
 	scripts/reset_from_unknown.sh --threads $(THREADS)
-	$(MAKE) -j 2 ci-released ci-grade
+	$(MAKE) -j 3 ci-released ci-grade ci-spares
 
 ci-released:
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out $(SIGNOFF_OUT)/ci_early
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/3_place.def --settings flow/settings.tcl
 	$(MAKE) eco released-check-routed
-	signoff run $(SIGNOFF_CONFIG) -D stage=6_eco --only placement,macros,grid,routing,slack -j 4 --out $(SIGNOFF_OUT)/ci_layout
 	python3 scripts/check_slices.py $(BUILD_DIR)/slice_sites.txt $(BUILD_DIR)/6_eco.def
 	python3 scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/6_eco.v --chains $(BUILD_DIR)/scan_chains.txt --work build/scan_shift --threads 4
 	$(MAKE) equivalence EQ_STAGE=6_eco
@@ -387,34 +501,45 @@ ci-grade:
 	$(MAKE) grade-place
 	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_BUILD)/3_place.def --out $(SIGNOFF_OUT)/ci_grade_early
 	python3 scripts/check_floorplan.py $(GRADE_BUILD)/3_place.def --settings $(GRADE_FLOW)/released_settings.tcl
-	$(MAKE) grade-eco
-	signoff run $(GRADE_SIGNOFF_CONFIG) -D stage=6_eco --only placement,macros,grid,routing,slack -j 4 --out $(SIGNOFF_OUT)/ci_grade_layout
-	python3 scripts/check_slices.py $(GRADE_BUILD)/slice_sites.txt $(GRADE_BUILD)/6_eco.def
-	$(MAKE) grade-equivalence GRADE_EQ_STAGE=6_eco
 	$(MAKE) released-check-1.2
+	python3 scripts/check_slices.py $(GRADE_BUILD)/slice_sites.txt $(GRADE_BUILD)/7_final.def
+	$(MAKE) grade-equivalence GRADE_EQ_STAGE=7_final
+
+ci-spares:
+	$(MAKE) spare-place
+	signoff run $(SPARE_SIGNOFF_CONFIG) --early $(SPARE_BUILD)/3_place.def --out $(SIGNOFF_OUT)/ci_spare_early
+	python3 scripts/check_floorplan.py $(SPARE_BUILD)/3_place.def --settings $(SPARE_FLOW)/released_settings.tcl
+	$(MAKE) spare-eco
+	signoff run $(SPARE_SIGNOFF_CONFIG) -D stage=6_eco --only placement,macros,grid,routing,slack -j 4 --out $(SIGNOFF_OUT)/ci_spare_layout
+	python3 scripts/check_slices.py $(SPARE_BUILD)/slice_sites.txt $(SPARE_BUILD)/6_eco.def
+	$(call spare_check,6_eco)
+	python3 scripts/scan_shift_sim.py --netlist $(SPARE_DIR)/6_eco.v --chains $(SPARE_DIR)/scan_chains.txt --work $(SPARE_BUILD)/scan_shift --threads 4
+	$(MAKE) spare-equivalence SPARE_EQ_STAGE=6_eco
 
 # Sign-off: the sign-off command and the project's own checks on each release's final database,
-# release 1.0, the release 1.1 ECO on it, and release 1.2. Each released final layout is checked
-# against its digest before it is signed off, and release 1.1's before release 1.2 is compared
-# with it. The three releases need nothing of each other after their layouts are built, so
-# make -j 3 signoff builds them side by side; their recipes call no further make, so that no two
-# of them write the same stamp. At most two sign-off runs share the machine: a run holds 9 to
-# 15 GB at its peak, and three side by side on 47 GB lost one to the kernel's out-of-memory
-# killer. Under the goal signoff, release 1.0's sign-off therefore waits for release 1.2's
-# (order only; make signoff-1.0 alone does not run the grade), so that the grade, the newest
-# layout, is judged first. All three sign-off runs take the release bars (--release: record
-# and nothing pending) unless SIGNOFF_FLAGS, ECO_SIGNOFF_FLAGS or GRADE_SIGNOFF_FLAGS say
-# otherwise; --record writes that configuration's rows of runs/signoff.csv instead, which the
-# others' runs read, so use it on one configuration at a time. The clock tree, repair and hold
-# buffers add about three points of utilization after placement, so the final database is
-# allowed four.
+# release 1.0, the release 1.1 ECO on it, release 1.2 and release 1.3. Each released final layout
+# is checked against its digest before it is signed off, and release 1.1's before release 1.2 or
+# 1.3 is compared with it. The releases need nothing of each other after their layouts are
+# built, so make -j 4 signoff builds them side by side; their recipes call no further make, so
+# that no two of them write the same stamp. At most two sign-off runs share the machine: a run
+# holds 9 to 15 GB at its peak, and three side by side on 47 GB lost one to the kernel's
+# out-of-memory killer. Under the goal signoff, release 1.0's sign-off therefore waits for
+# release 1.2's and release 1.1's for release 1.3's (order only; make signoff-1.0 alone runs
+# neither), so that the two newest layouts are judged first. All sign-off runs take the release
+# bars (--release: record and nothing pending) unless SIGNOFF_FLAGS, ECO_SIGNOFF_FLAGS,
+# GRADE_SIGNOFF_FLAGS or SPARE_SIGNOFF_FLAGS say otherwise; --record writes that configuration's
+# rows of runs/signoff.csv instead, which the others' runs read, so use it on one configuration
+# at a time. The clock tree, repair and hold buffers add about three points of utilization
+# after placement, so the final database is allowed four.
 SIGNOFF_FLAGS ?= --release
 ECO_SIGNOFF_FLAGS ?= --release
 GRADE_SIGNOFF_FLAGS ?= --release
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
-signoff: signoff-1.0 signoff-1.1 signoff-1.2
+SPARE_SIGNOFF_FLAGS ?= --release
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
+signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 signoff-1.0: | signoff-1.2
+signoff-1.1: | signoff-1.3
 endif
 
 signoff-1.0: $(RESULTS_DIR)/7_final.gds $(RESULTS_DIR)/7_final.png
@@ -440,6 +565,14 @@ signoff-1.2: $(GRADE_DIR)/7_final.gds $(GRADE_DIR)/7_final.png $(ECO_DIR)/8_3_ec
 	signoff run $(GRADE_SIGNOFF_CONFIG) -j 4 $(GRADE_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(GRADE_NAME)
 	$(GRADE_CHECKS)
 	python3 scripts/check_rail_drop.py $(SIGNOFF_OUT)/$(GRADE_NAME) --limit VDD=1.59 --limit VSS=1.83
+
+signoff-1.3: $(SPARE_DIR)/7_final.gds $(SPARE_DIR)/7_final.png $(SPARE_SRC)/patched.sha $(ECO_DIR)/8_3_eco_final.odb
+	$(call released_check,build/$(ECO_NAME)/8_3_eco_final.def)
+	$(call released_check,build/$(SPARE_NAME)/7_final.def)
+	$(call run_spare_equivalence,7_final)
+	signoff run $(SPARE_SIGNOFF_CONFIG) -j 4 $(SPARE_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SPARE_NAME)
+	$(SPARE_CHECKS)
+	python3 scripts/check_rail_drop.py $(SIGNOFF_OUT)/$(SPARE_NAME) --limit VDD=1.59 --limit VSS=1.83
 
 # The project's own checks on the ECO's final database, the bench and its scripts run from
 # the patched copy
@@ -467,6 +600,20 @@ endef
 .PHONY: grade-checks
 grade-checks: $(GRADE_DIR)/7_final.odb
 	$(GRADE_CHECKS)
+
+# The project's own checks on release 1.3's final database, the spare check among them with the
+# list of spares in use, the bench and its scripts run from its copy of the sources
+define SPARE_CHECKS
+python3 scripts/check_floorplan.py $(SPARE_DIR)/7_final.def --settings $(SPARE_FLOW)/released_settings.tcl --growth 4
+python3 scripts/check_slices.py $(SPARE_DIR)/slice_sites.txt $(SPARE_DIR)/7_final.def
+$(call spare_check,7_final)
+python3 scripts/scan_shift_sim.py --netlist $(SPARE_DIR)/7_final.v --chains $(SPARE_DIR)/scan_chains.txt --work $(SPARE_BUILD)/scan_shift --threads $(THREADS)
+cd $(SPARE_SRC) && scripts/run_bench.sh --netlist $(SPARE_DIR)/7_final.v --four-state reset_traffic
+cd $(SPARE_SRC) && scripts/reset_from_unknown.sh --threads $(THREADS)
+endef
+.PHONY: spare-checks
+spare-checks: $(SPARE_DIR)/7_final.odb $(SPARE_SRC)/patched.sha
+	$(SPARE_CHECKS)
 
 clean:
 	rm -rf $(BUILD_DIR)
