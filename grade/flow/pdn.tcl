@@ -325,10 +325,11 @@ set pdn_column_reach [expr {round($pdn_strap_width / 2 * $pdn_dbu) + 1}]
 # edge) left 16 (run r12-g1), narrow stacks left in the columns (pdn_move 0, pdn_narrow 1) 12
 # (r12-g3), both together 2 (r12-g2, kept); drawing a feed column only on the rails whose ends
 # it serves (pdn_feeds_at_ends 1) took 425 feed stacks away and left 10 (r12-g4), so every
-# rail that covers a feed column keeps its stack there.
+# rail that covers a feed column keeps its stack there. A flow layer over this script may
+# name fewer nets in pdn_move_nets and pdn_narrow_nets before it is sourced.
 set pdn_move_steps {0.98 1.55 2.12}
-set pdn_move 1
-set pdn_narrow 1
+if {![info exists pdn_move_nets]} { set pdn_move_nets {VDD VSS} }
+if {![info exists pdn_narrow_nets]} { set pdn_narrow_nets {VDD VSS} }
 set pdn_tech [ord::get_db_tech]
 set pdn_via23 [$pdn_tech findVia VIA23]
 set pdn_via34 [$pdn_tech findVia VIA34]
@@ -352,6 +353,8 @@ set pdn_errors {}
 set pdn_unfed {}
 set pdn_hang_max 0.0
 foreach net {VDD VSS} {
+    set pdn_move [expr {$net in $pdn_move_nets}]
+    set pdn_narrow [expr {$net in $pdn_narrow_nets}]
     set net_obj [$pdn_block findNet $net]
     set swire [lindex [$net_obj getSWires] 0]
     # Rails, M8 straps, the strap stacks (their M2 to M3 cut arrays) and, by the y of their

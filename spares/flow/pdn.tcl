@@ -1,6 +1,13 @@
 # Release 1.3 power grid
 
-# Draw release 1.2's grid
+# Draw release 1.2's grid, with its VSS stacks left under the M9 straps and their four-cut
+# arrays from M2 to M4. Release 1.2 left VSS 0.02 points under its 1.83% share, and with the
+# spares the VSS drop rose to 1.87% (run r13-a) and 1.92% (r13-g1), at clock buffers in the
+# south band and mid-span on rails between stacks. VSS stacks moved with four-cut arrays left
+# 11 overflowing edges after the repair (r13-v1); left in the columns, VSS dropped 1.61% and
+# the route left 1 edge (r13-v4). VDD keeps release 1.2's moved single-cut stacks.
+set pdn_move_nets {VDD}
+set pdn_narrow_nets {VDD}
 source $::env(FLOW_DIR)/grade_pdn.tcl
 
 # Reshape every rail stack's M5 to M6 level. pdngen joins M5 to M6 with a generated via whose M6
@@ -22,9 +29,14 @@ set pdn_stack_via56 via5_6_24_32_1_1_114_114
 # Stand the M6 bar on the nearest M6 track, if asked, moving the V5 and V6 cuts with it. The rails
 # lie off the 64 nm M6 grid, so a bar at the rail still closes two tracks; on a track it closes
 # one. The M5 bar then runs from the V4 cut at the rail to the V5 cut, and an M7 piece covers the
-# V6 cut as far as the rail. Runs r13-g2 and r13-g3 tried it: no overflowing M6 edge before the
-# repair, but 4 edges after it on M2 and M4, against 1 with the bars at the rails (r13-g1).
-set pdn_m6_on_track 0
+# V6 cut as far as the rail. A bar off the track also breaks the kit's M6 tip-to-tip rule
+# (M6.S.3, 40 nm between tips on adjacent tracks, read within 48 nm): a signal wire's tip on
+# the next track lies 46 nm away, beyond the router's end-of-line reach of 40 nm, so the router
+# does not keep it clear (30 markers in 72 DRC windows of r13-g5). On the track the router's
+# end-to-end rule of 40 nm covers it. Runs r13-g2 and r13-g3 (on the track) left 4 overflowing
+# edges after the repair and r13-g1 (at the rails) 1; with the VSS stacks in the columns,
+# r13-v5 (on the track) left 2 and r13-v4 (at the rails) 1.
+set pdn_m6_on_track 1
 
 # Keep a vertical piece inside the die, moving it inward where a die-edge rail's stack would
 # push it out
