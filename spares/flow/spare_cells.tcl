@@ -80,9 +80,9 @@ foreach inst [$spare_block getInsts] {
         [expr {[$box xMax] + $spare_dbu}] [expr {[$box yMax] + $spare_dbu}]
 }
 
-# Block the grid's feed stacks, each rail-level cut within 2.6 um of a row piece's end, on both
-# rows that share its rail, clear of the feed's M2 to M4 landings (0.38 um wide) by 0.3 um.
-# The feeds stand just inside the row ends.
+# Block the grid's feed stacks, each cut from M2 to M3 within 2.6 um of a row piece's end, single
+# or an array, on both rows that share its rail, clear of a four-cut array's M2 to M4 landings
+# (0.38 um wide) by 0.3 um. The feeds stand just inside the row ends.
 set spare_feed_reach [spare_um 2.6]
 set spare_feed_clear [spare_um 0.5]
 set spare_row_ends [dict create]
@@ -99,8 +99,8 @@ foreach net_name {VDD VSS} {
     foreach swire [$net getSWires] {
         foreach sbox [$swire getWires] {
             if {![$sbox isVia]} continue
-            set via [$sbox getTechVia]
-            if {$via eq "NULL" || [$via getName] ne "VIA23"} continue
+            set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+            if {[[$via getBottomLayer] getName] ne "M2"} continue
             set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
             set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
             if {![dict exists $spare_row_ends $y]} continue
