@@ -437,9 +437,9 @@ SPARE_LEFS := $(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)
 	--lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 spare_check = python3 scripts/check_spares.py $(SPARE_DIR)/spare_cells.txt $(SPARE_DIR)/$(1).def --in-use $(SPARES_IN_USE) $(SPARE_LEFS)
 
-# Released layouts: a rebuild of release 1.0, 1.1 or 1.2 must give the final layout of
-# flow-r1, eco-r1 or, for the grade, run r12-g2 byte for byte (and, in CI, release 1.0's
-# routed layout before its last stage)
+# Released layouts: a rebuild of release 1.0, 1.1, 1.2 or 1.3 must give the final layout of
+# flow-r1, eco-r1, run r12-g2 or run r13-v6 byte for byte (and, in CI, release 1.0's routed
+# layout before its last stage)
 RELEASED_DIGESTS := signoff/released_layouts.md5
 released_check = grep -F ' $(1)' $(RELEASED_DIGESTS) | md5sum --check --strict -
 
@@ -467,9 +467,9 @@ released-check-routed: $(RESULTS_DIR)/6_eco.odb
 # goes through its final layout with the same early checks, slice check and equivalence, and its
 # digest. Release 1.3 goes through detailed routing and the repair with its early and floorplan
 # checks, the sign-off layout and slack checks, the slice and spare checks, the scan shift
-# simulation and the equivalence of the routed netlist. The layout and slack checks are left out
-# where a layout must match a released digest, since its release's sign-off passed them on that
-# very layout.
+# simulation and the equivalence of the routed netlist, then its final layout with its digest.
+# The layout and slack checks are left out where a layout must match a released digest, since
+# its release's sign-off passed them on that very layout.
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 ECO_SIGNOFF_CONFIG := signoff/$(ECO_NAME).toml
 GRADE_SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
@@ -515,6 +515,7 @@ ci-spares:
 	$(call spare_check,6_eco)
 	python3 scripts/scan_shift_sim.py --netlist $(SPARE_DIR)/6_eco.v --chains $(SPARE_DIR)/scan_chains.txt --work $(SPARE_BUILD)/scan_shift --threads 4
 	$(MAKE) spare-equivalence SPARE_EQ_STAGE=6_eco
+	$(MAKE) released-check-1.3
 
 # Sign-off: the sign-off command and the project's own checks on each release's final database,
 # release 1.0, the release 1.1 ECO on it, release 1.2 and release 1.3. Each released final layout

@@ -53,3 +53,21 @@ stencil_array-r12,setup_slack_ns,0.017343
 stencil_array-r12,synth_cells,75815
 stencil_array-r12,timed_endpoints,65602
 stencil_array-r12,wire_length_um,701254
+stencil_array-r13,bench_cycles,7024
+stencil_array-r13,bench_latency_direct,2
+stencil_array-r13,bench_latency_pair,14
+stencil_array-r13,bench_latency_single,12
+stencil_array-r13,bench_latency_two_stages,22
+stencil_array-r13,bench_stage_macs_per_cycle,25
+stencil_array-r13,cell_area_um2,13299.5
+stencil_array-r13,core_area_um2,65840.9
+stencil_array-r13,die_area_um2,65840.9
+stencil_array-r13,excepted_endpoints,0
+stencil_array-r13,exceptions,2
+stencil_array-r13,hold_slack_ns,0.00604
+stencil_array-r13,period_ns,0.625
+stencil_array-r13,power_mw,99.9821
+stencil_array-r13,setup_slack_ns,0.012469
+stencil_array-r13,synth_cells,75815
+stencil_array-r13,timed_endpoints,65826
+stencil_array-r13,wire_length_um,711664
