@@ -587,3 +587,84 @@ both nets in adjacent rows and near the east-edge pins. The candidates
 answered two of these: staggering with four-cut arrays did not relieve the
 router (r12-g1), and a feed 0.3 um from the east edge broke M4 rules
 against six pins there (r12-g1), which led to the 0.5 um edge clearance.
+
+Review of the spare-cell plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan for release 1.3 (spare cells for metal-only changes) was reviewed
+against the requirements and the whole plan, and its budgets recomputed,
+before the spare stage was written. Four faults were found; the flow, the
+checks and the integration notes carry the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13-1
+     - The plan sized the groups on the standard-cell area alone, but
+       utilization is counted over the L with the SRAMs, and halving the
+       pitch in both directions in the west strip and the band would give
+       320 to 450 spare flops on the free-running clock, 1.0 to 1.4 mW
+       against the VSS margin of about 1.1 mW that release 1.2 left.
+     - medium
+     - Groups on a 20 um grid (one per 400 um2 of rows), the pitch halved
+       in one direction in the zones only, no flops in the extra groups
+       and none in the south band: 121 groups, 112 flops. The drop per
+       rail is read on each candidate.
+     - The sign-off ir and ``scripts/check_rail_drop.py`` on r13-a (VSS
+       1.87%, over), r13-g1 (1.92%, over), r13-v4 (1.61%) and at
+       sign-off (r13-v6-record: 1.32% / 1.60%); the VSS grid change that
+       followed (runs/spares_r13.rst, section Drop). The ir needs routed
+       wires, so the first placed database could not be read (r13-a's
+       3_place).
+   * - R13-2
+     - A spare check that stops on any input off its ties or any loaded
+       output would stop the later metal-only change that takes a spare,
+       and would reject hold buffers that repair puts on a spare flop's
+       chain link.
+     - medium
+     - The check reads a list of the spares in use (empty for release 1.3)
+       and applies the tie, load and completeness rules to unused spares
+       only; buffers on a chain link count as the link.
+     - ``tests/spares/test_check_spares.py`` in ``make ci`` (30 cases: a
+       moved spare, an untied input, a loaded output, a removed cell, a
+       register beyond reach, a used spare listed and one not listed, a
+       chain link through a buffer and more; a copy of the check without
+       the tie rule fails 5 of them); the check on the routed DEF in CI
+       and in ``make signoff``.
+   * - R13-3
+     - Release 1.2 left two overflowing edges and the plan kept its grid
+       unchanged while every group adds tied inputs, clock sinks, chain
+       links and scan_en loads, with no means named to meet the
+       no-overflow target.
+     - medium
+     - No group on release 1.2's two overflowing gcells or their
+       neighbours; each candidate judged at global route; the grid
+       changed where release 1.3's congestion map put the cause (the M6
+       pads of the stacks) and where its drop map did (the VSS stacks).
+     - The trials of runs/spares_r13.rst (section Trials): 5 to 19 edges
+       after the repair with release 1.2's grid, 1 to 4 with the
+       reshaped stacks, 3 in the released layout (r13-v6), placed on the
+       congestion map and listed.
+   * - R13-4
+     - OpenROAD refuses to connect or disconnect a pin of a dont_touch
+       instance, so the first edit of the metal-only change after release
+       1.3 would stop on a spare left dont_touch.
+     - low
+     - A change clears dont_touch on the spares that it takes into use
+       before it rewires them and lists them in ``spares/in_use.txt``;
+       the spare check confirms the rest unchanged.
+     - The integration notes, section Release 1.3; the metal-only change
+       after release 1.3 (not yet made).
+
+Not checked by the review: equivalence with spare flops on the chains, the
+tree builder's handling of the added sinks, hold at FF on the new chain
+links, and CI time with a third flow. The sign-off run answered the first
+three (run r13-v6-record: equiv and rtl pass with no entry for the spares;
+the spare flops are clocked by the tree; hold passes at SS, +18.6 ps, and at
+FF, +6.0 ps); CI's time is in the README.

@@ -178,6 +178,149 @@ the section Timing margins at the parent says of release 1.0 holds for
 release 1.2 with these figures, so a parent that reads the block flat and
 finds a hold miss inside it sends it back to the block owner.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 laid out again with 121 groups of spare cells
+over the rows, so that the next functional fix can be made in the metal
+and via layers alone. Its function, ports, cycle behaviour, clock period
+(625 ps), outline, pins, pin order and M9 straps are those of release 1.2,
+and it takes the same hole in the parent. Its sign-off compared it with the
+release 1.1 layout (frozen ports, pins, pin order, outline and M9 with its
+cuts, 0 changes in each). The figures below are those of its final layout
+(run r13-v6, sign-off run r13-v6-record); see the README for the state of
+its sign-off.
+
+What you change at the parent, as for release 1.2: the netlists, SPEF,
+timing models and GDS, replaced together (``make views RELEASE=1.3`` writes
+them into ``build/stencil_array_r13/views/``), and the clock latency and
+port constraints from those views. The tree reaches the registers
+339.0 ps (SS) and 198.5 ps (FF) after the core_clk pin on the mean (release 1.2:
+357.4 ps and 208.0 ps), and the port registers lie within 23.8 ps (SS) and
+11.2 ps (FF) of it (limit 30 ps). A parent balanced to release 1.2's
+latency must take the new figures from the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (release 1.3)
+     - SS
+     - FF
+     - Source
+   * - mean arrival at the registers
+     - 339.0 ps
+     - 198.5 ps
+     - r13-v6, final stage
+   * - port registers from the mean (limit 30 ps)
+     - within 23.8 ps
+     - within 11.2 ps
+     - r13-v6, final stage
+   * - setup inside the block, functional mode
+     - +12.5 ps
+     - n/a
+     - r13-v6-record
+   * - hold inside the block, functional mode
+     - +18.6 ps
+     - +6.0 ps
+     - r13-v6-record
+   * - clock-gate enables and scan outputs, functional mode
+     - +37.2 and +36.7 ps setup
+     - +125.0 and +20.5 ps hold
+     - r13-v6, final stage check
+   * - static drop in the block, VDD / VSS
+     - 1.32% / 1.60% (estimate)
+     - n/a
+     - r13-v6-record
+   * - share left to the parent, VDD / VSS
+     - 1.41% / 1.17% (estimate), as for release 1.1
+     - n/a
+     - 3% per rail less release 1.1's 1.59% / 1.83%
+   * - power at the workload, TT
+     - 100.0 mW (estimate), of it 16.7 mW in the clock
+     - n/a
+     - r13-v6-record
+
+Both rails drop less than in release 1.1 and 1.2, so the parent's shares
+stand. The VSS margin is 0.23 points, against 0.02 in release 1.2: release
+1.3 keeps its VSS rail stacks under the M9 straps with four-cut arrays, as
+release 1.1 did, after the spares took the VSS drop of the first layouts
+to 1.87% and 1.92%. Power rose 1.7 mW over release 1.2 (98.3 mW), 1.5 mW of
+it in the clock (16.7 against 15.2 mW), which is more than the 0.35 mW
+estimated for the 112 spare flops. The rest was not broken down; the layout
+also has 2,841 hold buffers against release 1.2's 2,406. Setup inside
+the block is +12.5 ps (release 1.2: +17.7 ps), and hold at FF +6.0 ps
+(release 1.2: +6.5 ps); what the section Timing margins at the parent says
+of release 1.0 holds with these figures.
+
+Spares
+~~~~~~
+
+Every register and clock gate lies within 20 um (Manhattan, centre to
+centre) of a spare cell. A full group holds two SDFHx1, two each of
+NAND2xp33, NOR2xp33 and INVx1, one each of AND2x2, OR2x2, XOR2xp5,
+AOI22xp33, OAI22xp33 and BUFx4, and its TIELOx1 and TIEHIx1; a group
+without flops leaves out the SDFHx1. The groups stand in one row or in two
+adjacent rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Full groups
+     - Groups without flops
+     - Where
+   * - stage 0 (x 8.0 to 84.0 um)
+     - 16
+     - 14
+     - the channel on the grid, the band below it, the zone midpoints
+   * - stage 1 (x 84.0 to 159.9 um)
+     - 16
+     - 14
+     - as stage 0
+   * - stage 2 (x 159.9 to 235.9 um)
+     - 16
+     - 14
+     - as stage 0
+   * - stage 3 (x 235.9 to 354.9 um)
+     - 8
+     - 22
+     - its two channels, the band below them, the zone midpoints
+   * - port strips
+     - 0
+     - 1
+     - the east strip
+
+``build/stencil_array_r13/spare_cells.txt`` lists every spare (instance,
+group, cell, site and orientation in DBU) and ``spare_groups.txt`` every
+group with its region; instances are named ``spare_gNNN_KIND`` (for example
+``spare_g012_nand0``), and the tie nets ``spare_gNNN_low`` and
+``spare_gNNN_high``. The inputs of NAND2, AND2, AOI22 and INV stand on the
+group's TIEHI, every other input and the flops' D on its TIELO; the gate
+outputs are open. The spare flops are clocked by the free-running core_clk
+tree and sit on the scan chains (``scan_chains.txt``), with QN driving the
+next flop's SI, in places through hold buffers.
+
+To take spares into use in a metal-only change:
+
+1. Clear dont_touch on each spare that you take (``set_dont_touch`` is set
+   on every spare gate, tie and tie net; OpenROAD refuses to connect or
+   disconnect a pin of a dont_touch instance).
+2. Cut the tie wire of each input that you rewire, and connect it to its
+   new net; connect the output. A spare flop keeps its clock and chain
+   link: rewire only D, and QN where it feeds logic, with the chain link
+   kept on QN.
+3. Add every spare that you rewired to ``spares/in_use.txt``.
+4. Route the changed nets only, with no cell moved, and run the spare check
+   on the routed DEF (``python3 scripts/check_spares.py
+   build/stencil_array_r13/spare_cells.txt FINAL.def --in-use
+   spares/in_use.txt --lef ...``, as ``make signoff`` calls it). It stops
+   on a spare away from its site, on a register beyond 20 um of a spare
+   cell, and, among the spares not in use, on an incomplete group, an
+   input off its ties or a loaded output.
+
+The base layers stay: no cell moves, resizes or changes flavor, and the
+change is judged by a ``[frozen]`` table that keeps them.
+
 Views
 -----
 

@@ -422,3 +422,111 @@ The clock tree is built as for release 1.0. In run flow-r9 the mean
 register arrival is 357.4 ps at SS and 208.0 ps at FF, and the port
 registers lie within 11.9 ps (SS) and 6.9 ps (FF) of it (run r12-c2, with
 release 1.1's grid: 343.2 ps and 202.4 ps).
+
+Release 1.3: spare cells
+------------------------
+
+Release 1.3 is release 1.2 laid out again from its synthesized netlist, with
+groups of spare cells over the standard-cell rows, so that a functional fix
+after it can be made in the metal and via layers alone. It changes no
+function, RTL, constraint, pin or limit of release 1.2. Spares are the one
+kind of cell that serves no function when it is placed: each is tied off,
+its output is left open, and it waits for a later change to wire it in, so
+that the change finds its gates already on the base layers.
+
+A full group holds 16 LVT cells in one row or in two adjacent rows:
+
+==================  ======  ====================================================
+Cell                Count   Serves
+==================  ======  ====================================================
+SDFHx1              2       a state bit or a pipeline register, on a scan chain
+NAND2xp33           2       any small function, with the inverters
+NOR2xp33            2       any small function, with the inverters
+INVx1               2       polarity, and the flops' QN
+AND2x2, OR2x2       1 each  enables and decodes at full drive
+XOR2xp5             1       compares and parity
+AOI22xp33           1       a two-way select or a hold-value multiplexer
+OAI22xp33           1       a two-way select or a hold-value multiplexer
+BUFx4               1       a longer new wire
+TIELOx1, TIEHIx1    1 each  every spare input of the group
+==================  ======  ====================================================
+
+A full group is 6.372 um of row and 1.72 um2. A group without flops leaves
+out the two SDFHx1 and is 3.672 um of row and 0.99 um2. The inputs of NAND2,
+AND2, AOI22 and INV stand on TIEHI, every other input and the flops' D on
+TIELO, which splits the 27 tied inputs about evenly over the two ties. A
+change cuts the tie wire of the input that it needs, so no cell moves.
+
+The rows hold 27,735 um2 less the halos (the L of 55,416 um2 less 22,472 um2
+of SRAM, the halos and the strips that no row reaches). Every point of a row
+lies within 20 um (Manhattan) of a group when the groups stand on a 20 um
+grid, which is one group per 400 um2 of rows, about 70 groups. The
+placement of release 1.3 gives:
+
+==============================================  ======  =====  ==========
+Groups                                          Count   Flops  Area
+==============================================  ======  =====  ==========
+full, on the 20 um grid above the band          56      112    96.3 um2
+without flops, on the grid in the band          18      0      17.8 um2
+without flops, for registers beyond 17 um       24      0      23.8 um2
+without flops, in the zones                     23      0      22.8 um2
+total                                           121     112    160.8 um2
+==============================================  ======  =====  ==========
+
+The 1,806 spare cells take 0.29 points of utilization over the L. The grid
+points in the 5 um row pieces of the west and east port strips have no
+place, because feed stacks stand at both ends of those pieces; their
+registers are reached from the groups in the channel and the band beside.
+
+The zones are the parts where functional changes land: the configuration
+decoder and the input port registers, the stream network, and each stage's
+control and post-processing, where the cones of release 1.1's ECO lie.
+There the pitch is halved along y: each stage region gets groups without
+flops at the points midway between two grid lines with the most zone
+registers near them, until every stage region holds four groups more than
+the fullest one had from the grid and the reach pass. Each of the four
+stage regions (the x span of its SRAMs) holds 30 groups, so that a fix made
+in every stage finds its cells four times over. No group takes a slice
+site, an SRAM halo, a feed stack of the grid, or the gcells of release 1.2's
+two overflowing edges and their neighbours.
+
+The groups in the south band, the rows below the lowest SRAM, carry no
+flops. The band is 22 um and more below the nearest VSS bump opening, and
+the worst VSS point of release 1.2 lies there at a clock-tree leaf buffer,
+so clock sinks and chain links there would raise the VSS drop, which release
+1.2 left 0.02 points (about 1.1 mW) under its 1.83% share. A flop on the
+free-running clock costs about 3.1 uW at 625 ps (release 1.0's 36 mW of flop
+clock pins and tree over 12,500 flops, scaled from 680 ps), so the 112
+spare flops draw about 0.35 mW.
+
+The groups are made after global placement and before the chains are
+stitched, on legal sites, and LOCKED, which the placers treat as fixed and
+the repair steps leave alone. The gates, ties and tie nets are dont_touch.
+The two flops of a group stay free, because a dont_touch flop stops the tree
+builder. They take the free-running core_clk as sinks of the tree, have D on
+TIELO, and join the 12 scan chains by location like every other flop, so
+the chains stay balanced within one flop (1,288 or 1,289 flops each). A
+flop that a later change takes into use keeps its clock and its place on a
+chain, and the change rewires only D, QN and logic. The flow writes the
+table of spares (``spare_cells.txt``: instance, group, cell, site,
+orientation) and of groups (``spare_groups.txt``) into the build folder.
+
+A later change clears dont_touch on the spares that it takes into use
+before it rewires them, because OpenROAD refuses to connect or disconnect
+a pin of a dont_touch instance, and adds them to ``spares/in_use.txt``. The
+spare check (``scripts/check_spares.py``) reads the routed DEF, the table
+and that list. It stops on any spare away from its site or orientation or
+with another master, on a register or clock gate farther than 20 um from a
+spare cell, and, among the spares not in use, on a group that is
+incomplete, an input off its group's ties, or a loaded output other than a
+flop's chain link (buffers that hold repair puts on a chain link count as
+the link). The list is empty for release 1.3.
+
+The grid is release 1.2's with one change. pdngen joins M5 to M6 in each
+rail stack with a generated via whose M6 enclosure is 46 x 54 nm, and pads
+M6 to its minimum area with a 54 x 54 nm square, which closes two or three
+of the 64 nm M6 tracks. Release 1.3's stacks take the kit's VIA56 (M6
+enclosure 46 x 32 nm) and a 70 x 32 nm M6 bar along the track, which meets
+the M6 minimum area of 0.0021875 um2, and a 24 x 84 nm M5 bar along the M5
+tracks for the M5 minimum area of 0.002 um2. The cuts stay where they were,
+one V5 cut a stack as before.

@@ -922,3 +922,173 @@ whose flow they match, and say what differed.
      - n/a
      - passed in 27.8 min; digests of 1.0 (routed and final), 1.1 and 1.2 OK
      - README
+   * - r13-a
+     - working tree before 04e01e1: full groups on the grid and for reach
+     - final
+     - +9.3
+     - 0
+     - +7.5
+     - 10 / 5
+     - 0
+     - 85,669 cells, 13,328 um2, 7.2%; 129 groups, 172 spare flops; VSS drop 1.87% (over)
+     - spares_r13.rst
+   * - r13-b
+     - working tree before 04e01e1: far grid points dropped, reach groups without flops
+     - global route
+     - +7.4
+     - 0
+     - +7.5
+     - 20 / 8
+     - n/a
+     - 117 groups, 148 spare flops
+     - spares_r13.rst
+   * - r13-c
+     - as r13-b, groups weighed toward empty room (crowding weight 8 um)
+     - global route
+     - +9.0
+     - 0
+     - +8.0
+     - 13 / 9
+     - n/a
+     - 121 groups, 148 spare flops
+     - spares_r13.rst
+   * - r13-e
+     - as r13-b, second global placement around the groups
+     - global route
+     - +11.4
+     - 0
+     - +5.8
+     - 34 / 19
+     - n/a
+     - 117 groups
+     - spares_r13.rst
+   * - r13-x1
+     - diagnostic, copied spare script edited: no group in the south band
+     - global route
+     - +9.3
+     - 0
+     - +7.5
+     - 7 / 6
+     - n/a
+     - 104 groups; not rebuildable from committed files
+     - spares_r13.rst
+   * - r13-x2
+     - diagnostic, copied spare script edited: only the 18 band groups
+     - global route
+     - +5.0
+     - 0
+     - +6.9
+     - 9 / 7
+     - n/a
+     - 18 groups; not rebuildable from committed files
+     - spares_r13.rst
+   * - r13-x4
+     - as r13-b, band groups without flops, feed clearance 0.5 um
+     - global route
+     - +10.1
+     - 0
+     - +6.4
+     - 15 / 10
+     - n/a
+     - 121 groups, 112 spare flops
+     - spares_r13.rst
+   * - r13-x5
+     - as r13-x4 with spare_band_channels_free 1
+     - global route
+     - +8.0
+     - 0
+     - +6.6
+     - 10 / 9
+     - n/a
+     - 117 groups
+     - spares_r13.rst
+   * - r13-g1
+     - as r13-x4, stacks' M5 and M6 reshaped (bars at the rails, not kept inside the die)
+     - final
+     - +11.9
+     - 0
+     - +7.4
+     - 10 / 1
+     - 79 outside the die (M5 bars)
+     - 85,398 cells; VSS drop 1.92% (over)
+     - spares_r13.rst
+   * - r13-g2
+     - as r13-g1 with the M6 bars on the tracks
+     - global route
+     - +9.1
+     - 0
+     - +8.3
+     - 4 / 4
+     - 63 outside the die (r13-g3: same route, final)
+     - 121 groups
+     - spares_r13.rst
+   * - r13-g5
+     - 04e01e1 (bars at the rails, kept inside the die)
+     - final; sign-off --record stopped before goals
+     - +11.9
+     - 0
+     - +7.4
+     - 10 / 1
+     - 0; kit deck: 30 M6.S.3 / S.4 markers in 72 windows
+     - 85,398 cells, 13,157 um2, 8.9%
+     - spares_r13.rst
+   * - r13-v1
+     - working tree of 4451218 with VSS stacks moved, four-cut
+     - global route
+     - +8.3
+     - 0
+     - +6.6
+     - 13 / 11
+     - n/a
+     - 121 groups
+     - spares_r13.rst
+   * - r13-v4
+     - working tree of 4451218 with the bars at the rails
+     - final
+     - +10.5
+     - 0
+     - +7.7
+     - 6 / 1
+     - 0
+     - VSS drop 1.61%, VDD 1.28%
+     - spares_r13.rst
+   * - r13-v5
+     - 4451218
+     - final; sign-off --record stopped
+     - +12.1
+     - 0
+     - +7.3
+     - 2 / 2
+     - 0
+     - 85,303 cells, 13,055 um2, 10.6%
+     - spares_r13.rst
+   * - r13-v6
+     - 1d50e82 (rebuilt byte for byte in build/stencil_array_r13)
+     - final
+     - +8.2
+     - 0
+     - +6.3
+     - 5 / 3
+     - 0
+     - 87,016 cells, 13,300 um2, 7.9%; 121 groups, 112 spare flops; DEF 91cec9be...
+     - spares_r13.rst
+   * - r13-v6-record
+     - 1d50e82 build of r13-v6 (same DEF as build/stencil_array_r13)
+     - sign-off, --record
+     - +12.5
+     - 0
+     - +6.0
+     - n/a
+     - passed, 3 of 3
+     - SIGNOFF PASS, 29 checks; 92,897 markers in 18 stock rules; drop 1.32% / 1.60%; 100.0 mW
+     - spares_r13.rst
+   * - views-r13-v6
+     - r13-v6's build
+     - ``make views views-check RELEASE=1.3``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS: 107 pins, 0 faults, 4 planted faults caught, models within 0.8 ps (SS) and 0.7 ps (FF)
+     - spares_r13.rst
