@@ -39,11 +39,12 @@ eco: $(RESULTS_DIR)/6_eco.odb
 final: $(RESULTS_DIR)/7_final.gds $(RESULTS_DIR)/7_final.png
 
 # Stamp a stage's inputs by content. The stamp file changes only when an input, the tool
-# version or the thread count does, so a stage reruns only then.
+# version or the thread count does, so a stage reruns only then. Each make writes its own
+# temporary file, because CI's branches check the grade's stamps from two makes at once.
 define stamp
 	@mkdir -p $(@D) $(REPORTS_DIR) $(LOG_DIR)
-	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(THREADS)"; $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(basename $(@F)): inputs changed"; fi
+	@new=$@.$$$$.new; { sha256sum $(filter-out FORCE,$^); echo "threads $(THREADS)"; $(1); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(basename $(@F)): inputs changed"; fi
 endef
 
 # Synthesis
@@ -480,7 +481,7 @@ ci:
 	tclsh tools/tests/route_overflow_test.tcl
 	python3 tests/spares/test_check_spares.py
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_function
-	$(MAKE) eco-src grade-src spare-src
+	$(MAKE) eco-src grade-src spare-src grade-synth
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci_eco_function
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci_grade_function
 	signoff run $(SPARE_SIGNOFF_CONFIG) --only lock,design -j $(THREADS) --out $(SIGNOFF_OUT)/ci_spare_function

@@ -1092,3 +1092,23 @@ whose flow they match, and say what differed.
      - n/a
      - PASS: 107 pins, 0 faults, 4 planted faults caught, models within 0.8 ps (SS) and 0.7 ps (FF)
      - spares_r13.rst
+   * - r13-v6-drc-seed2
+     - r13-v6's GDS (1d50e82)
+     - sign-off, drc only, ``--seed 2``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed, 3 of 3; with the default draw 212 of 703 windows
+     - 94,776 markers in 18 stock rules, none in any other
+     - spares_r13.rst
+   * - r13-v6-drc-seed3
+     - r13-v6's GDS (1d50e82)
+     - sign-off, drc only, ``--seed 3``; stopped after 18 of 141 windows
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no verdict
+     - stopped to leave memory and cores to flow-r10
+     - spares_r13.rst

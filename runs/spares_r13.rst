@@ -296,6 +296,10 @@ What failed or went unchecked
   drop had already failed its goal; its 30 tip-to-tip markers come from
   the 72 windows that it had drawn.
 - r13-v5's sign-off run was stopped once r13-v6 replaced it.
+- DRC: the default draw (141 windows) and ``--seed 2`` (run
+  r13-v6-drc-seed2, 3 of 3, 94,776 markers in the 18 stock rules) passed,
+  212 of 703 windows together; the ``--seed 3`` draw was stopped after 18
+  windows and gives no verdict.
 - The ECO that takes spares into use has not been made.
 - The rtl check rests 308 of 48,413 compare points on random cycles; the
   equivalence checker's proof of the final netlist stands beside it in
