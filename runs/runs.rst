@@ -1112,3 +1112,13 @@ whose flow they match, and say what differed.
      - no verdict
      - stopped to leave memory and cores to flow-r10
      - spares_r13.rst
+   * - flow-r10
+     - f4ee09d, clean clone, empty build folder
+     - ``make -j 4 signoff``, four releases, 04:21 to 07:08, exit 0
+     - 1.3 +12.5; 1.2 +17.7; 1.1 +19.9; 1.0 +22.4
+     - 0
+     - 1.3 +6.0; 1.2 +6.5; 1.1 +7.1; 1.0 +6.3
+     - n/a
+     - passed in all four
+     - SIGNOFF PASS with the release bars: signoff-r13-r10-release (30), signoff-r12-r10-release (30), signoff-eco-r10-release (30), signoff-r10-release (29); digests of 1.0 to 1.3 OK; own checks pass
+     - signoff_r10.rst
