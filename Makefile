@@ -24,6 +24,7 @@ export DESIGN_NAME THREADS PLATFORM_DIR RESULTS_DIR REPORTS_DIR LOG_DIR FLOW_DIR
 include tools/tools.mk
 include tools/grade.mk
 include tools/spares.mk
+include tools/r14.mk
 
 .DELETE_ON_ERROR:
 
@@ -93,10 +94,10 @@ $(RESULTS_DIR)/%.png: $(RESULTS_DIR)/%.odb $(SCRIPTS_DIR)/layout_image.tcl
 		> $(LOG_DIR)/$*_image.log 2>&1 || { tail -20 $(LOG_DIR)/$*_image.log; exit 1; }
 
 # Hand-off views: abstract, netlists, parasitics, constraints for each mode and corner, timing
-# models and layout, all from the final database of release 1.1, the ECO's, or with
-# RELEASE=1.0, 1.2 or 1.3 from the final database of that release, whose functional constraints
+# models and layout, all from the final database of release 1.4, or with RELEASE=1.0 to 1.3 from
+# the final database of that release (release 1.1's is the ECO's), whose functional constraints
 # they take. VIEWS_DB names another database.
-RELEASE ?= 1.1
+RELEASE ?= 1.4
 VIEWS_SDC := $(SDC_FILE)
 ifeq ($(RELEASE),1.0)
 VIEWS_RESULTS := $(RESULTS_DIR)
@@ -109,9 +110,13 @@ else ifeq ($(RELEASE),1.3)
 VIEWS_RESULTS := $(CURDIR)/$(or $(SPARE_BUILD),build/$(DESIGN_NAME)_r13)
 VIEWS_STAGE := 7_final
 VIEWS_SDC := $(CURDIR)/constraints/$(DESIGN_NAME)_r12.func.sdc
-else
+else ifeq ($(RELEASE),1.1)
 VIEWS_RESULTS := $(ECO_DIR)
 VIEWS_STAGE := 8_3_eco_final
+else
+VIEWS_RESULTS := $(CURDIR)/$(or $(R14_BUILD),build/$(DESIGN_NAME)_r14)
+VIEWS_STAGE := 7_final
+VIEWS_SDC := $(CURDIR)/constraints/$(DESIGN_NAME)_r12.func.sdc
 endif
 VIEWS_DIR := $(VIEWS_RESULTS)/views
 VIEWS_DB ?= $(VIEWS_RESULTS)/$(VIEWS_STAGE).odb
@@ -438,13 +443,114 @@ SPARE_LEFS := $(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)
 	--lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 spare_check = python3 scripts/check_spares.py $(SPARE_DIR)/spare_cells.txt $(SPARE_DIR)/$(1).def --in-use $(SPARES_IN_USE) $(SPARE_LEFS)
 
-# Released layouts: a rebuild of release 1.0, 1.1, 1.2 or 1.3 must give the final layout of
-# flow-r1, eco-r1, run r12-g2 or run r13-v6 byte for byte (and, in CI, release 1.0's routed
-# layout before its last stage)
+# Release 1.4: the grade's RTL with the arming rules and the long-line counts mended (eco/r14),
+# synthesized at the grade's clock and laid out anew by release 1.3's flow, spare groups included,
+# in the released outline with the same pins. Its sources, stamps and build folder are its own.
+R14_NAME := $(DESIGN_NAME)_r14
+R14_BUILD ?= build/$(R14_NAME)
+R14_DIR := $(CURDIR)/$(R14_BUILD)
+R14_SRC := $(R14_DIR)/src
+R14_FLOW := $(R14_DIR)/flow
+R14_STAMP_DIR := $(R14_DIR)/stamps
+R14_PATCHES := $(sort $(wildcard eco/r14/*.patch))
+R14_SDC := $(GRADE_SDC)
+
+.PHONY: r14-src r14-synth r14-floorplan r14-place r14-cts r14-route r14-eco r14-final r14-equivalence
+r14-src: $(R14_SRC)/patched.sha
+r14-synth: $(R14_DIR)/1_synth.v
+r14-floorplan: $(R14_DIR)/2_floorplan.odb
+r14-place: $(R14_DIR)/3_place.odb $(R14_DIR)/3_place.png
+r14-cts: $(R14_DIR)/4_cts.odb
+r14-route: $(R14_DIR)/5_route.odb
+r14-eco: $(R14_DIR)/6_eco.odb
+r14-final: $(R14_DIR)/7_final.gds $(R14_DIR)/7_final.png
+
+# Patch a copy of the frozen sources with the patches of releases 1.1, 1.2 and 1.4
+$(R14_STAMP_DIR)/src.sha: $(ECO_PATCHES) $(GRADE_PATCHES) $(R14_PATCHES) $(ECO_FROZEN) FORCE
+	$(call stamp,true)
+
+$(R14_SRC)/patched.sha: $(R14_STAMP_DIR)/src.sha
+	rm -rf $(R14_SRC) && mkdir -p $(R14_SRC)
+	cp -r rtl tb model tests scripts tools design.json $(R14_SRC)/
+	for patch in $(ECO_PATCHES) $(GRADE_PATCHES) $(R14_PATCHES); do patch -p1 -s -d $(R14_SRC) < $$patch || exit 1; done
+	cd $(R14_SRC) && sha256sum rtl/* > patched.sha
+
+# Assemble the flow as release 1.3 does: its scripts, else the grade's, else the released ones
+$(R14_FLOW)/overlay.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(SPARE_OVERLAY) $(GRADE_OVERLAY) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(R14_FLOW)/released_settings.tcl: $(FLOW_DIR)/settings.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(R14_FLOW)/grade_pdn.tcl: grade/flow/pdn.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(R14_FLOW)/%.tcl: $$(firstword $$(wildcard spares/flow/$$*.tcl grade/flow/$$*.tcl) $(FLOW_DIR)/$$*.tcl) $(R14_FLOW)/overlay.txt
+	cp $< $@
+
+# Synthesize the patched RTL at the grade's clock
+$(R14_STAMP_DIR)/1_synth.sha: $(R14_SRC)/patched.sha $(R14_SDC) tools/synth.tcl tools/r14.mk FORCE
+	$(call stamp,$(SYNTH_VERSION))
+
+$(R14_DIR)/1_synth.v: $(R14_STAMP_DIR)/1_synth.sha
+	$(RUN_R14_SYNTH)
+
+# Layout stages, each from the database of the one before
+R14_COMMON := $(addprefix $(R14_FLOW)/,settings.tcl released_settings.tcl) $(R14_SDC) $(POST_SDC_TCL) tools/r14.mk
+
+$(R14_STAMP_DIR)/2_floorplan.sha: $(R14_DIR)/1_synth.v $(R14_COMMON) \
+		$(addprefix $(R14_FLOW)/,2_floorplan.tcl floorplan_outline.tcl macros.tcl pins.tcl released_layout.tcl pdn.tcl grade_pdn.tcl \
+		scan_replace.tcl) FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(R14_STAMP_DIR)/3_place.sha: $(R14_DIR)/2_floorplan.odb $(R14_COMMON) \
+		$(addprefix $(R14_FLOW)/,3_place.tcl slice_place.tcl spare_cells.tcl scan_stitch.tcl) FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(R14_STAMP_DIR)/4_cts.sha: $(R14_DIR)/3_place.odb $(R14_COMMON) $(R14_FLOW)/4_cts.tcl FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(R14_STAMP_DIR)/5_route.sha: $(R14_DIR)/4_cts.odb $(R14_COMMON) $(R14_FLOW)/5_route.tcl $(PRE_DETAIL_ROUTE_TCL) \
+		$(ROUTE_OVERFLOW_TCL) FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(R14_STAMP_DIR)/6_eco.sha: $(R14_DIR)/5_route.odb $(R14_COMMON) $(R14_FLOW)/6_eco.tcl FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(R14_STAMP_DIR)/7_final.sha: $(R14_DIR)/6_eco.odb $(R14_COMMON) $(R14_FLOW)/7_final.tcl FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(R14_DIR)/%.odb: $(R14_STAMP_DIR)/%.sha
+	$(call run_r14_pnr,$*)
+
+$(R14_DIR)/7_final.gds: $(R14_DIR)/7_final.odb $(SCRIPTS_DIR)/merge_gds.py
+	klayout -zz -rd def=$(R14_DIR)/7_final.def -rd gds=$@ -rd platform=$(PLATFORM_DIR) \
+		-r $(SCRIPTS_DIR)/merge_gds.py > $(R14_DIR)/logs/7_final_gds.log 2>&1 \
+		|| { tail -20 $(R14_DIR)/logs/7_final_gds.log; exit 1; }
+
+$(R14_DIR)/%.png: $(R14_DIR)/%.odb $(SCRIPTS_DIR)/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(R14_DIR)/$*.def IMAGE_PNG=$@ \
+		openroad -threads $(THREADS) -no_splash -no_init -exit $(SCRIPTS_DIR)/layout_image.tcl \
+		> $(R14_DIR)/logs/$*_image.log 2>&1 || { tail -20 $(R14_DIR)/logs/$*_image.log; exit 1; }
+
+# Equivalence of a release 1.4 stage's netlist with its RTL, by default the final one
+R14_EQ_STAGE ?= 7_final
+r14-equivalence: $(R14_DIR)/$(R14_EQ_STAGE).odb
+	$(call run_r14_equivalence,$(R14_EQ_STAGE))
+
+# Spare check of a release 1.4 stage's DEF against its spare table and the list in use
+r14_spare_check = python3 scripts/check_spares.py $(R14_DIR)/spare_cells.txt $(R14_DIR)/$(1).def --in-use $(SPARES_IN_USE) $(SPARE_LEFS)
+
+# Released layouts: a rebuild of release 1.0, 1.1, 1.2, 1.3 or 1.4 must give its released final
+# layout byte for byte (and release 1.0's routed layout before its last stage)
 RELEASED_DIGESTS := signoff/released_layouts.md5
 released_check = grep -F ' $(1)' $(RELEASED_DIGESTS) | md5sum --check --strict -
 
-.PHONY: released-check-1.0 released-check-1.1 released-check-1.2 released-check-1.3 released-check-routed
+.PHONY: released-check-1.0 released-check-1.1 released-check-1.2 released-check-1.3 released-check-1.4 released-check-routed
 released-check-1.0: $(RESULTS_DIR)/7_final.odb
 	$(call released_check,build/$(DESIGN_NAME)/7_final.def)
 
@@ -457,92 +563,64 @@ released-check-1.2: $(GRADE_DIR)/7_final.odb
 released-check-1.3: $(SPARE_DIR)/7_final.odb
 	$(call released_check,build/$(SPARE_NAME)/7_final.def)
 
+released-check-1.4: $(R14_DIR)/7_final.odb
+	$(call released_check,build/$(R14_NAME)/7_final.def)
+
 released-check-routed: $(RESULTS_DIR)/6_eco.odb
 	$(call released_check,build/$(DESIGN_NAME)/6_eco.def)
 
-# Continuous integration: the tests of the route stage's overflow count and of the spare check,
-# the sign-off command's function checks of the configurations, then three branches side by side.
-# Release 1.0 goes through detailed routing and the repair after it, with its early and floorplan
-# checks, its digest, the slice check, the scan shift simulation and the equivalence of the
-# routed netlist, then its final layout and the ECO of release 1.1 with their digests. Release 1.2
-# goes through its final layout with the same early checks, slice check and equivalence, and its
-# digest. Release 1.3 goes through detailed routing and the repair with its early and floorplan
-# checks, the sign-off layout and slack checks, the slice and spare checks, the scan shift
-# simulation and the equivalence of the routed netlist, then its final layout with its digest.
-# The layout and slack checks are left out where a layout must match a released digest, since
-# its release's sign-off passed them on that very layout.
+# Continuous integration covers release 1.4 alone: the tests of the route stage's overflow count
+# and of the spare check, the sign-off command's function checks of its RTL, the power-up case
+# from random states, then its flow through detailed routing and the repair after it with the
+# early and floorplan checks, the sign-off layout and slack checks, the slice and spare checks,
+# the scan shift simulation and the equivalence of the routed netlist, and its final layout with
+# its digest. Releases 1.0 to 1.3 have the faults that release 1.4 mends; their builds stay in
+# this file, and CI ran them up to the commit that the README names.
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 ECO_SIGNOFF_CONFIG := signoff/$(ECO_NAME).toml
 GRADE_SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
 SPARE_SIGNOFF_CONFIG := signoff/$(SPARE_NAME).toml
+R14_SIGNOFF_CONFIG := signoff/$(R14_NAME).toml
 SIGNOFF_OUT := build/signoff
-.PHONY: ci-released ci-grade ci-spares
+.PHONY: ci-r14
 ci:
 	tclsh tools/tests/route_overflow_test.tcl
 	python3 tests/spares/test_check_spares.py
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_function
-	$(MAKE) eco-src grade-src spare-src grade-synth
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci_eco_function
-	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci_grade_function
-	signoff run $(SPARE_SIGNOFF_CONFIG) --only lock,design -j $(THREADS) --out $(SIGNOFF_OUT)/ci_spare_function
-	scripts/reset_from_unknown.sh --threads $(THREADS)
-	$(MAKE) -j 3 ci-released ci-grade ci-spares
+	$(MAKE) r14-src
+	signoff run $(R14_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_r14_function
+	cd $(R14_SRC) && scripts/reset_from_unknown.sh --threads $(THREADS)
+	$(MAKE) ci-r14
 
-ci-released:
-	$(MAKE) place
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out $(SIGNOFF_OUT)/ci_early
-	python3 scripts/check_floorplan.py $(BUILD_DIR)/3_place.def --settings flow/settings.tcl
-	$(MAKE) eco released-check-routed
-	python3 scripts/check_slices.py $(BUILD_DIR)/slice_sites.txt $(BUILD_DIR)/6_eco.def
-	python3 scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/6_eco.v --chains $(BUILD_DIR)/scan_chains.txt --work build/scan_shift --threads 4
-	$(MAKE) equivalence EQ_STAGE=6_eco
-	$(MAKE) released-check-1.0 released-check-1.1
+ci-r14:
+	$(MAKE) r14-place
+	signoff run $(R14_SIGNOFF_CONFIG) --early $(R14_BUILD)/3_place.def --out $(SIGNOFF_OUT)/ci_r14_early
+	python3 scripts/check_floorplan.py $(R14_BUILD)/3_place.def --settings $(R14_FLOW)/released_settings.tcl
+	$(MAKE) r14-eco
+	signoff run $(R14_SIGNOFF_CONFIG) -D stage=6_eco --only placement,macros,grid,routing,slack -j 4 --out $(SIGNOFF_OUT)/ci_r14_layout
+	python3 scripts/check_slices.py $(R14_BUILD)/slice_sites.txt $(R14_BUILD)/6_eco.def
+	$(call r14_spare_check,6_eco)
+	python3 scripts/scan_shift_sim.py --netlist $(R14_DIR)/6_eco.v --chains $(R14_DIR)/scan_chains.txt --work $(R14_BUILD)/scan_shift --threads 4
+	$(MAKE) r14-equivalence R14_EQ_STAGE=6_eco
+	$(MAKE) released-check-1.4
 
-ci-grade:
-	$(MAKE) grade-place
-	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_BUILD)/3_place.def --out $(SIGNOFF_OUT)/ci_grade_early
-	python3 scripts/check_floorplan.py $(GRADE_BUILD)/3_place.def --settings $(GRADE_FLOW)/released_settings.tcl
-	$(MAKE) released-check-1.2
-	python3 scripts/check_slices.py $(GRADE_BUILD)/slice_sites.txt $(GRADE_BUILD)/7_final.def
-	$(MAKE) grade-equivalence GRADE_EQ_STAGE=7_final
-
-ci-spares:
-	$(MAKE) spare-place
-	signoff run $(SPARE_SIGNOFF_CONFIG) --early $(SPARE_BUILD)/3_place.def --out $(SIGNOFF_OUT)/ci_spare_early
-	python3 scripts/check_floorplan.py $(SPARE_BUILD)/3_place.def --settings $(SPARE_FLOW)/released_settings.tcl
-	$(MAKE) spare-eco
-	signoff run $(SPARE_SIGNOFF_CONFIG) -D stage=6_eco --only placement,macros,grid,routing,slack -j 4 --out $(SIGNOFF_OUT)/ci_spare_layout
-	python3 scripts/check_slices.py $(SPARE_BUILD)/slice_sites.txt $(SPARE_BUILD)/6_eco.def
-	$(call spare_check,6_eco)
-	python3 scripts/scan_shift_sim.py --netlist $(SPARE_DIR)/6_eco.v --chains $(SPARE_DIR)/scan_chains.txt --work $(SPARE_BUILD)/scan_shift --threads 4
-	$(MAKE) spare-equivalence SPARE_EQ_STAGE=6_eco
-	$(MAKE) released-check-1.3
-
-# Sign-off: the sign-off command and the project's own checks on each release's final database,
-# release 1.0, the release 1.1 ECO on it, release 1.2 and release 1.3. Each released final layout
-# is checked against its digest before it is signed off, and release 1.1's before release 1.2 or
-# 1.3 is compared with it. The releases need nothing of each other after their layouts are
-# built, so make -j 4 signoff builds them side by side; their recipes call no further make, so
-# that no two of them write the same stamp. At most two sign-off runs share the machine: a run
-# holds 9 to 15 GB at its peak, and three side by side on 47 GB lost one to the kernel's
-# out-of-memory killer. Under the goal signoff, release 1.0's sign-off therefore waits for
-# release 1.2's and release 1.1's for release 1.3's (order only; make signoff-1.0 alone runs
-# neither), so that the two newest layouts are judged first. All sign-off runs take the release
-# bars (--release: record and nothing pending) unless SIGNOFF_FLAGS, ECO_SIGNOFF_FLAGS,
-# GRADE_SIGNOFF_FLAGS or SPARE_SIGNOFF_FLAGS say otherwise; --record writes that configuration's
-# rows of runs/signoff.csv instead, which the others' runs read, so use it on one configuration
-# at a time. The clock tree, repair and hold buffers add about three points of utilization
-# after placement, so the final database is allowed four.
+# Sign-off: the sign-off command and the project's own checks on a release's final database.
+# make signoff signs off release 1.4, the released design: it builds release 1.0 and the release
+# 1.1 ECO on it only as the start of the frozen check, checks that layout's digest, and proves
+# the final netlist against the mended RTL first. make signoff-1.0 to signoff-1.3 sign off the
+# earlier releases as before. Run at most two sign-off runs side by side: a run holds 9 to 15 GB
+# at its peak, and three on 47 GB lost one to the kernel's out-of-memory killer. All sign-off
+# runs take the release bars (--release: record and nothing pending) unless SIGNOFF_FLAGS,
+# ECO_SIGNOFF_FLAGS, GRADE_SIGNOFF_FLAGS, SPARE_SIGNOFF_FLAGS or R14_SIGNOFF_FLAGS say otherwise;
+# --record writes that configuration's rows of runs/signoff.csv instead, which the others' runs
+# read, so use it on one configuration at a time. The clock tree, repair and hold buffers add
+# about three points of utilization after placement, so the final database is allowed four.
 SIGNOFF_FLAGS ?= --release
 ECO_SIGNOFF_FLAGS ?= --release
 GRADE_SIGNOFF_FLAGS ?= --release
 SPARE_SIGNOFF_FLAGS ?= --release
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
-signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
-ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-signoff-1.0: | signoff-1.2
-signoff-1.1: | signoff-1.3
-endif
+R14_SIGNOFF_FLAGS ?= --release
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
+signoff: signoff-1.4
 
 signoff-1.0: $(RESULTS_DIR)/7_final.gds $(RESULTS_DIR)/7_final.png
 	$(call released_check,build/$(DESIGN_NAME)/7_final.def)
@@ -575,6 +653,13 @@ signoff-1.3: $(SPARE_DIR)/7_final.gds $(SPARE_DIR)/7_final.png $(SPARE_SRC)/patc
 	signoff run $(SPARE_SIGNOFF_CONFIG) -j 4 $(SPARE_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SPARE_NAME)
 	$(SPARE_CHECKS)
 	python3 scripts/check_rail_drop.py $(SIGNOFF_OUT)/$(SPARE_NAME) --limit VDD=1.59 --limit VSS=1.83
+
+signoff-1.4: $(R14_DIR)/7_final.gds $(R14_DIR)/7_final.png $(R14_SRC)/patched.sha $(ECO_DIR)/8_3_eco_final.odb
+	$(call released_check,build/$(ECO_NAME)/8_3_eco_final.def)
+	$(call run_r14_equivalence,7_final)
+	signoff run $(R14_SIGNOFF_CONFIG) -j 4 $(R14_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(R14_NAME)
+	$(R14_CHECKS)
+	python3 scripts/check_rail_drop.py $(SIGNOFF_OUT)/$(R14_NAME) --limit VDD=1.59 --limit VSS=1.83
 
 # The project's own checks on the ECO's final database, the bench and its scripts run from
 # the patched copy
@@ -616,6 +701,19 @@ endef
 .PHONY: spare-checks
 spare-checks: $(SPARE_DIR)/7_final.odb $(SPARE_SRC)/patched.sha
 	$(SPARE_CHECKS)
+
+# The project's own checks on release 1.4's final database, as for release 1.3, from its own copy
+define R14_CHECKS
+python3 scripts/check_floorplan.py $(R14_DIR)/7_final.def --settings $(R14_FLOW)/released_settings.tcl --growth 4
+python3 scripts/check_slices.py $(R14_DIR)/slice_sites.txt $(R14_DIR)/7_final.def
+$(call r14_spare_check,7_final)
+python3 scripts/scan_shift_sim.py --netlist $(R14_DIR)/7_final.v --chains $(R14_DIR)/scan_chains.txt --work $(R14_BUILD)/scan_shift --threads $(THREADS)
+cd $(R14_SRC) && scripts/run_bench.sh --netlist $(R14_DIR)/7_final.v --four-state reset_traffic
+cd $(R14_SRC) && scripts/reset_from_unknown.sh --threads $(THREADS)
+endef
+.PHONY: r14-checks
+r14-checks: $(R14_DIR)/7_final.odb $(R14_SRC)/patched.sha
+	$(R14_CHECKS)
 
 clean:
 	rm -rf $(BUILD_DIR)
