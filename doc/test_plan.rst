@@ -157,13 +157,13 @@ are those of the Design review.
        by the start of frame and its tail ignored, a packet cut by a
        header, a data beat past the last register, a packet for a target
        that does not exist, packets for stage 0 finishing on s0 and s1 in
-       one cycle (s1's values kept, arm request tied to s1) and a packet
-       finishing in a commit cycle. Then a packet for stage 0 on s0 and one
-       on s1 before the next s0 start of frame: the arm request moves to
-       s1, so stage 0 runs s0 frame 7 on its old values, is armed by s1
-       frame 7 and commits at s0 frame 8.
-     - Packet collection, Commit rules (arm request tied to the latest
-       packet's input), Contention outcomes. DR-10.
+       one cycle (s1's values kept, armed at the next s0 start of frame)
+       and an s1 packet finishing in the cycle of an s0 start of frame,
+       which it is too late for. Then a packet for stage 0 on s0 and one on
+       s1 before the next s0 start of frame: both arm stage 0 at s0 frame
+       7, which runs on the new values.
+     - Packet collection, Commit rules (arm input), Contention outcomes.
+       DR-10.
    * - ``reset_traffic``
      - 1,616
      - Reset asserted in mid-frame on s0 and in mid-packet on s1. New
@@ -181,13 +181,13 @@ are those of the Design review.
        each run after a packet for a target that does not exist. Each
        stage is written from s0 and from s1 in turn. Over the case an s0
        run ends at every coefficient index with an odd value, and data
-       beats carry other bits in 15:8. Then an m0 packet carried on s1
-       (stage 3, height 0): m0 still passes two s0 frames, commits only
-       after the next s1 start of frame and passes row 0 of stage 3's
-       frame beside m1.
-     - Configuration packets, Packet collection, Commit rules (arm
-       request tied to the carrying input), Outputs, Contention outcomes
-       (two sinks select one source). DR-10, SR-4.
+       beats carry other bits in 15:8. Then an m0 packet on s1 moves m0 to
+       stage 3 (height 0). Its arm input is s1, the input of stages 3 and
+       2, so m0 still passes two s0 frames, commits only after the next s1
+       start of frame and passes row 0 of stage 3's frame beside m1.
+     - Configuration packets, Packet collection, Commit rules (arm input
+       of a target behind a chain), Outputs, Contention outcomes (two
+       sinks select one source). DR-10, SR-4.
    * - ``gaps_rearm``
      - 3,076
      - s0 through stage 1 to m0 and s1 through stages 2 and 3 to m1,
@@ -199,9 +199,9 @@ are those of the Design review.
        start of frame falls inside an s1 frame that stage 2 is still
        taking. It finishes that frame, drops the next s1 frame, waits idle
        through the rest of the s0 frame and commits at the next s0 start
-       of frame. Reset while m1 is armed by an s1 packet, after which m1
-       is configured from s0 to pass s1 directly: the s1 frame before the
-       next s0 start of frame is dropped and the one after it passes.
+       of frame. Reset while an s1 packet for m1 waits to arm it, after
+       which m1 is configured from s0 to pass s1 directly: it arms and
+       commits at the next s1 start of frame, and both s1 frames pass.
      - Frames and lines (gaps inside a line), Filter, Commit rules,
        Reset. DR-1, DR-8, SR-1.
 
@@ -242,17 +242,18 @@ point it at the patched cases. Run the bench of the copy from its own folder
      - Filter, Stitching.
    * - ``enable_abort``
      - The sequence of R11-3: a pair fed from s0, a pending packet with m = 1
-       for stage 1 on s1, an abort for stage 0 on s0. The next frame runs
-       with the old kernel and m = 0, and stage 1 commits its new values
-       only at an s1 start of frame.
+       for stage 1 on s1, an abort for stage 0 on s0. The abort loads
+       nothing, and the packet arms stage 1 at the next s0 start of frame,
+       where both stages commit, so the next frame runs with the new kernel
+       and m = 1.
      - Commit rules. R11-3.
    * - ``packet_rules``
      - A release 1.0 packet that writes 0x1F to index 25 and data beats up to
        index 35, with its release 1.0 outcome. Page 1 beats past index 0,
        page 1 packets for outputs, for no target and at other indexes, which
        write nothing. Both inputs writing m in one cycle (s1 kept), a page 1
-       packet cut by a start of frame, and a page 1 packet that moves an arm
-       request.
+       packet cut by a start of frame, and a page 1 packet on s1 that arms
+       stage 0 at the next s0 start of frame.
      - Configuration packets, Register page 1, Packet collection. R11-2.
    * - ``reset_traffic``
      - m is zero after a reset.
@@ -263,26 +264,136 @@ by every output cycle against the latency rule and by the frame count. A
 frame whose pixels come from the model alone is first checked to differ
 between m = 0 and m = 1. The cases take 81,050 cycles together.
 
-Each segment was seen to fail on a faulty copy of the 1.1 RTL: m also loaded
-at an abort (caught by ``enable_abort``), negative ties rounded toward zero
-(``short_lines``), the page bit ignored (``packet_rules`` and four more), a
-shadow m not cleared by a reset (``reset_traffic``), m taken from the last
-data beat, m written at any page 1 index, page 1 packets that arm nothing,
-stage k given the m of stage k-1, the sign taken from bit 24 and the two
-inputs' priority swapped. The model's new unit tests in
-``tests/test_model.py`` were each seen to fail on a wrong copy of the model.
+Each segment was seen to fail on a faulty copy of the 1.1 RTL: negative
+ties rounded toward zero (``short_lines``), the page bit ignored
+(``packet_rules`` and four more), a shadow m not cleared by a reset
+(``reset_traffic``), m taken from the last data beat, m written at any page
+1 index, page 1 packets that arm nothing, stage k given the m of stage k-1,
+the sign taken from bit 24 and the two inputs' priority swapped. The
+model's new unit tests in ``tests/test_model.py`` were each seen to fail on
+a wrong copy of the model.
 The sign-off command's mutant check on the patched RTL gives the same result
 as on release 1.0 (29 of 30 and 20 of 20, survivor 12 as described below).
 ``scripts/reset_from_unknown.sh`` in the patched copy catches survivor 12:
 with the mutant planted, 18 of its 65 runs fail.
 
 Two behaviours of the registers cannot be seen at the ports, so no case
-covers them: a stage that loads its own m at an abort (its next start of
-frame is a commit, which loads m anyway), and an active m left set by a
-reset (every frame after a reset starts with a commit, which copies the
-cleared shadow register). No page 1 packet is cut by a header or by a reset;
-those rules are shared with page 0 packets, which the release 1.0 cases
-cover.
+covers them: a stage that loads m at an abort, its own or its partner's in
+a pair (the stage's next start of frame is a commit, and the packet that
+wrote m arms its stage for the same start of frame), and an active m left
+set by a reset (every frame after a reset starts with a commit, which copies
+the cleared shadow register). No page 1 packet is cut by a header or by a
+reset. Those rules are shared with page 0 packets, which the release 1.0
+cases cover.
+
+Release 1.4: arming and long lines
+----------------------------------
+
+The bench of release 1.4 is the patch ``eco/r14/2_bench.patch``. You apply
+it with ``patch -p1`` to a copy of the frozen sources after
+``eco/1_rtl.patch``, ``eco/2_bench.patch`` and ``eco/r14/1_rtl.patch``. The
+model follows the arming rules of release 1.4 (Commit rules): a packet that
+finishes in its target's commit cycle arms the target again at once, and a
+packet arms its target at a start of frame of the target's arm input, the
+input that its pending source takes its frames from, whatever input carried
+the packet. A stage counts a line of more than 65,536 pixels as 65,536
+(Frames and lines). Three cases are added:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 7 52 27
+
+   * - Case
+     - Cycles
+     - What it covers
+     - Rule or review row
+   * - ``commit_rearm``
+     - 1,213
+     - Stage 0 on s0 with zero coefficients and offset 100 to m0, then an
+       offset of 2,000 on s1 that finishes in stage 0's commit cycle at a
+       one-pixel s0 frame: the next s0 frame gives 2,000. An m1 height
+       packet on s1 that finishes in m1's commit cycle takes effect at the
+       next s0 frame. A route with no source that finishes in a commit cycle
+       arms stage 0 again at once, so it drops the next two s0 frames until
+       a route back to s0 commits.
+     - Commit rules, Contention outcomes (a packet finishes in a commit
+       cycle).
+   * - ``arm_input``
+     - 3,817
+     - The same start with an offset for stage 0 on s1 while only s0
+       carries frames, and after a reset an offset on s0 followed by a
+       height on s1. Both arm at the next s0 start of frame. m0 moved to s0
+       and back to stage 0 by packets on s1. A chain from s0 through stages
+       0 and 1 to m0 takes new kernels and heights from packets inside one
+       frame, once on s0 and once on s1, and all three take effect at the
+       next frame. m0 given a code with no source arms at the next s1 start
+       of frame (s1 carried the packet) and drops s0 frames until a route
+       back commits. Stage 1 joins stage 0 by a packet on s1 and commits at
+       the next s0 start of frame.
+     - Commit rules (arm input), Stitching, Contention outcomes (packets
+       for one target on different inputs).
+   * - ``long_lines_wide``
+     - 287,953
+     - Lines of 5,121 pixels through stage 0 (s0) and of 8,202 pixels
+       through stage 2 (s1), in frames of one row and of six rows, each
+       followed by a short frame (one row of 10 pixels, or six of 20). The
+       first output frame's cycles (10,318 to 15,438, then 15,507 to 15,516
+       for the 10-pixel frame) are worked out by hand. The pair of stages 0
+       and 1 takes one line of 8,202 pixels, then six rows of 20. One line
+       of 65,600 pixels through stage 2 gives an output row of 65,536
+       beats, as long as its flush rows, and the 10-pixel frame after it is
+       unaffected. Every output cycle follows the latency rule. The data of
+       the 126,071 beats whose window reaches column 2,560 is not compared.
+     - Frames and lines (lines longer than 2,560 pixels), Latency and
+       throughput.
+
+``latency``, ``short_lines``, ``reset_traffic`` and ``join_split`` configure
+a chain or a pair on s1 while the routes of its stages still hold older
+values, so they also check that the arm input follows the pending routes.
+
+The arming rule changes the expected beats of three cases, whose stimulus is
+unchanged. In ``packet_rules`` s0 frames 4 and 7 run on the new values one
+frame earlier, because the packets on s1 no longer hold them back, and in
+its page 1 part the frame after the packet on s1 takes the new kernel and
+m = 0 (288 beats). In ``enable_abort`` the pair frame after the abort takes
+stage 1's new kernel and m = 1 (200 beats). In ``gaps_rearm`` m1 passes the
+s1 frame between the reset and the next s0 start of frame (84 more beats).
+The other cases give the same beats as before. The cases take 374,033
+cycles together.
+
+Run in a copy of the patched sources with ``scripts/run_bench.sh``, all
+fifteen cases pass on the release 1.4 RTL in Verilator and in four states
+(30 of 30 runs, 7.3 s). On the RTL without ``eco/r14/1_rtl.patch`` the six
+cases below fail, and the other nine pass:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Case
+     - First mismatch on the RTL without the release 1.4 change
+   * - ``commit_rearm``
+     - ``MISMATCH cycle 182: m0 beat tuser 1 tlast 1 tdata 0064, expected tuser 1 tlast 1 tdata 07d0``
+   * - ``arm_input``
+     - ``MISMATCH cycle 179: m0 beat tuser 1 tlast 1 tdata 0064, expected tuser 1 tlast 1 tdata 07d0``
+   * - ``long_lines_wide``
+     - ``MISMATCH cycle 10308: m0 beat with no beat expected: tuser 1 tlast 0 tdata 0000``
+   * - ``packet_rules``
+     - ``MISMATCH cycle 1338: m0 beat tuser 1 tlast 0 tdata 01b2, expected tuser 1 tlast 0 tdata 02c1``
+   * - ``enable_abort``
+     - ``MISMATCH cycle 4236: m0 beat tuser 1 tlast 0 tdata 0747, expected tuser 1 tlast 0 tdata 080e``
+   * - ``gaps_rearm``
+     - ``MISMATCH cycle 2643: m1 expected beat missing: tuser 1 tlast 0 tdata 033c``
+
+The 15 new and changed tests in ``tests/test_model.py`` (44 in all) each
+fail on the release 1.1 model, five of them because a function they call is
+missing there. Each rule was also removed in turn from a copy of the model.
+Without the re-arm, ``commit_rearm`` and one test fail. Without the arm
+input, ``arm_input``, ``packet_rules``, ``enable_abort``, ``gaps_rearm`` and
+ten tests fail, and without the line count ``long_lines_wide`` and two tests
+fail.
+``scripts/reset_from_unknown.sh`` and the sign-off command's coverage and
+mutant checks were not run on the release 1.4 bench.
 
 Readings of the specification
 -----------------------------
@@ -292,8 +403,9 @@ the reading below. Cases keep away from these points unless stated.
 
 - A packet finishes when its last beat is in the input port register, the
   same cycle in which a start of frame presented at the pins in the same
-  cycle commits. ``packet_rules`` depends on this: its commit-cycle packet
-  ends on s1 in the cycle in which the start of frame is presented on s0.
+  cycle commits. ``packet_rules`` and ``commit_rearm`` depend on this: their
+  packets end on s1 in the cycle in which a start of frame is presented on
+  s0.
 - A frame at the minimum vertical blanking starts F x (L + 8) + 33 cycles
   after the last TLAST, so that F x (L + 8) + 32 idle cycles lie between
   them, as for horizontal blanking.
@@ -311,10 +423,12 @@ the reading below. Cases keep away from these points unless stated.
   register, so every further stage adds 10 cycles (22 from input row r+4
   to output row r through two chained stages), and an input routed
   directly to an output takes 2 cycles.
-- The horizontal blanking rule drops a pixel beat presented fewer than 9
-  cycles after a TLAST from the same source, whether or not the stage took
-  that TLAST. The stray pixels in ``cascade_commit`` carry no TLAST, so no
-  case depends on a dropped TLAST restarting the blanking.
+- The model drops a pixel beat presented fewer than 9 cycles after any
+  TLAST from the same source. The Stencil filter array interface counts
+  from the last TLAST that the stage took (Frames and lines). The two
+  differ only after a TLAST of a frame that the stage did not take, and no
+  case presents a pixel beat there, so the difference is not covered. The
+  stray pixels in ``cascade_commit`` carry no TLAST.
 - Where line lengths differ, output row r has exactly the length of input
   line r, with TLAST on its last pixel, and its window columns are clamped
   to that line. Its pixels follow the latency rule of the line that drives
@@ -333,9 +447,12 @@ Not covered
 - No stray beat inside the minimum horizontal blanking carries TLAST, so
   the reading that a dropped TLAST restarts the blanking is not tested.
 - No output row is more than 5 pixels longer or shorter than the line that
-  drives it. At the minimum horizontal blanking the latency rule lets an
-  output row be at most 8 pixels longer before two beats would fall in one
-  cycle.
+  drives it, with lines of more than 65,536 pixels counted as 65,536. At the
+  minimum horizontal blanking the latency rule lets an output row be at most
+  8 pixels longer before two beats would fall in one cycle.
+- A line of more than 65,536 pixels is sent only in a frame of one row, so
+  no output row ends with an input line of more than 65,536 pixels and none
+  is cut short by a shorter completing line.
 - A source code with no source is tested with code 6 for a stage and code
   7 for an output. An output never selects its own output, because outputs
   are not sources.
@@ -343,9 +460,6 @@ Not covered
   in sign-off's mutant runs), and the four-state runs with every register
   unknown. Only ``scripts/reset_from_unknown.sh`` runs from random power-up
   states, and only ``latency``.
-- No case has a line of more than 5,120 pixels, so the branch that holds a
-  stage's word count at 511 is never taken. Such a line is twice the line
-  length limit, and its output is undefined.
 
 Results on the RTL
 ------------------
@@ -402,7 +516,8 @@ e7913bf with ``--only coverage,mutants``:
      - 20 of 20 (one more proved equivalent)
      - 14 of 20
 
-The branch not reached is the word count held at 511 (see `Not covered`_).
+The branch not reached is the word count held at 511, which only a line of
+more than 5,120 pixels takes.
 ``packet_slots`` catches the index range of a packet's written registers,
 the input that an m0 packet arms on and stage 3 coefficients written from
 s0. ``gaps_rearm`` catches a stage 1 window tap that changes during a pause
