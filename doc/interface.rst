@@ -97,20 +97,38 @@ gaps inside a line     allowed (TVALID low between two pixels of one line)
 =====================  ===============================================================
 
 Every line of a frame should have the same length. Where lengths differ, the
-output frame has the input's lines and TLAST positions, and the pixels whose
-window reaches past a shorter neighbouring line are undefined. This holds
-while no output line is more than 6 pixels longer than the line that
-completes its window (two lines later, four for a pair). A longer output
-line is cut short without TLAST, and the rest of the frame is undefined.
+output frame has the input's lines and TLAST positions. Output row r ends at
+the last column of its own line r, and its window replicates that column at
+the right border in every window row, also where a neighbouring line is
+longer. The pixels whose window reaches past a shorter neighbouring line are
+undefined. This holds while no output line is more than 6 pixels longer than
+its completing line, the line that completes its window (line r + 2, or
+r + 4 for a pair). A longer output line is cut short without TLAST, and the
+rest of the frame is undefined.
 
 Violations have these outcomes:
 
-- A pixel beat presented less than 9 cycles after a TLAST on the same stream
-  (inside the minimum horizontal blanking) is dropped by a stage that takes
-  that stream.
+- A pixel beat presented less than 9 cycles after the last TLAST that a
+  stage took (inside the minimum horizontal blanking) is dropped by that
+  stage. The rule does not apply to a start of frame that reaches an idle
+  stage.
 - Pixels in column 2,560 and beyond of a line are processed, but their
   line-buffer rows are not stored. Output pixels whose window reaches such a
-  column are undefined. Columns below 2,560 are not affected.
+  column are undefined, and no other pixel is affected. In a frame whose
+  lines have at most 65,536 pixels every other rule of this section and the
+  latency rule hold, and the next frame is unaffected.
+- A stage counts a line of more than 65,536 pixels as 65,536 pixels wherever
+  it uses a line's length, so a flush row after such a line has 65,536
+  pixels. An output row whose own line and completing line both have at
+  least 65,536 pixels ends with the completing line. It has one beat for
+  each pixel of that line, and the last beat carries TLAST. An output row
+  whose own line has more than 65,536 pixels and whose completing line has
+  fewer is taken as 65,536 pixels long under the rule for uneven lines
+  above, so it is cut short without TLAST, and the rest of its frame is
+  undefined, where that is more than 6 pixels longer than its completing
+  line.
+  The frame still ends, the next frame is unaffected, and the latency rule
+  holds at every column.
 - A start-of-frame pixel that arrives while a stage is still receiving the
   rows of its frame is taken as an ordinary pixel of that frame. One that
   arrives after the stage has received its H rows, while it is still busy
@@ -191,12 +209,13 @@ stitched pair (r + 4, c)   14 cycles    16
 
 In general an output pixel (r, c) of a single stage is presented 10 cycles
 after the beat of pixel (r + 2, min(c + 2, L - 1)), plus ``c + 2 - (L - 1)``
-cycles when c + 2 is past the line's last column. The last two output pixels
-of a line thus follow the line's TLAST beat by 11 and 12 cycles. For a pair
-every figure grows by 2 and the row is r + 4. Every hop costs one cycle, so
-a second stage in a chain adds 8 cycles of its own and one hop, 10 in all
-(22 through two chained stages), and an input routed straight to an output
-takes 2 cycles.
+cycles when c + 2 is past the last column of line r + 2, where L is the
+length of line r + 2. Where lines r and r + 2 have the same length, the last
+two output pixels of row r thus follow the TLAST beat of line r + 2 by 11
+and 12 cycles. For a pair every figure grows by 2 and the row is r + 4.
+Every hop costs one cycle, so a second stage in a chain adds 8 cycles of its
+own and one hop, 10 in all (22 through two chained stages), and an input
+routed straight to an output takes 2 cycles.
 
 After the last line of a frame, a stage produces the rows that are still
 owed (two for a single stage, four for the upstream stage of a pair) from its
@@ -318,35 +337,70 @@ Commit rules
 
 Every stage and output has shadow registers, which packets write, and active
 registers, which the datapath uses. The shadow values take effect at a
-commit, which copies every shadow register into its active register. Each
-target also has an arm request flag, the input that set it, and an armed
-flag.
+commit, which copies every shadow register into its active register. The
+source select of a target's shadow route register is its pending source, and
+that of its active route register is its active source. Each target also
+has an arm request flag and an armed flag, and it keeps the input that
+carried its latest packet.
 
 Arming:
 
-- A packet without abort sets the target's arm request, tied to the input
-  that carried it. The target becomes armed in the cycle in which the next
-  start-of-frame pixel beat from that input is in the input's port register,
-  in time for that beat to commit.
+- A packet without abort sets the target's arm request. While the arm
+  request is set, the target becomes armed in the cycle in which a
+  start-of-frame pixel beat from its arm input (below) is in that input's
+  port register, in time for that beat to commit.
 - A packet with abort, in the cycle of its last beat, ends the target's
-  current frame at once and arms the target immediately. For a stage, every
-  valid beat inside the stage is dropped, its counters return to their
-  idle values, and no further output beat of that frame appears. A beat
-  that is already in the stage output register in the abort cycle still
-  leaves. If the
-  stage is part of a stitched pair, both stages of the pair are ended. For an
-  output, the current frame ends and the row count is cleared. A beat that is
-  already in the output register still appears.
-- When both inputs finish a packet for the same target in the same cycle, the
-  arm request is tied to s1. Otherwise it is tied to the input of the latest
-  packet. A packet that finishes while the target is already armed leaves it
-  armed, and its values commit with the pending set. For a stage late in a
-  chain that commit can come one frame ahead of the stages before it, so a
-  stage's next packet should be sent only once its last one has committed.
-- A commit clears the armed flag and the arm request, except that a packet
-  finishing in the commit cycle sets them again. That packet's values are not
-  part of this commit: the commit copies the shadow registers as they were
-  before the cycle.
+  current frame at once and arms the target immediately. A start-of-frame
+  beat that the target would take in the abort cycle is dropped, and the
+  target is left armed. For a stage, every valid beat inside the stage is
+  dropped, its counters return to their idle values, and no further output
+  beat of that frame appears. A beat that is already in the stage output
+  register in the abort cycle still leaves. If the stage is part of a
+  stitched pair by the join bits at the start of the abort cycle, both
+  stages of the pair are ended. An abort of the upstream stage in the cycle
+  of a split thus ends the downstream stage's new frame as well, and an
+  abort of a stage in the cycle in which it joins leaves the new pair's frame
+  running and only arms the stage. For an output, the current frame ends and
+  the row count is cleared. A beat that is already in the output register
+  still appears.
+- A packet that finishes while the target is armed leaves it armed, and its
+  values commit with the pending set.
+- A commit clears the armed flag and the arm request. A packet, with or
+  without abort, that finishes for the target in its commit cycle sets both
+  again, so the target is armed from the next cycle and commits again at the
+  next start of frame that the rules below admit. The commit copies the
+  shadow registers as they were before the cycle, without that packet's
+  values.
+
+The arm input is the input that the target's frames come from. It is found
+in every cycle from the registers as they are at the start of the cycle:
+
+1. Start at the target's pending source. For a stage k of 1 or more that is
+   the downstream stage of a pair (see Stitching below), or that has the
+   join bit set in its pending route, start at the output of stage k-1
+   instead, since such a stage splits or joins at a frame start of stage k-1.
+2. Where this is input s0 or s1, that input is the arm input.
+3. The output of stage j leads to the output of stage j-1 if j is 1 or more
+   and the join bit of stage j's pending route is set, and otherwise to the
+   pending source of stage j. Continue at step 2. A stage's pending route
+   equals its active route while no packet waits for it.
+4. A code with no source, or a path that reaches the output of one stage
+   twice, leads to no input. Only then is the arm input the input that
+   carried the target's latest packet, or s1 when both inputs finish a
+   packet for the target in one cycle.
+
+For example, in a chain from s0 through stages 0 and 1 to m0, packets for
+all three targets that finish inside frame N of s0, on either input, arm all
+three at the start of frame N+1 of s0, and frame N+1 is the first that all
+three handle with the new values. A packet for stage 0 with source s0 that
+is carried on s1 arms stage 0 at the next start of frame of s0.
+
+Note that a target fed by a stage is armed at the start of frame of its arm
+input, but commits only when its own source presents the start of that
+frame, rows later. A packet for it that finishes in between joins the
+pending set and commits one frame ahead of a packet sent at the same time to
+a stage before it in the chain. The next packet for a stage or output should
+therefore be sent only once its last one has committed.
 
 Busy and idle:
 
@@ -365,13 +419,13 @@ active route, or stage 0):
 
 - Not armed, enabled, idle: a start-of-frame pixel from the active source
   starts a frame. The beat is row 0, column 0.
-- Armed: no frame under the old values starts any more. Once the current
-  frame has ended, the stage waits idle and drops every beat. It commits in
-  the first cycle in which it is idle and its pending source (the source
-  select in its shadow route register) presents a start-of-frame pixel. In
-  that cycle the stage's source select and valid qualification come from the
-  pending registers, so the start-of-frame beat is taken as row 0 of the new
-  frame if the pending enable is set. A commit with the enable clear leaves
+- Armed with the join bit clear in its pending route: no frame under the old
+  values starts any more. Once the current frame has ended, the stage waits
+  idle and drops every beat. It commits in the first cycle in which it is
+  idle and its pending source presents a start-of-frame pixel. In that cycle
+  the stage's source select and valid qualification come from the pending
+  registers, so the start-of-frame beat is taken as row 0 of the new frame
+  if the pending enable is set. A commit with the enable clear leaves
   the stage disabled and idle.
 - A stage that selects its own output, or a code with no source, never sees
   a start of frame. It stays idle, and, if armed, it stays armed until a new
@@ -379,20 +433,28 @@ active route, or stage 0):
 
 Stitching:
 
-- Stage k (k at least 1) with the join bit set in its active route is the
-  downstream stage of the pair (k-1, k). Stage k-1 is then its upstream stage
-  and ignores its own join state for the pair's frames. A stage's join bit is
-  ignored while stage k-1 itself is the downstream stage of a pair (join bit
-  of stage k-1 set): stage k is then idle, and no stage is ever upstream and
-  downstream at once.
+- Stage k (k at least 1) is the downstream stage of the pair (k-1, k) when
+  the join bit of its active route is set and that of stage k-1 is clear.
+  Stage k-1 is then its upstream stage. Stage 0 is never joined. Its join
+  bit, pending or active, is ignored and does not make stage 1's join bit
+  ignored.
+- Where the join bits of stages k-1 and k (k at least 2) are both set, the
+  join bit of stage k is ignored, so no stage is ever upstream and
+  downstream at once. A stage whose join bit is ignored is idle. Armed with
+  the join bit clear in its pending route, it commits by the rule for a
+  stage that is not joined. The join bits at the start of a cycle decide
+  which stages form pairs and which join bits are ignored in that cycle.
 - The downstream stage takes its rows from the upstream stage only. Its
   source select, height and enable are not used while it is joined. The
   upstream stage's height and source are the pair's. The upstream stage must
   be enabled for the pair to run.
-- Joining, or changing the values of a joined stage: a stage armed with the
-  join bit set in its pending route commits in the first cycle in which the
-  upstream stage starts a frame while the armed stage is idle. The pair's
-  frame then starts with both stages on their new values.
+- Joining, or changing the values of a joined stage: stage k armed with the
+  join bit set in its pending route commits in the first cycle in which
+  stage k-1 starts a frame as a single or upstream stage while stage k is
+  idle. The pair's frame then starts with both stages on their new values.
+  Such a stage commits only by this rule, never at a start of frame of its
+  pending source. While stage k-1 is itself a downstream stage, stage k
+  stays armed and idle.
 - Splitting: a joined stage armed with the join bit clear in its pending
   route clears its active join bit (and nothing else) in the first cycle in
   which the upstream stage starts a frame while the joined stage is idle. It
@@ -419,12 +481,17 @@ Contention outcomes
 Case                                               Outcome
 =================================================  ============================================================
 Both inputs finish a packet for one target         Both written, s1's value kept where both name a register,
-in one cycle                                       arm request tied to s1
+in one cycle                                       s1 taken as the input of the latest packet
+Packets for one target arrive on different         The target arms at the start of frame of its arm input.
+inputs                                             The carrying input counts only where no input is reached
 A packet finishes in a commit cycle                The commit takes the shadow values from before the cycle.
-                                                   The packet's values are written and re-arm the target
+                                                   The packet's values are written, and the target is armed
+                                                   again from the next cycle
 A packet finishes while the target is armed        The new values join the pending set and commit with it
+An abort finishes in a cycle in which its target   The start-of-frame beat is dropped, and the target is left
+would take a start of frame                        armed
 A stage is configured as upstream and downstream   Impossible: the lower pair wins and the stage above it is
-(join bits of stages k and k+1 both set)           idle
+(join bits of stages k and k+1 both set, k >= 1)   idle
 A stage is fed by its own output                   It never sees a start of frame and stays idle
 A start of frame reaches a busy stage              Dropped, with no effect on the current frame
 Two sinks select one source                        Both receive every beat (broadcast)

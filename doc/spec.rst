@@ -166,8 +166,12 @@ beat of the stage and in two tail cycles after each line's last pixel.
 
 An output is produced at every shift from the one that brings column 2 in
 (or the second tail cycle, for a line of one pixel), for every row once the
-stage has received 2 rows (4 for a downstream stage). The outputs of a line
-are exactly L pixels, and its last carries TLAST.
+stage has received 2 rows (4 for a downstream stage). In a frame of equal
+lines of up to 65,536 pixels the outputs of a line are exactly L pixels, and
+the last carries TLAST. The column counts are 16 bits wide and saturate at
+65,535, and a flush row ends when its column count equals the last column
+of the frame's last line. Longer lines give the outcomes of the Stencil
+filter array interface (section Frames and lines).
 
 Stitching
 ---------
@@ -198,6 +202,12 @@ whose pending source presents a start of frame commits in that cycle, and
 its input register takes the beat through the pending select. The stage's
 coefficient, shift, offset and height registers load from the shadow
 registers at the commit edge.
+
+The input that each stage's frames come from is traced through the chain of
+stages, one step per stage, from the shadow route values that the registers
+will hold after the cycle, and registered. A target's arm input is then one
+AND-OR of its pending select with those registers, which keeps the chain
+off the commit paths at 625 ps.
 
 Each stage has one clock gate for its datapath and stage control. Its enable
 is the OR of the stage's active enable, its arm request or armed flag, its
