@@ -475,10 +475,12 @@ $(R14_SRC)/patched.sha: $(R14_STAMP_DIR)/src.sha
 	for patch in $(ECO_PATCHES) $(GRADE_PATCHES) $(R14_PATCHES); do patch -p1 -s -d $(R14_SRC) < $$patch || exit 1; done
 	cd $(R14_SRC) && sha256sum rtl/* > patched.sha
 
-# Assemble the flow as release 1.3 does: its scripts, else the grade's, else the released ones
+# Assemble the flow: release 1.4's scripts, else release 1.3's, else the grade's, else the
+# released ones
+R14_OVERLAY := $(sort $(wildcard r14/flow/*.tcl))
 $(R14_FLOW)/overlay.txt: FORCE
 	@mkdir -p $(@D)
-	@echo $(SPARE_OVERLAY) $(GRADE_OVERLAY) > $@.new
+	@echo $(R14_OVERLAY) $(SPARE_OVERLAY) $(GRADE_OVERLAY) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(R14_FLOW)/released_settings.tcl: $(FLOW_DIR)/settings.tcl
@@ -489,7 +491,7 @@ $(R14_FLOW)/grade_pdn.tcl: grade/flow/pdn.tcl
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(R14_FLOW)/%.tcl: $$(firstword $$(wildcard spares/flow/$$*.tcl grade/flow/$$*.tcl) $(FLOW_DIR)/$$*.tcl) $(R14_FLOW)/overlay.txt
+$(R14_FLOW)/%.tcl: $$(firstword $$(wildcard r14/flow/$$*.tcl spares/flow/$$*.tcl grade/flow/$$*.tcl) $(FLOW_DIR)/$$*.tcl) $(R14_FLOW)/overlay.txt
 	cp $< $@
 
 # Synthesize the patched RTL at the grade's clock

@@ -168,13 +168,16 @@ Review of the specification
      - Packets sent early in a frame change cascaded stages on different
        frames.
      - medium
-     - A packet arms its target only at the next start-of-frame pixel on the
-       input that carried it, in time for that beat to commit. This holds
-       only while the downstream stage is not still armed from an earlier
-       packet: a packet that joins a pending set commits with it, one frame
-       ahead of the upstream stage. Software must not send a second
-       packet before the first has committed.
-     - Bench case ``cascade_commit`` (which shows the remaining case).
+     - A packet arms its target only at the next start-of-frame pixel of
+       its arm input, the input that its pending source's frames come
+       from, in time for that beat to commit. This holds only while the
+       downstream stage is not still armed from an earlier packet: a
+       packet that joins a pending set commits with it, one frame ahead of
+       the upstream stage. Software must not send a second packet before
+       the first has committed.
+     - Bench cases ``cascade_commit`` (which shows the remaining case) and
+       ``arm_input`` (a chain reconfigured inside one frame from either
+       input).
    * - SR-5
      - Splitting a pair can start the downstream stage in mid-frame of its
        new source.
@@ -247,7 +250,11 @@ released interface specification and the RTL before the change was made.
        stage of a pair meets an abort for the upstream stage.
      - medium
      - m is loaded with shift and offset at the stage's commit only.
-     - Bench case ``enable_abort`` (the sequence of the finding).
+     - No bench case since release 1.4, whose pending packet arms stage 1
+       at the same start of frame as the abort's commit, so an m loaded at
+       the abort cannot be seen at the ports. ``enable_abort`` runs the
+       sequence of the finding, and the equivalence proof of each netlist
+       against the RTL keeps the load at the commit.
    * - R11-4
      - Rounding the signed sum and taking its magnitude rounds negative ties
        toward zero (at s = 1, +3 gives 2 and -3 gives 1).
