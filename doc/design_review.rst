@@ -175,9 +175,9 @@ Review of the specification
        packet that joins a pending set commits with it, one frame ahead of
        the upstream stage. Software must not send a second packet before
        the first has committed.
-     - Bench cases ``cascade_commit`` (which shows the remaining case) and
-       ``arm_input`` (a chain reconfigured inside one frame from either
-       input).
+     - Bench case ``cascade_commit`` (which shows the remaining case, and
+       in its release 1.4 segment a chain reconfigured inside one frame
+       from either input).
    * - SR-5
      - Splitting a pair can start the downstream stage in mid-frame of its
        new source.

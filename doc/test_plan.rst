@@ -297,18 +297,29 @@ finishes in its target's commit cycle arms the target again at once, and a
 packet arms its target at a start of frame of the target's arm input, the
 input that its pending source takes its frames from, whatever input carried
 the packet. A stage counts a line of more than 65,536 pixels as 65,536
-(Frames and lines). Three cases are added:
+(Frames and lines).
+
+The bench keeps its twelve runs, the most that the sign-off command accepts.
+Each new check is a segment that the generator appends to a case after its
+earlier parts, as in release 1.1, so every stimulus line and expected beat
+of those parts is unchanged. Segment ``NAME`` is built by ``send_NAME`` and
+checked by ``check_NAME`` in ``tests/gen_cases.py``. Every release 1.4
+segment starts with a reset of 6 cycles and one configuration: stage 0 on s0
+with zero coefficients unless given, shift 0, offset 100 and height 1, mode
+0, and m0 on stage 0. It draws its frames and kernels from a random
+generator of its own, so its beats do not depend on the parts before it.
+Cycles inside a segment below count from its reset.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 7 52 27
+   :widths: 14 9 50 27
 
-   * - Case
+   * - Case and segment
      - Cycles
-     - What it covers
+     - Segment checks
      - Rule or review row
-   * - ``commit_rearm``
-     - 1,213
+   * - ``phase_switch``, segment ``commit_rearm``
+     - 8,702, segment from 7,489
      - Stage 0 on s0 with zero coefficients and offset 100 to m0, then an
        offset of 2,000 on s1 that finishes in stage 0's commit cycle at a
        one-pixel s0 frame: the next s0 frame gives 2,000. An m1 height
@@ -318,22 +329,22 @@ the packet. A stage counts a line of more than 65,536 pixels as 65,536
        a route back to s0 commits.
      - Commit rules, Contention outcomes (a packet finishes in a commit
        cycle).
-   * - ``arm_input``
-     - 3,817
-     - The same start with an offset for stage 0 on s1 while only s0
-       carries frames, and after a reset an offset on s0 followed by a
-       height on s1. Both arm at the next s0 start of frame. m0 moved to s0
-       and back to stage 0 by packets on s1. A chain from s0 through stages
-       0 and 1 to m0 takes new kernels and heights from packets inside one
-       frame, once on s0 and once on s1, and all three take effect at the
-       next frame. m0 given a code with no source arms at the next s1 start
-       of frame (s1 carried the packet) and drops s0 frames until a route
-       back commits. Stage 1 joins stage 0 by a packet on s1 and commits at
-       the next s0 start of frame.
+   * - ``cascade_commit``, segment ``arm_input``
+     - 5,778, segment from 1,961
+     - An offset for stage 0 on s1 while only s0 carries frames, and after
+       a second reset an offset on s0 followed by a height on s1. Both arm
+       at the next s0 start of frame. m0 moved to s0 and back to stage 0 by
+       packets on s1. A chain from s0 through stages 0 and 1 to m0 takes
+       new kernels and heights from packets inside one frame, once on s0
+       and once on s1, and all three take effect at the next frame. m0
+       given a code with no source arms at the next s1 start of frame (s1
+       carried the packet) and drops s0 frames until a route back commits.
+       Stage 1 joins stage 0 by a packet on s1 and commits at the next s0
+       start of frame.
      - Commit rules (arm input), Stitching, Contention outcomes (packets
-       for one target on different inputs).
-   * - ``long_lines_wide``
-     - 287,953
+       for one target on different inputs). SR-4.
+   * - ``long_lines``, segment ``long_lines_wide``
+     - 319,032, segment from 31,079
      - Lines of 5,121 pixels through stage 0 (s0) and of 8,202 pixels
        through stage 2 (s1), in frames of one row and of six rows, each
        followed by a short frame (one row of 10 pixels, or six of 20). The
@@ -358,13 +369,19 @@ its page 1 part the frame after the packet on s1 takes the new kernel and
 m = 0 (288 beats). In ``enable_abort`` the pair frame after the abort takes
 stage 1's new kernel and m = 1 (200 beats). In ``gaps_rearm`` m1 passes the
 s1 frame between the reset and the next s0 start of frame (84 more beats).
-The other cases give the same beats as before. The cases take 374,033
+The three cases with a new segment give the same beats as before up to the
+segment, and the other six cases are unchanged. The cases take 374,033
 cycles together.
 
-Run in a copy of the patched sources with ``scripts/run_bench.sh``, all
-fifteen cases pass on the release 1.4 RTL in Verilator and in four states
-(30 of 30 runs, 7.3 s). On the RTL without ``eco/r14/1_rtl.patch`` the six
-cases below fail, and the other nine pass:
+In a copy of the patched sources, ``scripts/run_bench.sh`` passes all
+twelve cases on the release 1.4 RTL in Verilator and in four states (24 of
+24 runs). In that run the twelve Verilator runs took 3.3 s together, 2.7 s
+of it for ``long_lines``, against the bench's limit of 40 s, and the
+four-state runs 4.6 s. On the RTL without ``eco/r14/1_rtl.patch`` the six
+cases below fail, and the other six pass. Each case with a new segment
+matches every expected beat before it and first fails inside the segment,
+182 cycles (``phase_switch``), 179 cycles (``cascade_commit``) and 10,308
+cycles (``long_lines``) after the segment's reset.
 
 .. list-table::
    :header-rows: 1
@@ -372,12 +389,12 @@ cases below fail, and the other nine pass:
 
    * - Case
      - First mismatch on the RTL without the release 1.4 change
-   * - ``commit_rearm``
-     - ``MISMATCH cycle 182: m0 beat tuser 1 tlast 1 tdata 0064, expected tuser 1 tlast 1 tdata 07d0``
-   * - ``arm_input``
-     - ``MISMATCH cycle 179: m0 beat tuser 1 tlast 1 tdata 0064, expected tuser 1 tlast 1 tdata 07d0``
-   * - ``long_lines_wide``
-     - ``MISMATCH cycle 10308: m0 beat with no beat expected: tuser 1 tlast 0 tdata 0000``
+   * - ``phase_switch``
+     - ``MISMATCH cycle 7671: m0 beat tuser 1 tlast 1 tdata 0064, expected tuser 1 tlast 1 tdata 07d0``
+   * - ``cascade_commit``
+     - ``MISMATCH cycle 2140: m0 beat tuser 1 tlast 1 tdata 0064, expected tuser 1 tlast 1 tdata 07d0``
+   * - ``long_lines``
+     - ``MISMATCH cycle 41387: m0 beat with no beat expected: tuser 1 tlast 0 tdata 0000``
    * - ``packet_rules``
      - ``MISMATCH cycle 1338: m0 beat tuser 1 tlast 0 tdata 01b2, expected tuser 1 tlast 0 tdata 02c1``
    * - ``enable_abort``
@@ -385,13 +402,19 @@ cases below fail, and the other nine pass:
    * - ``gaps_rearm``
      - ``MISMATCH cycle 2643: m1 expected beat missing: tuser 1 tlast 0 tdata 033c``
 
+``packet_rules``, ``enable_abort`` and ``gaps_rearm`` fail in their earlier
+parts and reach the bench's limit of 50 mismatches there, which is why none
+of them takes a segment.
+
 The 15 new and changed tests in ``tests/test_model.py`` (44 in all) each
 fail on the release 1.1 model, five of them because a function they call is
-missing there. Each rule was also removed in turn from a copy of the model.
-Without the re-arm, ``commit_rearm`` and one test fail. Without the arm
-input, ``arm_input``, ``packet_rules``, ``enable_abort``, ``gaps_rearm`` and
-ten tests fail, and without the line count ``long_lines_wide`` and two tests
-fail.
+missing there. Each rule was also removed in turn from a copy of the model,
+and every case was generated on its own. Without the re-arm,
+``phase_switch`` (in its segment) and one test fail. Without the arm input,
+so that a target arms on the input that carried its latest packet,
+``cascade_commit`` (in its segment), ``join_split``, ``packet_rules``,
+``enable_abort``, ``gaps_rearm`` and ten tests fail. Without the line count,
+``long_lines`` (in its segment) and two tests fail.
 ``scripts/reset_from_unknown.sh`` and the sign-off command's coverage and
 mutant checks were not run on the release 1.4 bench.
 
@@ -403,9 +426,9 @@ the reading below. Cases keep away from these points unless stated.
 
 - A packet finishes when its last beat is in the input port register, the
   same cycle in which a start of frame presented at the pins in the same
-  cycle commits. ``packet_rules`` and ``commit_rearm`` depend on this: their
-  packets end on s1 in the cycle in which a start of frame is presented on
-  s0.
+  cycle commits. ``packet_rules`` and the ``commit_rearm`` segment of
+  ``phase_switch`` depend on this: their packets end on s1 in the cycle in
+  which a start of frame is presented on s0.
 - A frame at the minimum vertical blanking starts F x (L + 8) + 33 cycles
   after the last TLAST, so that F x (L + 8) + 32 idle cycles lie between
   them, as for horizontal blanking.

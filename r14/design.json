@@ -51,10 +51,7 @@
       "+case=packet_rules +cases=build/stencil_array_r14/src/tests/cases/",
       "+case=reset_traffic +cases=build/stencil_array_r14/src/tests/cases/",
       "+case=packet_slots +cases=build/stencil_array_r14/src/tests/cases/",
-      "+case=gaps_rearm +cases=build/stencil_array_r14/src/tests/cases/",
-      "+case=commit_rearm +cases=build/stencil_array_r14/src/tests/cases/",
-      "+case=arm_input +cases=build/stencil_array_r14/src/tests/cases/",
-      "+case=long_lines_wide +cases=build/stencil_array_r14/src/tests/cases/"
+      "+case=gaps_rearm +cases=build/stencil_array_r14/src/tests/cases/"
     ]
   },
   "spec": "doc/spec.rst",
