@@ -658,6 +658,7 @@ signoff-1.3: $(SPARE_DIR)/7_final.gds $(SPARE_DIR)/7_final.png $(SPARE_SRC)/patc
 
 signoff-1.4: $(R14_DIR)/7_final.gds $(R14_DIR)/7_final.png $(R14_SRC)/patched.sha $(ECO_DIR)/8_3_eco_final.odb
 	$(call released_check,build/$(ECO_NAME)/8_3_eco_final.def)
+	$(call released_check,build/$(R14_NAME)/7_final.def)
 	$(call run_r14_equivalence,7_final)
 	signoff run $(R14_SIGNOFF_CONFIG) -j 4 $(R14_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(R14_NAME)
 	$(R14_CHECKS)
