@@ -114,21 +114,13 @@ Violations have these outcomes:
   stage.
 - Pixels in column 2,560 and beyond of a line are processed, but their
   line-buffer rows are not stored. Output pixels whose window reaches such a
-  column are undefined, and no other pixel is affected. In a frame whose
-  lines have at most 65,536 pixels every other rule of this section and the
-  latency rule hold, and the next frame is unaffected.
+  column are undefined, and no other pixel is affected. Every other rule of
+  this section and the latency rule hold, and the next frame is unaffected.
 - A stage counts a line of more than 65,536 pixels as 65,536 pixels wherever
-  it uses a line's length, so a flush row after such a line has 65,536
-  pixels. An output row whose own line and completing line both have at
-  least 65,536 pixels ends with the completing line. It has one beat for
-  each pixel of that line, and the last beat carries TLAST. An output row
-  whose own line has more than 65,536 pixels and whose completing line has
-  fewer is taken as 65,536 pixels long under the rule for uneven lines
-  above, so it is cut short without TLAST, and the rest of its frame is
-  undefined, where that is more than 6 pixels longer than its completing
-  line.
-  The frame still ends, the next frame is unaffected, and the latency rule
-  holds at every column.
+  it uses a line's length. The output row of such a line has 65,536 pixels,
+  the last with TLAST, and the further input pixels of the line give no
+  output. A flush row after such a line has 65,536 pixels. The rule for
+  uneven lines above applies with these counted lengths.
 - A start-of-frame pixel that arrives while a stage is still receiving the
   rows of its frame is taken as an ordinary pixel of that frame. One that
   arrives after the stage has received its H rows, while it is still busy
@@ -340,15 +332,15 @@ registers, which the datapath uses. The shadow values take effect at a
 commit, which copies every shadow register into its active register. The
 source select of a target's shadow route register is its pending source, and
 that of its active route register is its active source. Each target also
-has an arm request flag and an armed flag, and it keeps the input that
-carried its latest packet.
+has an arm request flag and an armed flag.
 
 Arming:
 
 - A packet without abort sets the target's arm request. While the arm
   request is set, the target becomes armed in the cycle in which a
   start-of-frame pixel beat from its arm input (below) is in that input's
-  port register, in time for that beat to commit.
+  port register, in time for that beat to commit. A target that has no arm
+  input becomes armed in the first cycle in which its arm request is set.
 - A packet with abort, in the cycle of its last beat, ends the target's
   current frame at once and arms the target immediately. A start-of-frame
   beat that the target would take in the abort cycle is dropped, and the
@@ -385,15 +377,27 @@ in every cycle from the registers as they are at the start of the cycle:
    pending source of stage j. Continue at step 2. A stage's pending route
    equals its active route while no packet waits for it.
 4. A code with no source, or a path that reaches the output of one stage
-   twice, leads to no input. Only then is the arm input the input that
-   carried the target's latest packet, or s1 when both inputs finish a
-   packet for the target in one cycle.
+   twice, leads to no input, and the target has no arm input. The input
+   that carried a packet plays no part in arming.
 
 For example, in a chain from s0 through stages 0 and 1 to m0, packets for
 all three targets that finish inside frame N of s0, on either input, arm all
-three at the start of frame N+1 of s0, and frame N+1 is the first that all
-three handle with the new values. A packet for stage 0 with source s0 that
-is carried on s1 arms stage 0 at the next start of frame of s0.
+three at the start of frame N+1 of s0. A packet for stage 0 with source s0
+that is carried on s1 arms stage 0 at the next start of frame of s0.
+
+A target commits at the first start of frame from its own source after it
+is armed. Frame N+1 is therefore the first that every target of the chain
+handles with the new values only where the start of frame N has reached
+each target's source before the start of frame N+1 reaches the chain's
+input. The start of a frame leaves a stage with output pixel (0, 0), which
+follows the beat of pixel (2, 0) of the frame, or of the flush row that
+stands in for it, by the latency of `Latency and throughput`_ (pixel
+(4, 0) for a pair). Frames of few rows at the minimum vertical blanking can
+therefore fail this behind two or more stages. A target whose source still owes the start
+of frame N when it is armed commits on frame N, one frame ahead of the
+stages before it. Software that changes a chain with such frames should
+send the packets for the later targets only after the start of frame N
+has passed their sources.
 
 Note that a target fed by a stage is armed at the start of frame of its arm
 input, but commits only when its own source presents the start of that
@@ -480,10 +484,10 @@ Contention outcomes
 =================================================  ============================================================
 Case                                               Outcome
 =================================================  ============================================================
-Both inputs finish a packet for one target         Both written, s1's value kept where both name a register,
-in one cycle                                       s1 taken as the input of the latest packet
-Packets for one target arrive on different         The target arms at the start of frame of its arm input.
-inputs                                             The carrying input counts only where no input is reached
+Both inputs finish a packet for one target         Both written, s1's value kept where both name a register
+in one cycle
+Packets for one target arrive on different         The target arms at the start of frame of its arm input,
+inputs                                             whatever input carried them
 A packet finishes in a commit cycle                The commit takes the shadow values from before the cycle.
                                                    The packet's values are written, and the target is armed
                                                    again from the next cycle

@@ -168,10 +168,12 @@ An output is produced at every shift from the one that brings column 2 in
 (or the second tail cycle, for a line of one pixel), for every row once the
 stage has received 2 rows (4 for a downstream stage). In a frame of equal
 lines of up to 65,536 pixels the outputs of a line are exactly L pixels, and
-the last carries TLAST. The column counts are 16 bits wide and saturate at
-65,535, and a flush row ends when its column count equals the last column
-of the frame's last line. Longer lines give the outcomes of the Stencil
-filter array interface (section Frames and lines).
+the last carries TLAST. The stage keeps the last column of each line in 16
+bits, held at 65,535, and counts columns in 17 bits, held at 65,538, one
+past the last output column of any row, so that no count wraps. A flush
+row ends when its column count equals the last column of the frame's last
+line. Longer lines give the outcomes of the Stencil filter array interface
+(section Frames and lines).
 
 Stitching
 ---------

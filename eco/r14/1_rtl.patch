@@ -2,7 +2,7 @@ Release 1.4, arming and long lines: the RTL change, applied with patch -p1 after
 eco/2_bench.patch to a copy of the frozen sources
 
 diff --git a/rtl/config_decoder.sv b/rtl/config_decoder.sv
-index 8d3bdb9..47493c7 100644
+index 8d3bdb9..07011b4 100644
 --- a/rtl/config_decoder.sv
 +++ b/rtl/config_decoder.sv
 @@ -203,6 +203,41 @@ module config_decoder #(
@@ -47,8 +47,11 @@ index 8d3bdb9..47493c7 100644
    // Stages
    generate
      for (k = 0; k < NUM_STAGES; k++) begin : gen_stage
-@@ -221,6 +256,8 @@ module config_decoder #(
-       logic               arm_input_q;
+@@ -218,9 +253,10 @@ module config_decoder #(
+       logic [SOURCES-1:0] active_select_q;
+       logic               active_enable_q;
+       logic               arm_request_q;
+-      logic               arm_input_q;
        logic               armed_q;
        logic               armed;
 +      logic [1:0]         pending_input;
@@ -56,7 +59,7 @@ index 8d3bdb9..47493c7 100644
        logic               partner_busy;
        logic               active_valid;
        logic               active_sof;
-@@ -310,6 +347,7 @@ module config_decoder #(
+@@ -310,6 +346,7 @@ module config_decoder #(
          assign shadow_join = 1'b0;
          assign split = 1'b0;
          assign commit_join = 1'b0;
@@ -64,7 +67,7 @@ index 8d3bdb9..47493c7 100644
        end else begin : gen_join
          logic shadow_join_q;
          logic active_join_q;
-@@ -343,6 +381,9 @@ module config_decoder #(
+@@ -343,6 +380,9 @@ module config_decoder #(
          // chain through the stages one step long.
          assign split = armed & ~shadow_join & downstream[k] & stage_idle[k] & start_basic[k-1];
          assign commit_join = armed & shadow_join & stage_idle[k] & start_full[k-1];
@@ -74,7 +77,7 @@ index 8d3bdb9..47493c7 100644
        end
  
        // Active route
-@@ -356,10 +397,23 @@ module config_decoder #(
+@@ -356,24 +396,35 @@ module config_decoder #(
          end
        end
  
@@ -94,15 +97,21 @@ index 8d3bdb9..47493c7 100644
 +                                    join_next ? SOURCES'(1) << (k + 1) :
 +                                    route_write ? source_bits(route_value[2:0]) : shadow_select_q;
 +
-+      // Arm at the start of frame of the input that the pending frames come from, or of the
-+      // carrying input when no input leads to them. An abort arms the stage from the next cycle,
-+      // and the beat that the stage would take in the abort cycle is dropped instead.
-+      assign arm_start = (|pending_input) ? |(source_start[1:0] & pending_input) : (arm_input_q ? source_start[1] : source_start[0]);
++      // Arm at the start of frame of the input that the pending frames come from, or at once when
++      // no input leads to them. An abort arms the stage from the next cycle, and the beat that the
++      // stage would take in the abort cycle is dropped instead.
++      assign arm_start = (|pending_input) ? |(source_start[1:0] & pending_input) : 1'b1;
 +      assign armed = armed_q | (arm_request_q & arm_start);
  
        always_ff @(posedge clk) begin
          if (rst) begin
-@@ -373,7 +427,7 @@ module config_decoder #(
+           arm_request_q <= 1'b0;
+-          arm_input_q <= 1'b0;
+           armed_q <= 1'b0;
+         end else begin
+           if (|hit) begin
+             arm_request_q <= 1'b1;
+-            arm_input_q <= hit[1];
            end else if (armed | commit) begin
              arm_request_q <= 1'b0;
            end
@@ -111,8 +120,11 @@ index 8d3bdb9..47493c7 100644
          end
        end
  
-@@ -466,6 +520,8 @@ module config_decoder #(
-       logic               arm_input_q;
+@@ -463,9 +514,10 @@ module config_decoder #(
+       logic               active_enable_q;
+       logic [11:0]        last_row_q;
+       logic               arm_request_q;
+-      logic               arm_input_q;
        logic               armed_q;
        logic               armed;
 +      logic [1:0]         pending_input;
@@ -120,7 +132,7 @@ index 8d3bdb9..47493c7 100644
        logic               busy_q;
        logic [11:0]        row_q;
        logic               active_valid;
-@@ -518,8 +574,10 @@ module config_decoder #(
+@@ -518,22 +570,22 @@ module config_decoder #(
          end
        end
  
@@ -128,12 +140,18 @@ index 8d3bdb9..47493c7 100644
 -      assign armed = armed_q | (arm_request_q & (arm_input_q ? source_start[1] : source_start[0]));
 +      // Arm as a stage does, or at an abort
 +      assign pending_input = arm_inputs(shadow_select_q, frame_input);
-+      assign arm_start = (|pending_input) ? |(source_start[1:0] & pending_input) : (arm_input_q ? source_start[1] : source_start[0]);
++      assign arm_start = (|pending_input) ? |(source_start[1:0] & pending_input) : 1'b1;
 +      assign armed = armed_q | (arm_request_q & arm_start);
  
        always_ff @(posedge clk) begin
          if (rst) begin
-@@ -533,7 +591,7 @@ module config_decoder #(
+           arm_request_q <= 1'b0;
+-          arm_input_q <= 1'b0;
+           armed_q <= 1'b0;
+         end else begin
+           if (|hit) begin
+             arm_request_q <= 1'b1;
+-            arm_input_q <= hit[1];
            end else if (armed | commit) begin
              arm_request_q <= 1'b0;
            end
@@ -143,10 +161,10 @@ index 8d3bdb9..47493c7 100644
        end
  
 diff --git a/rtl/stage_control.sv b/rtl/stage_control.sv
-index e1a8c4b..2f7e4a0 100644
+index e1a8c4b..c21f1cf 100644
 --- a/rtl/stage_control.sv
 +++ b/rtl/stage_control.sv
-@@ -100,14 +100,15 @@ module stage_control #(
+@@ -100,14 +100,16 @@ module stage_control #(
    logic [TAGS-1:0] tag_sof_q;
    logic [TAGS-1:0] tag_eol_q;
  
@@ -154,9 +172,10 @@ index e1a8c4b..2f7e4a0 100644
 -  logic [3:0][12:0]  length_q;
 -  logic [12:0]       tail_in_last_q;
 -  logic [12:0]       tail_out_last_q;
-+  logic [15:0]       column_q;
++  logic [16:0]       column_q;
++  logic [15:0]       column_counted;
 +  logic [3:0][15:0]  length_q;
-+  logic [15:0]       tail_in_last_q;
++  logic [16:0]       tail_in_last_q;
 +  logic [15:0]       tail_out_last_q;
    logic              tail_emit_q;
 -  logic [12:0]       out_last;
@@ -164,66 +183,78 @@ index e1a8c4b..2f7e4a0 100644
 +  logic [16:0]       out_end;
    logic              beyond;
 -  logic [13:0]       tail_column;
-+  logic [16:0]       tail_column;
++  logic [17:0]       tail_column;
    logic              tail_fits;
    logic              window_eol;
  
-@@ -158,7 +159,8 @@ module stage_control #(
+@@ -158,7 +160,8 @@ module stage_control #(
    // SRAM controls leave the start of frame out of their path.
    assign memory_shift = run_accept | flush_pixel;
  
 -  assign last_column = (slot_q == last_slot_q) & (word_q == last_word_q);
 +  // End a flush row at the last column of the frame's last line, which the newest length holds
-+  assign last_column = (column_q == length_q[0]);
++  assign last_column = (column_q == {1'b0, length_q[0]});
    assign line_end = accept ? beat_eol : (flush_pixel & last_column);
  
    // Decode the tail cycles after each line
-@@ -170,9 +172,10 @@ module stage_control #(
+@@ -170,9 +173,10 @@ module stage_control #(
    // Columns that arrive past it enter the window as copies of it. Columns past the end of the
    // driving line come from tail shifts, so an output row can be at most six pixels longer.
    assign out_last = (upstream_q | downstream_q) ? length_q[3] : length_q[1];
-+  assign out_end = {1'b0, out_last} + 17'd2;
-   assign beyond = column_q > out_last;
+-  assign beyond = column_q > out_last;
 -  assign tail_column = {1'b0, tail_in_last_q} + {11'd0, tail_count_q} - 14'd1;
 -  assign tail_fits = tail_active_q & ~tail_column[13] & (tail_column[12:0] <= tail_out_last_q);
-+  assign tail_column = {1'b0, tail_in_last_q} + {14'd0, tail_count_q} - 17'd1;
-+  assign tail_fits = tail_active_q & ~tail_column[16] & (tail_column[15:0] <= tail_out_last_q);
++  assign out_end = {1'b0, out_last} + 17'd2;
++  assign beyond = column_q > {1'b0, out_last};
++  assign tail_column = {1'b0, tail_in_last_q} + {15'd0, tail_count_q} - 18'd1;
++  assign tail_fits = tail_active_q & ~tail_column[17] & (tail_column[16:0] <= {1'b0, tail_out_last_q});
    assign window_load = pixel_shift & ~beyond;
    assign tail_shift = tail_first | tail_second | (tail_fits & (tail_count_q >= 3'd2)) | (pixel_shift & beyond);
  
-@@ -209,11 +212,11 @@ module stage_control #(
+@@ -209,11 +213,11 @@ module stage_control #(
    // second tail shift.
    always_comb begin
      if (pixel_shift) begin
 -      has_output = (column_q >= 13'd2) & (column_q <= out_last + 13'd2);
 -      window_eol = (column_q == out_last + 13'd2);
-+      has_output = (column_q >= 16'd2) & ({1'b0, column_q} <= out_end);
-+      window_eol = ({1'b0, column_q} == out_end);
++      has_output = (column_q >= 17'd2) & (column_q <= out_end);
++      window_eol = (column_q == out_end);
      end else begin
        has_output = tail_fits;
 -      window_eol = tail_fits & (tail_column[12:0] == tail_out_last_q);
-+      window_eol = tail_fits & (tail_column[15:0] == tail_out_last_q);
++      window_eol = tail_fits & (tail_column[16:0] == {1'b0, tail_out_last_q});
      end
    end
  
-@@ -306,12 +309,17 @@ module stage_control #(
+@@ -306,18 +310,27 @@ module stage_control #(
      end
    end
  
 -  // Count columns, and keep the last column of the latest lines for the output rows
-+  // Count columns, and keep the last column of the latest lines for the output rows. The count
-+  // holds at 65,535 rather than wrap, so that a longer line still ends its rows and frame.
++  // Count columns, and keep the last column of the latest lines for the output rows. Kept
++  // lengths hold at 65,535, so a longer line counts as 65,536 pixels. The count itself holds at
++  // 65,538, past the last output column of any row, so that it never wraps and no column past
++  // a row's end matches it.
    always_ff @(posedge clk) begin
      if (rst | frame_abort) begin
 -      column_q <= 13'd0;
-+      column_q <= 16'd0;
++      column_q <= 17'd0;
      end else if (pixel_shift) begin
 -      column_q <= line_end ? 13'd0 : column_q + 13'd1;
 +      if (line_end) begin
-+        column_q <= 16'd0;
-+      end else if (column_q != 16'hFFFF) begin
-+        column_q <= column_q + 16'd1;
++        column_q <= 17'd0;
++      end else if (column_q != 17'h10002) begin
++        column_q <= column_q + 17'd1;
 +      end
      end
    end
  
++  assign column_counted = column_q[16] ? 16'hFFFF : column_q[15:0];
++
+   always_ff @(posedge clk) begin
+     if (pixel_shift & line_end) begin
+-      length_q <= {length_q[2:0], column_q};
++      length_q <= {length_q[2:0], column_counted};
+       tail_in_last_q <= column_q;
+       tail_out_last_q <= out_last;
+       tail_emit_q <= emit;
