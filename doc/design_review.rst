@@ -675,3 +675,80 @@ links, and CI time with a third flow. The sign-off run answered the first
 three (run r13-v6-record: equiv and rtl pass with no entry for the spares;
 the spare flops are clocked by the tree; hold passes at SS, +18.6 ps, and at
 FF, +6.0 ps); CI's time is in the README.
+
+Release 1.4: arming and long lines
+----------------------------------
+
+Release 1.4 mends three faults of the RTL: a packet that finishes in its
+target's commit cycle did not arm the target again, a target armed only at
+a start of frame of the input that carried its packet, so that values could
+wait for ever, and a line longer than 5,120 pixels lost the TLAST of its
+flush rows. The change (its rules in the interface specification, Commit
+rules and Frames and lines, and the RTL patch) was reviewed against the
+requirements after its first layout, with cases worked cycle by cycle in the
+simulator and 340 random cases compared between the RTL and the model. Four
+faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14-1
+     - A chain from s0 through stages 0 and 1 to m0, frames of one row of
+       16 pixels at the minimum vertical blanking, packets for all three
+       inside frame N: all arm at the start of frame N+1, but m0 commits at
+       stage 1's start of frame N, which leaves stage 1 after the start of
+       frame N+1 has entered, so m0 drops frame N. With deeper chains a
+       frame runs with a mix of old and new values.
+     - high
+     - The specification states the condition under which frame N+1 is the
+       first with the new values (the start of frame N has passed each
+       target's source) and what software does otherwise. Not fixed in the
+       RTL: counting frame starts per input and carrying the count with each
+       start of frame through the stages would be needed, a change to the
+       stream network that release 1.4 does not make. The previous rule had
+       the same limit for packets carried on the chain's input.
+     - Open. Bench case ``cascade_commit``: its release 1.4 chain segment
+       uses frames long enough for the condition, and its re-arm segment
+       checks the stated commit one frame ahead behind two stages.
+   * - R14-2
+     - One frame with lines of 65,534, 65,535, 65,600 and 65,600 pixels: row
+       0 gave 65,534 beats and then 64 one-beat rows with TLAST, because the
+       column count held at 65,535 kept matching the row's last output
+       column.
+     - medium
+     - The column count runs in 17 bits and holds at 65,538, past the last
+       output column of any row; kept lengths hold at 65,535, so the output
+       row of a longer line has 65,536 pixels.
+     - Bench case ``long_lines``, segment of counted lines.
+   * - R14-3
+     - A stage 0 route with no source, carried on s1 while s0 carries
+       frames: finishing in the commit cycle it parked the stage at once,
+       one cycle later it waited for a start of frame on s1, for ever when
+       s1 was idle.
+     - medium
+     - A target whose arm input trace reaches no input is armed at once;
+       the input that carried a packet plays no part in arming.
+     - Bench case ``phase_switch``, segment of a route with no input.
+   * - R14-4
+     - The reference model gave 65,537 beats for an own line of 65,537
+       pixels whose completing line has 65,530, where the rule gives 65,536.
+     - low
+     - The model counts the own line as 65,536 pixels.
+     - ``tests/test_model.py``; bench case ``long_lines``.
+
+Checked and found sound by the review: the arm input trace against the
+four steps of the Commit rules (joins, downstream stages, stage 0's join
+bit, ignored join bits, loops, a stage that selects itself, codes with no
+source), the re-arm in a commit cycle for stages and outputs with aborts,
+equal lines of 2,560, 5,121, 8,192, 65,536 and 65,537 pixels, and the timing
+of the new logic at 625 ps on the first layout (the trace register's input
+path 20.6 ps of slack at SS in the flow's timer, 26.4 ps at sign-off). Not
+checked: four-state and netlist simulation, equivalence, hold, configurations
+other than four stages (a fifth stage adds a step to the trace), and the
+timing of the two fixes, which the sign-off of release 1.4 judges.

@@ -296,8 +296,10 @@ model follows the arming rules of release 1.4 (Commit rules): a packet that
 finishes in its target's commit cycle arms the target again at once, and a
 packet arms its target at a start of frame of the target's arm input, the
 input that its pending source takes its frames from, whatever input carried
-the packet. A stage counts a line of more than 65,536 pixels as 65,536
-(Frames and lines).
+the packet. A target that has no arm input is armed in the cycle after its
+packet finishes. A stage counts a line of more than 65,536 pixels as 65,536
+(Frames and lines), and an output row has the counted length of its own
+line, whatever the length of its completing line.
 
 The bench keeps its twelve runs, the most that the sign-off command accepts.
 Each new check is a segment that the generator appends to a case after its
@@ -308,7 +310,8 @@ segment starts with a reset of 6 cycles and one configuration: stage 0 on s0
 with zero coefficients unless given, shift 0, offset 100 and height 1, mode
 0, and m0 on stage 0. It draws its frames and kernels from a random
 generator of its own, so its beats do not depend on the parts before it.
-Cycles inside a segment below count from its reset.
+The Cycles column gives each segment's span in its case, and cycles inside a
+segment below count from its reset.
 
 .. list-table::
    :header-rows: 1
@@ -319,7 +322,7 @@ Cycles inside a segment below count from its reset.
      - Segment checks
      - Rule or review row
    * - ``phase_switch``, segment ``commit_rearm``
-     - 8,702, segment from 7,489
+     - 7,489 to 8,702
      - Stage 0 on s0 with zero coefficients and offset 100 to m0, then an
        offset of 2,000 on s1 that finishes in stage 0's commit cycle at a
        one-pixel s0 frame: the next s0 frame gives 2,000. An m1 height
@@ -329,22 +332,49 @@ Cycles inside a segment below count from its reset.
        a route back to s0 commits.
      - Commit rules, Contention outcomes (a packet finishes in a commit
        cycle).
+   * - ``phase_switch``, segment ``no_input``
+     - 8,702 to 9,848
+     - Stage 0 on s0 to m0, a one-pixel s0 frame every 100 cycles and no
+       frame on s1. An offset of 300 commits at frame 2, and a route with no
+       source (code 7) on s1 finishes in that commit cycle, so stage 0 is
+       armed again at once. An offset of 500 commits at frame 6, and the
+       same route finishes on s1 one cycle later, so stage 0 has no arm
+       input and is armed in the next cycle. Both times stage 0 drops the
+       next two s0 frames until a route back to s0 commits (offsets 400 and
+       600).
+     - Commit rules (no arm input, a packet finishes in a commit cycle).
+       R14-3.
    * - ``cascade_commit``, segment ``arm_input``
-     - 5,778, segment from 1,961
+     - 1,961 to 5,778
      - An offset for stage 0 on s1 while only s0 carries frames, and after
        a second reset an offset on s0 followed by a height on s1. Both arm
        at the next s0 start of frame. m0 moved to s0 and back to stage 0 by
        packets on s1. A chain from s0 through stages 0 and 1 to m0 takes
        new kernels and heights from packets inside one frame, once on s0
        and once on s1, and all three take effect at the next frame. m0
-       given a code with no source arms at the next s1 start of frame (s1
-       carried the packet) and drops s0 frames until a route back commits.
+       given a code with no source by a packet on s1 has no arm input, so it
+       is armed in the next cycle and drops chain frames 6 and 7 until a
+       route back commits. The s1 start of frame between them plays no part.
        Stage 1 joins stage 0 by a packet on s1 and commits at the next s0
        start of frame.
-     - Commit rules (arm input), Stitching, Contention outcomes (packets
-       for one target on different inputs). SR-4.
+     - Commit rules (arm input, no arm input), Stitching, Contention
+       outcomes (packets for one target on different inputs). SR-4.
+   * - ``cascade_commit``, segment ``chain_rearm``
+     - 5,778 to 6,660
+     - A chain from s0 through stages 0, 1 and 2 to m0 with one-pixel
+       frames, some at the minimum vertical blanking, so that an s0 start of
+       frame arrives before stage 2 and m0 commit on the frame before it. An
+       offset for stage 2, armed at the start of s0 frame 3, commits on
+       frame 2 (cycle 261), one frame ahead of the stages before it. A second
+       offset for stage 2 and a route to stage 1 for m0 each finish on s1 in
+       their target's commit cycle (cycles 261 and 641). Each target is
+       armed again at once and commits on the next frame from its own source
+       (cycles 313 and 665), not after the next s0 start of frame, which
+       comes late.
+     - Commit rules (a packet finishes in a commit cycle, a target two
+       stages behind its arm input).
    * - ``long_lines``, segment ``long_lines_wide``
-     - 319,032, segment from 31,079
+     - 31,079 to 319,032
      - Lines of 5,121 pixels through stage 0 (s0) and of 8,202 pixels
        through stage 2 (s1), in frames of one row and of six rows, each
        followed by a short frame (one row of 10 pixels, or six of 20). The
@@ -357,6 +387,20 @@ Cycles inside a segment below count from its reset.
        the 126,071 beats whose window reaches column 2,560 is not compared.
      - Frames and lines (lines longer than 2,560 pixels), Latency and
        throughput.
+   * - ``long_lines``, segment ``counted_lines``
+     - 319,032 to 778,568
+     - An s0 frame through stage 0 with lines of 65,534, 65,535, 65,600 and
+       65,600 pixels gives rows of 65,534, 65,535, 65,536 and 65,536 beats,
+       each with TLAST on its last beat, so the first two rows keep their
+       length although their completing lines are longer. Beside it an s1
+       frame through the pair of stages 2 and 3 has lines of 65,535, 16, 16,
+       16, 65,540, 16, 16, 16 and 65,530 pixels. Its row 0 (completing line
+       65,540) keeps its 65,535 beats, and its row 4 (completing line 65,530)
+       has 65,536. A frame of 20-pixel lines follows each. Every output cycle
+       follows the latency rule. The data of the 448,468 beats whose window
+       reaches column 2,560 is not compared.
+     - Frames and lines (lines of more than 65,536 pixels, lines of
+       different lengths), Latency and throughput. R14-2, R14-4.
 
 ``latency``, ``short_lines``, ``reset_traffic`` and ``join_split`` configure
 a chain or a pair on s1 while the routes of its stages still hold older
@@ -369,19 +413,21 @@ its page 1 part the frame after the packet on s1 takes the new kernel and
 m = 0 (288 beats). In ``enable_abort`` the pair frame after the abort takes
 stage 1's new kernel and m = 1 (200 beats). In ``gaps_rearm`` m1 passes the
 s1 frame between the reset and the next s0 start of frame (84 more beats).
-The three cases with a new segment give the same beats as before up to the
-segment, and the other six cases are unchanged. The cases take 374,033
-cycles together.
+In ``enable_abort`` stage 2 (its own output, then code 6) and m0 (code 7)
+have no arm input, so they are armed in the cycle after their packets, which
+gives the same beats. The three cases with new segments give the same beats
+as before up to their first segment, and the other six cases are unchanged.
+The cases take 835,597 cycles together.
 
 In a copy of the patched sources, ``scripts/run_bench.sh`` passes all
 twelve cases on the release 1.4 RTL in Verilator and in four states (24 of
-24 runs). In that run the twelve Verilator runs took 3.3 s together, 2.7 s
+24 runs). In that run the twelve Verilator runs took 6.7 s together, 6.3 s
 of it for ``long_lines``, against the bench's limit of 40 s, and the
-four-state runs 4.6 s. On the RTL without ``eco/r14/1_rtl.patch`` the six
+four-state runs 8.2 s. On the RTL without ``eco/r14/1_rtl.patch`` the six
 cases below fail, and the other six pass. Each case with a new segment
-matches every expected beat before it and first fails inside the segment,
-182 cycles (``phase_switch``), 179 cycles (``cascade_commit``) and 10,308
-cycles (``long_lines``) after the segment's reset.
+matches every expected beat before it and first fails inside its first
+segment, 182 cycles (``phase_switch``), 179 cycles (``cascade_commit``) and
+10,308 cycles (``long_lines``) after the segment's reset.
 
 .. list-table::
    :header-rows: 1
@@ -406,15 +452,67 @@ cycles (``long_lines``) after the segment's reset.
 parts and reach the bench's limit of 50 mismatches there, which is why none
 of them takes a segment.
 
-The 15 new and changed tests in ``tests/test_model.py`` (44 in all) each
+On the RTL of ``eco/r14/1_rtl.patch`` as of commit 342b3f9, which arms a
+target that has no arm input at a start of frame of the input that carried
+its packet, and which breaks an output row of 65,534 or 65,535 pixels whose
+completing line is longer, the three cases below fail and the other nine
+pass. Each matches every expected beat before the segment named and first
+fails inside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Case, segment
+     - First mismatch on the RTL of commit 342b3f9
+   * - ``phase_switch``, ``no_input``
+     - ``MISMATCH cycle 9484: m0 beat with no beat expected: tuser 1 tlast 1 tdata 01f4``
+   * - ``long_lines``, ``counted_lines``
+     - ``MISMATCH cycle 450309: m1 beat tuser 0 tlast 0 tdata 0f1c, expected tuser 0 tlast 1 tdata xxxx``
+   * - ``cascade_commit``, ``arm_input``
+     - ``MISMATCH cycle 4635: m0 beat with no beat expected: tuser 1 tlast 0 tdata 0800``
+
+In ``no_input`` the route that finishes in the commit cycle passes there,
+because that RTL re-arms the target, and the route one cycle later fails:
+stage 0 takes frames 7 and 8 (782 and 882 cycles after the reset). In
+``counted_lines`` the pair's row 0 has four more beats and no TLAST on its
+65,535th (131,277 cycles after the reset). The bench stops at 50 mismatches
+before the stage 0 frame ends its first row. In a copy of the testbench with
+its report and stop limits raised, that frame fails too, from cycle 515,756
+(196,724 cycles after the reset): row 0 has its 65,534 beats followed by
+three one-beat rows with TLAST, and m0, whose height is 4, passes nothing of
+rows 1 to 3. The pair's row 4, whose own line of 65,540 pixels completes
+with one of 65,530, passes on that RTL. In ``arm_input`` m0 passes chain
+frame 6, and the bench stops before ``chain_rearm``, which checks the re-arm
+that this RTL already has. On two copies of the release 1.4 RTL with the
+re-arm taken out of ``config_decoder``, for stages or for outputs,
+``cascade_commit`` fails in ``chain_rearm``, 342 or 666 cycles after its
+reset, and every other case and segment passes.
+
+The 19 new and changed tests in ``tests/test_model.py`` (48 in all) each
 fail on the release 1.1 model, five of them because a function they call is
-missing there. Each rule was also removed in turn from a copy of the model,
-and every case was generated on its own. Without the re-arm,
-``phase_switch`` (in its segment) and one test fail. Without the arm input,
-so that a target arms on the input that carried its latest packet,
-``cascade_commit`` (in its segment), ``join_split``, ``packet_rules``,
-``enable_abort``, ``gaps_rearm`` and ten tests fail. Without the line count,
-``long_lines`` (in its segment) and two tests fail.
+missing there. Four fail on the model of commit 342b3f9: a stage and an
+output given no source (``test_no_source_after_the_commit_cycle`` and
+``test_output_with_no_source``), and the row lengths of an own line of
+65,537 pixels with a completing line of 65,530 (``test_output_length`` and
+``test_own_line_past_the_count``). Each rule was also changed in turn in a
+copy of the model, and every case was generated on its own. Without the
+re-arm, ``cascade_commit`` (in ``chain_rearm``) and one test fail. With a
+target that arms on the input that carried its latest packet,
+``cascade_commit``, ``phase_switch``, ``join_split``, ``packet_rules``,
+``enable_abort``, ``gaps_rearm`` and 13 tests fail. With a target that has
+no arm input armed at a start of frame of the input that carried its packet,
+``cascade_commit`` and ``phase_switch`` (in ``arm_input`` and ``no_input``)
+and two tests fail. Without the line count, and with an output row as long
+as its completing line where both count as 65,536, ``long_lines`` (in
+``counted_lines``) fails, with three and two tests.
+
+A frame of lines of 65,537, 65,537 and 65,530 pixels through a single stage
+is checked in ``tests/test_model.py`` only. In the bench only the pair's row
+4 in ``counted_lines`` has an own line past 65,536 pixels and a shorter
+completing line. That frame, generated outside the bench and run through
+stage 0, gave rows of 65,536, 65,536 and 65,530 beats on the RTL of commit
+342b3f9 and on the release 1.4 RTL.
 ``scripts/reset_from_unknown.sh`` and the sign-off command's coverage and
 mutant checks were not run on the release 1.4 bench.
 
@@ -460,24 +558,25 @@ the reading below. Cases keep away from these points unless stated.
   shorter line is undefined whatever its coefficients. ``short_lines``
   depends on this reading and keeps every output row within 5 pixels of
   its driving line.
-- In a line of more than 2,560 pixels every pixel is still an output beat,
-  and the pixels whose window reaches column 2,560 (columns 2,558 and
-  beyond) are undefined. Lines of other rows keep their values.
+- In a line of more than 2,560 pixels every pixel up to column 65,535 is
+  still an output beat, and the pixels whose window reaches column 2,560
+  (columns 2,558 and beyond) are undefined. Lines of other rows keep their
+  values.
 
 Not covered
 -----------
 
 - No stray beat inside the minimum horizontal blanking carries TLAST, so
   the reading that a dropped TLAST restarts the blanking is not tested.
-- No output row is more than 5 pixels longer or shorter than the line that
-  drives it, with lines of more than 65,536 pixels counted as 65,536. At the
-  minimum horizontal blanking the latency rule lets an output row be at most
-  8 pixels longer before two beats would fall in one cycle.
-- A line of more than 65,536 pixels is sent only in a frame of one row, so
-  no output row ends with an input line of more than 65,536 pixels and none
-  is cut short by a shorter completing line.
-- A source code with no source is tested with code 6 for a stage and code
-  7 for an output. An output never selects its own output, because outputs
+- No output row is more than 6 pixels longer than the line that drives it,
+  with lines of more than 65,536 pixels counted as 65,536, so no row is cut
+  short, and the generator refuses a frame with such a row. At the minimum
+  horizontal blanking the latency rule lets an output row be at most 8
+  pixels longer before two beats would fall in one cycle. Output rows more
+  than 5 pixels shorter than the line that drives them appear only in
+  ``counted_lines``.
+- A source code with no source is tested with codes 6 and 7 for a stage
+  and code 7 for an output. An output never selects its own output, because outputs
   are not sources.
 - The Verilator runs start the block with every register at zero (at one
   in sign-off's mutant runs), and the four-state runs with every register
