@@ -71,3 +71,21 @@ stencil_array-r13,setup_slack_ns,0.012469
 stencil_array-r13,synth_cells,75815
 stencil_array-r13,timed_endpoints,65826
 stencil_array-r13,wire_length_um,711664
+stencil_array-r14,bench_cycles,7024
+stencil_array-r14,bench_latency_direct,2
+stencil_array-r14,bench_latency_pair,14
+stencil_array-r14,bench_latency_single,12
+stencil_array-r14,bench_latency_two_stages,22
+stencil_array-r14,bench_stage_macs_per_cycle,25
+stencil_array-r14,cell_area_um2,13284.2
+stencil_array-r14,core_area_um2,65840.9
+stencil_array-r14,die_area_um2,65840.9
+stencil_array-r14,excepted_endpoints,0
+stencil_array-r14,exceptions,2
+stencil_array-r14,hold_slack_ns,0.006988
+stencil_array-r14,period_ns,0.625
+stencil_array-r14,power_mw,99.5276
+stencil_array-r14,setup_slack_ns,0.014831
+stencil_array-r14,synth_cells,77272
+stencil_array-r14,timed_endpoints,66202
+stencil_array-r14,wire_length_um,706557
