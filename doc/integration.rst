@@ -321,11 +321,96 @@ To take spares into use in a metal-only change:
 The base layers stay: no cell moves, resizes or changes flavor, and the
 change is judged by a ``[frozen]`` table that keeps them.
 
+Release 1.4
+-----------
+
+Release 1.4 mends the arming of configuration packets and the handling of
+over-long lines, and is laid out anew from synthesis at release 1.2's clock
+(625 ps) in the same outline, with the same pins, pin order and M9 straps as
+release 1.1, and with spare-cell groups as in release 1.3. Its sign-off
+compared it with the release 1.1 layout (frozen ports, pins, pin order,
+outline and M9 with its cuts, 0 changes in each). The figures below are
+those of its final layout (run r14-d, sign-off run r14-d-record); see the README for
+the state of its sign-off.
+
+What changes for software, against releases 1.0 to 1.3 (the Stencil filter
+array interface, sections Commit rules and Frames and lines, has the rules):
+
+- A packet arms its target at a start of frame of the input that the
+  target's frames come from, traced through the pending routes of the
+  stages, whatever input carried it. A packet carried on the other input
+  no longer waits for a start of frame there. A target whose trace reaches
+  no input is armed at once.
+- A packet that finishes in its target's commit cycle arms the target
+  again at once, so its values commit at the next start of frame of the
+  target's source.
+- Behind a chain of stages with frames of few rows, a target commits at
+  the first start of frame from its source after it is armed, which can be
+  the frame before the one that the stages ahead of it change on. Send the
+  packets for such targets after that frame's start has passed their
+  sources.
+- Lines longer than 2,560 pixels keep their TLAST and the next frame at
+  any length. A line of more than 65,536 pixels counts as 65,536 pixels.
+
+What you change at the parent, as for releases 1.2 and 1.3: the netlists,
+SPEF, timing models and GDS, replaced together (``make views``, whose
+default is now release 1.4, writes them into
+``build/stencil_array_r14/views/``), and the clock latency and port
+constraints from those views. The tree reaches the registers 345.1 ps (SS)
+and 201.7 ps (FF) after the core_clk pin on the mean, and the port
+registers lie within 24.9 ps (SS) and 9.0 ps (FF) of it (limit 30 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (release 1.4)
+     - SS
+     - FF
+     - Source
+   * - mean arrival at the registers
+     - 345.1 ps
+     - 201.7 ps
+     - r14-d, final stage
+   * - port registers from the mean (limit 30 ps)
+     - within 24.9 ps
+     - within 9.0 ps
+     - r14-d, final stage
+   * - setup inside the block, functional mode
+     - +14.8 ps
+     - n/a
+     - r14-d-record
+   * - hold inside the block, functional mode
+     - +17.0 ps
+     - +7.0 ps
+     - r14-d-record
+   * - clock-gate enables and scan outputs, functional mode
+     - +38.3 and +45.7 ps setup
+     - +143.1 and +25.9 ps hold
+     - r14-d, final stage check
+   * - static drop in the block, VDD / VSS
+     - 1.18% / 1.64% (estimate)
+     - n/a
+     - r14-d-record
+   * - share left to the parent, VDD / VSS
+     - 1.41% / 1.17% (estimate), as for release 1.1
+     - n/a
+     - 3% per rail less release 1.1's 1.59% / 1.83%
+   * - power at the workload, TT
+     - 99.5 mW (estimate), of it 16.2 mW in the clock
+     - n/a
+     - r14-d-record
+
+Both rails drop less than in release 1.1, so the parent's shares stand. The
+spares are placed as in release 1.3 (114 groups, 56 of them with flops, 28 in each stage region); the steps of the section Spares above
+hold for release 1.4 with its own spare table,
+``build/stencil_array_r14/spare_cells.txt``.
+
 Views
 -----
 
-``make views`` writes every view from the final database into
-``build/stencil_array/views/``:
+``make views`` writes every view from the final database of release 1.4 into
+``build/stencil_array_r14/views/`` (``RELEASE=1.0`` to ``1.3`` for the
+earlier releases, into their own build folders):
 
 ===============================  ===================================================
 File                             Contents
@@ -685,14 +770,15 @@ carry no arcs for them.
 Rebuilding the views
 --------------------
 
-``make views`` rebuilds every view from ``build/stencil_array/7_final.odb``
-and the committed scripts and constraints. ``VIEWS_DB`` names another
+``make views`` rebuilds every view from ``build/stencil_array_r14/7_final.odb``
+(``build/stencil_array/7_final.odb`` with ``RELEASE=1.0``) and the committed
+scripts and constraints. ``VIEWS_DB`` names another
 database. To write the views from a database that was copied in, rather
 than rebuilt, mark the database and its GDS as up to date:
 
 .. code-block:: sh
 
-   make -o $PWD/build/stencil_array/7_final.odb -o $PWD/build/stencil_array/7_final.gds views
+   make -o $PWD/build/stencil_array_r14/7_final.odb -o $PWD/build/stencil_array_r14/7_final.gds views
 
 ``make views-check`` then reads the abstract back, checks the checker on
 abstracts with faults put in, and times the flat block, the delivered

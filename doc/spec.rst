@@ -542,3 +542,23 @@ enclosure 46 x 32 nm) and a 70 x 32 nm M6 bar along the track, which meets
 the M6 minimum area of 0.0021875 um2, and a 24 x 84 nm M5 bar along the M5
 tracks for the M5 minimum area of 0.002 um2. The cuts stay where they were,
 one V5 cut a stack as before.
+
+Release 1.4: arming and long lines
+----------------------------------
+
+Release 1.4 mends the configuration arming and the line counts in the RTL
+(the rules are in the Stencil filter array interface, sections Commit rules
+and Frames and lines, and the units' changes in the sections above) and is
+laid out anew from synthesis at 625 ps by release 1.3's flow, spare groups
+included, in the outline, pins and M9 straps of release 1.1. Its budgets
+are release 1.2's, its drop limits per rail release 1.1's (1.59% VDD,
+1.83% VSS).
+
+One rule is added to the clock tree stage. A clock buffer of x8 or more that
+shares a VDD rail within 2 um of a BUFx12f or BUFx16f is moved to the
+nearest free place in a row on another VDD rail, and stays FIRM there. A
+root buffer (about 37 uW at the workload) and a leaf buffer (about 21 uW)
+on one rail draw their current along 0.018 um M1 and M2 rails to stacks
+7.2 um apart, and such a pair, in the part of the die farthest from the VDD
+bumps in y, set the worst VDD drop of the first layout (1.66%). The rule
+moves about ten buffers by one or two rows.

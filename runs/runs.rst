@@ -1122,3 +1122,113 @@ whose flow they match, and say what differed.
      - passed in all four
      - SIGNOFF PASS with the release bars: signoff-r13-r10-release (30), signoff-r12-r10-release (30), signoff-eco-r10-release (30), signoff-r10-release (29); digests of 1.0 to 1.3 OK; own checks pass
      - signoff_r10.rst
+   * - r14-a
+     - a3e1f61
+     - ``make r14-final``, first layout of release 1.4
+     - +6.8
+     - 0
+     - +6.4
+     - 15 / 2
+     - n/a
+     - 87,276 cells, 13,381.9 um2, SLVT 10.1%
+     - arming_r14.rst
+   * - r14-a1
+     - r14-a's DEF (a3e1f61)
+     - sign-off, all checks, before the bench change
+     - +12.0
+     - 0
+     - +6.3
+     - n/a
+     - passed, 3 of 3
+     - SIGNOFF FAIL (bench, coverage, mutants, gatesim: the old cases); VDD 1.66% over 1.59%
+     - arming_r14.rst
+   * - r14-b
+     - a3e1f61 with root buffers moved to VDD stacks (working tree, not kept)
+     - ``make r14-final``, then sign-off power and ir (r14-b-ir)
+     - +7.0
+     - 0
+     - +6.6
+     - 14 / 5
+     - n/a
+     - VDD 1.67%
+     - arming_r14.rst
+   * - r14-c
+     - 9eb344b
+     - ``make r14-final``, strong clock buffers off each other's VDD rail; rebuilt byte for byte in a second work tree
+     - +15.4
+     - 0
+     - +6.5
+     - 16 / 9
+     - n/a
+     - 87,296 cells, 13,318.3 um2, SLVT 17.5%; VDD 1.41%, VSS 1.61% (r14-c-ir)
+     - arming_r14.rst
+   * - ci-r14-c
+     - c3bfe0b, clean clone, empty home and build
+     - ``.ci/run``, beside a sign-off run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed in 14.9 minutes; digest of r14-c OK
+     - arming_r14.rst
+   * - r14-d
+     - 941c279
+     - ``make r14-final``, the review's two RTL fixes
+     - +12.1
+     - 0
+     - +7.1
+     - 9 / 3
+     - n/a
+     - 86,933 cells, 13,284.2 um2, SLVT 9.4%
+     - arming_r14.rst
+   * - r14-d1
+     - r14-d's DEF (941c279)
+     - sign-off, all checks, before the bench covered the fixes
+     - +14.8
+     - 0
+     - +7.0
+     - n/a
+     - passed, 3 of 3
+     - SIGNOFF FAIL (bench, coverage, mutants, gatesim, record: the one older case whose expectation the fix changed); 25 passed
+     - arming_r14.rst
+   * - r14-d-record
+     - r14-d's DEF (0828950)
+     - sign-off, ``--record``, all checks
+     - +14.8
+     - 0
+     - +7.0
+     - n/a
+     - passed, 3 of 3
+     - SIGNOFF PASS, 29 checks; 92,440 markers in 17 stock rules; drop 1.18% / 1.64%; 99.5 mW
+     - arming_r14.rst
+   * - views-r14-d
+     - r14-d's build
+     - ``make views views-check``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS: 107 pins, 0 faults, 4 planted faults caught, models within 0.9 ps (SS) and 0.5 ps (FF)
+     - arming_r14.rst
+   * - ci-r14-e
+     - 0828950, clean clone, empty home and build
+     - ``.ci/run``, beside flow-r11
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed in 15.4 minutes; digest of r14-d OK
+     - arming_r14.rst
+   * - flow-r11
+     - 0828950, clean clone, empty build
+     - ``make signoff THREADS=8``: release 1.4's flow, release 1.0 and the 1.1 ECO for the frozen check, digests, equivalence, sign-off with the release bars, own checks
+     - +14.8
+     - 0
+     - +7.0
+     - 9 / 3
+     - passed, 3 of 3
+     - SIGNOFF PASS with the release bars (signoff-r14-r11-release, 30 checks); digests of r14-d and the 1.1 ECO OK; EQUIVALENT; own checks pass; 46.9 minutes
+     - arming_r14.rst
