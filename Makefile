@@ -606,9 +606,11 @@ ci-r14:
 	$(MAKE) released-check-1.4
 
 # Sign-off: the sign-off command and the project's own checks on a release's final database.
-# make signoff signs off release 1.4, the released design: it builds release 1.0 and the release
-# 1.1 ECO on it only as the start of the frozen check, checks that layout's digest, and proves
-# the final netlist against the mended RTL first. make signoff-1.0 to signoff-1.3 sign off the
+# make signoff signs off release 1.4, the released design: it checks its final layout's digest
+# and proves the final netlist against the mended RTL first. Its frozen check starts from
+# $(R14_FROZEN_START), release 1.1's outline, pins, SRAM macros and M9 straps, which
+# scripts/frozen_start.py wrote from release 1.1's final layout; make frozen-start-check builds
+# release 1.0 and the release 1.1 ECO, checks that layout's digest and writes the file again. make signoff-1.0 to signoff-1.3 sign off the
 # earlier releases as before. Run at most two sign-off runs side by side: a run holds 9 to 15 GB
 # at its peak, and three on 47 GB lost one to the kernel's out-of-memory killer. All sign-off
 # runs take the release bars (--release: record and nothing pending) unless SIGNOFF_FLAGS,
@@ -621,8 +623,15 @@ ECO_SIGNOFF_FLAGS ?= --release
 GRADE_SIGNOFF_FLAGS ?= --release
 SPARE_SIGNOFF_FLAGS ?= --release
 R14_SIGNOFF_FLAGS ?= --release
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 frozen-start-check
 signoff: signoff-1.4
+
+R14_FROZEN_START := signoff/release_1_1_frozen_start.def
+frozen-start-check: $(ECO_DIR)/8_3_eco_final.odb
+	$(call released_check,build/$(ECO_NAME)/8_3_eco_final.def)
+	@mkdir -p $(R14_DIR)
+	python3 scripts/frozen_start.py $(ECO_DIR)/8_3_eco_final.def --out $(R14_DIR)/release_1_1_frozen_start.def
+	cmp $(R14_FROZEN_START) $(R14_DIR)/release_1_1_frozen_start.def
 
 signoff-1.0: $(RESULTS_DIR)/7_final.gds $(RESULTS_DIR)/7_final.png
 	$(call released_check,build/$(DESIGN_NAME)/7_final.def)
@@ -656,8 +665,7 @@ signoff-1.3: $(SPARE_DIR)/7_final.gds $(SPARE_DIR)/7_final.png $(SPARE_SRC)/patc
 	$(SPARE_CHECKS)
 	python3 scripts/check_rail_drop.py $(SIGNOFF_OUT)/$(SPARE_NAME) --limit VDD=1.59 --limit VSS=1.83
 
-signoff-1.4: $(R14_DIR)/7_final.gds $(R14_DIR)/7_final.png $(R14_SRC)/patched.sha $(ECO_DIR)/8_3_eco_final.odb
-	$(call released_check,build/$(ECO_NAME)/8_3_eco_final.def)
+signoff-1.4: $(R14_DIR)/7_final.gds $(R14_DIR)/7_final.png $(R14_SRC)/patched.sha $(R14_FROZEN_START)
 	$(call released_check,build/$(R14_NAME)/7_final.def)
 	$(call run_r14_equivalence,7_final)
 	signoff run $(R14_SIGNOFF_CONFIG) -j 4 $(R14_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(R14_NAME)

@@ -36,10 +36,11 @@ names = ["m0_axis_tdata[12]", "m0_axis_tdata[13]", "m0_axis_tdata[14]", "m0_axis
          "m1_axis_tdata[12]", "m1_axis_tdata[13]", "m1_axis_tdata[14]", "m1_axis_tdata[15]", "m1_axis_tuser[1]"]
 reason = "the interface specification holds bits 15:12 of TDATA and bit 1 of TUSER at zero on every output beat"
 
-# Release 1.4 is laid out anew in the hole of release 1.1: the checked release 1.1 final layout is
-# its start, and its ports, pins, pin order, outline and M9 supply straps must be those of that layout
+# Release 1.4 is laid out anew in the outline of release 1.1: its ports, pins, pin order, outline and
+# M9 supply straps must be those of the release 1.1 final layout, whose outline, pins, SRAM macros and
+# M9 straps scripts/frozen_start.py kept in the start file (make frozen-start-check writes it again)
 [frozen]
-start = "build/stencil_array_eco/8_3_eco_final.def"
+start = "signoff/release_1_1_frozen_start.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M9"]
 reason = "release 1.4 is pin-compatible with release 1.1: same outline, pins, pin order and M9 straps, on a new layout of the mended RTL with spare cells inside them"

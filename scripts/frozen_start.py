@@ -1,0 +1,184 @@
+#!/usr/bin/env python3
+"""Write the start layout of release 1.4's frozen check from release 1.1's final DEF.
+
+Release 1.4 keeps release 1.1's outline, pins, pin order and M9 straps, and its sign-off
+configuration compares them with release 1.1's final layout. This script keeps of that layout
+what the comparison reads: the header, die area, rows, tracks, grid, via definitions,
+non-default rules and pins whole, of the components only the 16 SRAM macros (the sign-off
+command wants a start with cells), and of the special nets only the wires on M9 and the vias
+whose definition has a shape on M9. Standard cells and signal nets are left out, so that the
+sign-off of release 1.4 needs no rebuild of release 1.0 and of the release 1.1 ECO.
+
+    python3 scripts/frozen_start.py build/stencil_array_eco/8_3_eco_final.def \
+        --out signoff/release_1_1_frozen_start.def
+
+The script stops with an error on a section or a special-net line that it does not know, on a
+net left with no wire on M9, and on a DEF without pins or special nets.
+"""
+import argparse
+import re
+import sys
+
+LAYER = "M9"
+MACRO = "fakeram_256x128"
+DROPPED_SECTIONS = ("NETS",)
+KEPT_SECTIONS = ("VIAS", "NONDEFAULTRULES", "COMPONENTS", "PINS", "SPECIALNETS")
+HEADER_WORDS = ("VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS", "DIEAREA", "ROW",
+                "TRACKS", "GCELLGRID")
+
+
+def fail(message):
+    sys.stderr.write(f"frozen_start: error: {message}\n")
+    sys.exit(1)
+
+
+def via_layers(lines):
+    """Layers named by each via definition of the VIAS section."""
+    layers = {}
+    name = None
+    for line in lines:
+        match = re.match(r"\s*-\s+(\S+)", line)
+        if match:
+            name = match.group(1)
+            layers[name] = set()
+        if name is None:
+            continue
+        found = re.search(r"\+\s*LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", line)
+        if found:
+            layers[name].update(found.groups())
+        layers[name].update(re.findall(r"\+\s*RECT\s+(\S+)", line))
+    return layers
+
+
+def keep_element(element, vias):
+    """An element of a special net's route: a wire on M9, or a via with a shape on M9."""
+    words = element.split()
+    if len(words) < 2 or words[0] not in ("+", "NEW"):
+        fail(f"special-net element not understood: {element.strip()}")
+    layer = words[2] if words[0] == "+" else words[1]
+    if layer == LAYER:
+        return True
+    last = words[-1]
+    return last in vias and LAYER in vias[last]
+
+
+def filter_components(lines):
+    """The SRAM macros of the COMPONENTS section, each on one line."""
+    out = []
+    for line in lines[1:-1]:
+        if not re.match(r"\s*-\s+\S+\s+\S+", line) or not line.rstrip().endswith(";"):
+            fail(f"component line not understood: {line[:80]}")
+        if line.split()[2] == MACRO:
+            out.append(line)
+    if not out:
+        fail(f"no {MACRO} among the components")
+    return [f"COMPONENTS {len(out)} ;"] + out + [lines[-1]]
+
+
+def filter_special_nets(lines, vias):
+    out = [lines[0]]
+    net_header = None
+    elements = []
+    kept_total = 0
+
+    def close_net():
+        nonlocal kept_total
+        kept = [e for e in elements if keep_element(e, vias)]
+        if not kept:
+            fail(f"special net without a wire or via on {LAYER}: {net_header.strip()}")
+        kept_total += len(kept)
+        out.append(net_header)
+        for index, element in enumerate(kept):
+            body = re.sub(r"^\s*(\+\s*ROUTED|NEW)\s+", "", element)
+            lead = "      + ROUTED " if index == 0 else "      NEW "
+            out.append(lead + body + (" ;" if index == len(kept) - 1 else ""))
+
+    for line in lines[1:-1]:
+        stripped = line.rstrip()
+        if re.match(r"\s*-\s+\S+", stripped):
+            if net_header is not None:
+                close_net()
+            net_header, elements = stripped, []
+            if stripped.endswith(";"):
+                fail(f"special net without wires: {stripped}")
+            continue
+        if net_header is None:
+            fail(f"special-net line outside a net: {stripped}")
+        text = stripped[:-1].rstrip() if stripped.endswith(";") else stripped
+        if re.match(r"\s*(\+\s*ROUTED|NEW)\s", text):
+            elements.append(text)
+        elif re.match(r"\s*\+\s*(USE|SOURCE|WEIGHT|ORIGINAL|PATTERN|ESTCAP|FIXEDBUMP)\b", text):
+            net_header += " " + text.strip()
+        else:
+            fail(f"special-net line not understood: {stripped}")
+    if net_header is None:
+        fail("no special net")
+    close_net()
+    out.append(lines[-1])
+    return out, kept_total
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser.add_argument("def_file")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    with open(args.def_file) as handle:
+        lines = handle.read().splitlines()
+
+    out = [f"# Generated by scripts/frozen_start.py from release 1.1's final DEF "
+           f"(build/stencil_array_eco/8_3_eco_final.def); do not edit.",
+           f"# Kept: outline, rows, tracks, pins, the {MACRO} macros, and the special nets' wires "
+           f"and vias on {LAYER}."]
+    seen = set()
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        word = line.split()[0] if line.split() else ""
+        if word in DROPPED_SECTIONS or word in KEPT_SECTIONS:
+            end = index
+            while lines[end].strip() != f"END {word}":
+                end += 1
+                if end == len(lines):
+                    fail(f"section {word} has no end")
+            section = lines[index:end + 1]
+            seen.add(word)
+            if word == "VIAS":
+                vias = via_layers(section)
+            if word == "COMPONENTS":
+                section = filter_components(section)
+                macros = len(section) - 2
+            if word == "SPECIALNETS":
+                if "VIAS" not in seen:
+                    fail("SPECIALNETS before VIAS")
+                section, kept = filter_special_nets(section, vias)
+                section[0] = re.sub(r"SPECIALNETS\s+\d+", f"SPECIALNETS {sum(1 for s in section if re.match(r'    - ', s))}", section[0])
+            if word in KEPT_SECTIONS:
+                out.extend(section)
+            index = end + 1
+            continue
+        if word == "END" and line.strip() == "END DESIGN":
+            out.append(line)
+            seen.add("END DESIGN")
+            break
+        if word.startswith("#"):
+            # the writer's own comment lines are not carried over
+            index += 1
+            continue
+        if word in HEADER_WORDS or word == "" or line.startswith(" "):
+            out.append(line)
+            index += 1
+            continue
+        fail(f"line not understood: {line[:80]}")
+    for needed in ("COMPONENTS", "PINS", "SPECIALNETS", "END DESIGN"):
+        if needed not in seen:
+            fail(f"no {needed} in {args.def_file}")
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(out) + "\n")
+    print(f"frozen_start: wrote {args.out}: {macros} macros, {kept} special-net elements on {LAYER}, "
+          f"sections {', '.join(sorted(seen))}")
+
+
+if __name__ == "__main__":
+    main()
