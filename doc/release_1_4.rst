@@ -11,7 +11,10 @@ grade's constraints and laid out by release 1.3's flow, spare stage
 included, with ``r14/flow/4_cts.tcl`` over it, in the outline, pins, pin
 order and M9 straps of release 1.1. Its sign-off configuration is
 ``signoff/stencil_array_r14.toml``, whose ``[frozen]`` table starts from
-the release 1.1 final layout. You rebuild it with ``make r14-final`` and
+``signoff/release_1_1_frozen_start.def``: the outline, rows, pins, SRAM
+macros and M9 straps of the release 1.1 final layout, kept by
+``scripts/frozen_start.py`` (``make frozen-start-check`` writes it again from
+a rebuilt release 1.1). You rebuild it with ``make r14-final`` and
 write its hand-off views with ``make views``. The rules it implements are
 in the interface specification (Commit rules, Frames and lines), the review
 of the change in the design review (section Release 1.4), the cases in the
@@ -54,12 +57,14 @@ Sign-off
 
 Release 1.4 is signed off, by the project's definition, when one
 ``make signoff`` on a clean clone prints SIGNOFF PASS with the release bars
-and its own checks pass: run flow-r11 on commit 0828950 (see `Release 1.4:
+and its own checks pass: run flow-r12 on commit 26a2ca3 (see `Release 1.4:
 arming and long lines <../runs/arming_r14.rst>`__, section Clean sign-off).
-It rebuilt release 1.0 and the release 1.1 ECO as the start of the frozen
-check (digest OK), release 1.4's final DEF matched its digest (MD5
-f6a97efe651ccd5c2588f4aaa6d3983b, that of run r14-d), and the equivalence
-checker proved its final netlist EQUIVALENT to its RTL.
+Release 1.4's final DEF matched its digest (MD5
+f6a97efe651ccd5c2588f4aaa6d3983b, that of run r14-d), the equivalence
+checker proved its final netlist EQUIVALENT to its RTL, and the frozen check
+found 0 changes against the committed start. Run flow-r11 on commit 0828950,
+whose ``make signoff`` built release 1.0 and the release 1.1 ECO as the
+frozen check's start (digest OK), had passed the same way.
 
 The record figures come from run r14-d-record (``signoff run --record`` on
 the same DEF), which printed SIGNOFF PASS with 29 checks.

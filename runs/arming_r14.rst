@@ -191,65 +191,83 @@ Not run: DRC draws beyond the default 141 of 703 windows.
 Clean sign-off
 --------------
 
-Run flow-r11 is one ``make signoff THREADS=8`` on a clean clone of commit
-0828950 with an empty build folder, beside CI run ci-r14-e for its first 15
-minutes. It took 46.9 minutes: about 6 minutes for the layouts of release
-1.4, release 1.0 and the release 1.1 ECO and the equivalence proof, 40
-minutes for the sign-off run and one for the project's own checks. Its
-steps and what they gave:
+Run flow-r12 is one ``make signoff THREADS=8`` on a clean clone of commit
+26a2ca3 with an empty build folder, beside CI run ci-r14-f for its first 15
+minutes. It took 43.8 minutes: about 3 minutes for release 1.4's layout and
+the equivalence proof, 40 minutes for the sign-off run and one for the
+project's own checks. Its steps and what they gave:
 
-- the release 1.1 ECO's final DEF matched its digest, so the frozen check
-  starts from the released layout;
 - release 1.4's final DEF matched its digest (MD5
   f6a97efe651ccd5c2588f4aaa6d3983b), so the rebuilt layout is run r14-d's
   byte for byte;
 - the equivalence checker proved the final netlist EQUIVALENT to the RTL
   (scan_en held at 0);
-- ``signoff run --release`` (signoff-r14-r11-release) printed SIGNOFF PASS
-  with 30 checks; the record check compared the run's 20 recorded figures
-  with release 1.4's rows of ``runs/signoff.csv`` and passed;
+- ``signoff run --release`` (signoff-r14-r12-release) printed SIGNOFF PASS
+  with 30 checks; the frozen check found 0 changes in ports, pins, pin
+  order, outline and M9 against ``signoff/release_1_1_frozen_start.def``,
+  and the record check compared the run's 20 recorded figures with release
+  1.4's rows of ``runs/signoff.csv`` and passed;
 - the project's own checks passed: floorplan (64.5%, SLVT 9.4%), slices (0
   of 8,264 moved), spares (114 groups, worst register 18.39 um), scan shift
   (12 chains, 0 mismatches), reset_traffic on the netlist in four states,
   65 of 65 random power-up starts, and the drop per rail (VDD 1.18%, VSS
   1.64%).
 
-Excerpt of the sign-off run's summary (the lines of each check's verdict;
+The frozen check's start is a file of the release 1.1 final layout's
+outline, rows, pins, 16 SRAM macros and the wires and vias of its M9 straps,
+written by ``scripts/frozen_start.py``; the sign-off command wants a start
+that holds cells, so the macros stay in it. Its frozen figures therefore
+count every other cell as added (86,933 added, 0 removed, 0 moved), where a
+start of the whole release 1.1 layout gave 18,944 added and 13,515 removed.
+Run fs-check, ``make frozen-start-check`` in flow-r11's work tree at commit
+26a2ca3, checked the rebuilt release 1.1 ECO's digest and wrote the file
+again byte for byte. The same script run on release 1.4's final DEF wrote
+the same pins, macros and M9 special nets byte for byte, and ``cmp`` told
+that file from the committed one (the clock's non-default spacing on M6
+differs between the two layouts).
+
+Run flow-r11, the same command on a clean clone of commit 0828950 beside CI
+run ci-r14-e, took 46.9 minutes. Its ``make signoff`` still built release
+1.0 and the release 1.1 ECO as the frozen check's start, checked that
+layout's digest (OK) and printed SIGNOFF PASS with 30 checks
+(signoff-r14-r11-release) with the same figures, its own checks passing.
+
+Excerpt of flow-r12's sign-off summary (the lines of each check's verdict;
 its notes are as in r14-d-record)::
 
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  size         2 of 2 items passed, 55 s
-   PASS  coverage     3 of 3 items passed, 74 s
-   PASS  structure    7 of 7 items passed, 79 s
-   PASS  placement    4 of 4 items passed, 92 s
-   PASS  design       14 of 14 items passed, 148 s
-   PASS  crossings    2 of 2 items passed, 148 s
-   PASS  bench        15 of 15 items passed, 236 s
-   PASS  frozen       5 of 5 items passed, 280 s
-   PASS  grid         7 of 7 items passed, 331 s
-   PASS  lvs          7 of 7 items passed, 408 s
-   PASS  equiv        6 of 6 items passed, 444 s
-   PASS  parasitics   3 of 3 items passed, 461 s
-   PASS  electrical   13 of 13 items passed, 461 s
-   PASS  slack        36 of 36 items passed, 463 s
-   PASS  corners      11 of 11 items passed, 463 s
-   PASS  macros       7 of 7 items passed, 498 s
-   PASS  rtl          7 of 7 items passed, 737 s
-   PASS  exceptions   3 of 3 items passed, 900 s
-   PASS  constrained  19 of 19 items passed, 901 s
-   PASS  clocks       10 of 10 items passed, 901 s
-   PASS  sdc          20 of 20 items passed, 901 s
-   PASS  power        3 of 3 items passed, 949 s
-   PASS  ir           2 of 2 items passed, 1359 s
-   PASS  routing      6 of 6 items passed, 1415 s
-   PASS  gatesim      24 of 24 items passed, 1493 s
-   PASS  mutants      2 of 2 items passed, 2119 s
-   PASS  drc          3 of 3 items passed, 2368 s
+   PASS  size         2 of 2 items passed, 42 s
+   PASS  coverage     3 of 3 items passed, 56 s
+   PASS  structure    7 of 7 items passed, 71 s
+   PASS  design       14 of 14 items passed, 94 s
+   PASS  frozen       5 of 5 items passed, 186 s
+   PASS  equiv        6 of 6 items passed, 232 s
+   PASS  crossings    2 of 2 items passed, 334 s
+   PASS  placement    4 of 4 items passed, 340 s
+   PASS  lvs          7 of 7 items passed, 377 s
+   PASS  grid         7 of 7 items passed, 557 s
+   PASS  parasitics   3 of 3 items passed, 636 s
+   PASS  electrical   13 of 13 items passed, 636 s
+   PASS  slack        36 of 36 items passed, 638 s
+   PASS  corners      11 of 11 items passed, 638 s
+   PASS  bench        15 of 15 items passed, 693 s
+   PASS  power        3 of 3 items passed, 784 s
+   PASS  rtl          7 of 7 items passed, 977 s
+   PASS  routing      6 of 6 items passed, 1158 s
+   PASS  macros       7 of 7 items passed, 1230 s
+   PASS  exceptions   3 of 3 items passed, 1242 s
+   PASS  constrained  19 of 19 items passed, 1243 s
+   PASS  clocks       10 of 10 items passed, 1243 s
+   PASS  sdc          20 of 20 items passed, 1243 s
+   PASS  ir           2 of 2 items passed, 1324 s
+   PASS  gatesim      24 of 24 items passed, 1533 s
+   PASS  mutants      2 of 2 items passed, 2224 s
+   PASS  drc          3 of 3 items passed, 2401 s
    PASS  goals        4 of 4 items passed, 0 s
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS stencil_array-r14: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Its figures equal r14-d-record's: setup +14.8 ps (SS), hold +17.0 / +7.0
+The figures of both runs equal r14-d-record's: setup +14.8 ps (SS), hold +17.0 / +7.0
 ps (SS / FF), shift +4,797 ps, drop 1.18% VDD / 1.64% VSS, 99.5 mW, clock
 arrival 347.4 ps (SS) and 203.9 ps (FF) on the sign-off command's reading,
 port skew 26.0 ps, 92,440 markers in 17 stock rules. The slack check's
@@ -261,7 +279,8 @@ of the configuration decoder.
 CI
 --
 
-Run ci-r14-e is ``.ci/run`` on a clean clone of commit 0828950 with an empty
+Run ci-r14-f is ``.ci/run`` on a clean clone of commit 26a2ca3 with an empty
 home (``env -i`` with PATH, FLOW_HOME and PDK_ROOT only) and an empty build
-folder, beside flow-r11. It passed in 15.4 minutes, the release 1.4 final
-DEF matching its digest.
+folder, beside flow-r12. It passed in 14.9 minutes, the release 1.4 final
+DEF matching its digest. Run ci-r14-e, the same on commit 0828950 beside
+flow-r11, passed in 15.4 minutes.

@@ -1232,3 +1232,33 @@ whose flow they match, and say what differed.
      - passed, 3 of 3
      - SIGNOFF PASS with the release bars (signoff-r14-r11-release, 30 checks); digests of r14-d and the 1.1 ECO OK; EQUIVALENT; own checks pass; 46.9 minutes
      - arming_r14.rst
+   * - ci-r14-f
+     - 26a2ca3, clean clone, empty home and build
+     - ``.ci/run``, beside flow-r12
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed in 14.9 minutes; digest of r14-d OK
+     - arming_r14.rst
+   * - flow-r12
+     - 26a2ca3, clean clone, empty build
+     - ``make signoff THREADS=8``: release 1.4's flow, digest, equivalence, sign-off with the release bars and the frozen check from the committed release 1.1 start, own checks
+     - +14.8
+     - 0
+     - +7.0
+     - 9 / 3
+     - passed, 3 of 3
+     - SIGNOFF PASS with the release bars (signoff-r14-r12-release, 30 checks); digest of r14-d OK; EQUIVALENT; frozen 0 changes; own checks pass; 43.8 minutes
+     - arming_r14.rst
+   * - fs-check
+     - 26a2ca3, in flow-r11's work tree
+     - ``make frozen-start-check``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release 1.1 ECO digest OK; ``signoff/release_1_1_frozen_start.def`` written again byte for byte
+     - arming_r14.rst

@@ -16,15 +16,15 @@ same pins.
 
 ![Release 1.4's final layout, routed in run r14-d](runs/layout_r14_small.png)
 
-*Release 1.4's final layout, from run r14-d, rebuilt byte for byte in flow-r11.*
+*Release 1.4's final layout, from run r14-d, rebuilt byte for byte in flow-r11 and flow-r12.*
 
 ## Targets and results of release 1.4
 
 Release 1.4 is the current release: the grade's RTL with the configuration
 arming and the line counts mended, laid out anew at 625 ps with spare-cell
 groups. Figures are from its sign-off run r14-d-record on the final database of
-run r14-d (commit 941c279, flow unchanged since), whose DEF flow-r11
-rebuilt byte for byte and signed off with the release bars (signoff-r14-r11-release),
+run r14-d (commit 941c279, flow unchanged since), whose DEF flow-r12
+rebuilt byte for byte and signed off with the release bars (signoff-r14-r12-release),
 unless the Run column names another. Every check, with its notes, is in
 [Release 1.4](doc/release_1_4.rst).
 
@@ -61,24 +61,29 @@ unless the Run column names another. Every check, with its notes, is in
 | 1.1 | release 1.0 with a magnitude mode in each stage, made as a functional ECO on the 1.0 layout | signed off; has the faults that 1.4 mends | eco-r1 (dc063a4) with signoff-eco-r1, and signoff-eco-r1-release (af269c2); flow-r2 (87a7712), flow-r9 (89ce445) and flow-r10 (f4ee09d, signoff-eco-r10-release) | 11 gcell edges one track over after the ECO's incremental route (flow-r9), not placed against the grid | [Release 1.1](doc/release_1_1.rst), [runs/eco_magnitude.rst](runs/eco_magnitude.rst), [runs/signoff_r2.rst](runs/signoff_r2.rst) |
 | 1.2 | a 625 ps (1.6 GHz) grade of release 1.1, laid out anew from synthesis in the same outline with the same pins and straps | signed off; has the faults that 1.4 mends | flow-r9 (89ce445) with signoff-r12-r9-release; flow-r10 (f4ee09d, signoff-r12-r10-release) | 2 gcell edges one track over after the repair, 8 before it (flow-r9), on gcells that hold moved supply stacks | [Release 1.2](doc/release_1_2.rst), [runs/grade_r12.rst](runs/grade_r12.rst), [runs/signoff_r9.rst](runs/signoff_r9.rst) |
 | 1.3 | release 1.2 laid out again with 121 spare-cell groups (112 spare flops) for metal-only changes, VSS stacks under the M9 straps | signed off; has the faults that 1.4 mends | r13-v6-record (1d50e82); flow-r10 (f4ee09d, signoff-r13-r10-release) | 3 gcell edges one track over after the repair, 5 before it (r13-v6), all in the south band | [Release 1.3](doc/release_1_3.rst), [runs/spares_r13.rst](runs/spares_r13.rst), [runs/signoff_r10.rst](runs/signoff_r10.rst) |
-| 1.4 | the grade's RTL with the arming rules and line counts mended, laid out anew at 625 ps with spare groups, in the same outline with the same pins and straps | signed off | r14-d-record (941c279); flow-r11 (0828950, signoff-r14-r11-release) | 3 gcell edges one track over after the repair, 9 before it (r14-d); R14-1 of the design review | [Release 1.4](doc/release_1_4.rst), [runs/arming_r14.rst](runs/arming_r14.rst) |
+| 1.4 | the grade's RTL with the arming rules and line counts mended, laid out anew at 625 ps with spare groups, in the same outline with the same pins and straps | signed off | r14-d-record (941c279); flow-r12 (26a2ca3, signoff-r14-r12-release), earlier flow-r11 (0828950) | 3 gcell edges one track over after the repair, 9 before it (r14-d); R14-1 of the design review | [Release 1.4](doc/release_1_4.rst), [runs/arming_r14.rst](runs/arming_r14.rst) |
 
-Run flow-r11, one `make signoff` on a clean clone of commit 0828950 with an
+Run flow-r12, one `make signoff` on a clean clone of commit 26a2ca3 with an
 empty build folder, signed off release 1.4: it printed SIGNOFF PASS with
 the release bars (`--release`: record, nothing pending), the project's own
-checks passed in the same run, and the rebuilt final layouts of release 1.4
-and of the release 1.1 ECO (the start of the frozen check) matched their
-digests in `signoff/released_layouts.md5`. The router ends with 0
-violations.
+checks passed in the same run, and the rebuilt final layout of release 1.4
+matched its digest in `signoff/released_layouts.md5`. The frozen check
+starts from `signoff/release_1_1_frozen_start.def`, release 1.1's outline,
+pins, SRAM macros and M9 straps as `scripts/frozen_start.py` keeps them from
+its final layout; `make frozen-start-check` builds release 1.1, checks its
+digest and writes the file again byte for byte (run fs-check). The router
+ends with 0 violations. Run flow-r11 on commit 0828950, whose `make signoff`
+still built release 1.0 and the release 1.1 ECO as the frozen check's
+start, had passed the same way.
 
 Releases 1.0 to 1.3 have the three faults of the configuration arming and
 the long lines that release 1.4 mends. Their builds stay in the tree and in
 the Makefile, the release 1.1 ECO's scripts among them (`flow/8_*.tcl`,
 `flow/eco_edit.tcl`, `scripts/eco_cones.py`, `scripts/eco_except.py`,
-`eco/changed_registers.txt`), but `make signoff` and CI no longer run them,
-except that `make signoff` builds release 1.0 and the release 1.1 ECO as the
-start of release 1.4's frozen check and checks that layout's digest. They
-run as they were signed off at commit 2dd00a6: `make -j 4 signoff` there
+`eco/changed_registers.txt`), but `make signoff` and CI no longer run them;
+only `make frozen-start-check` builds release 1.0 and the release 1.1 ECO,
+to write release 1.4's frozen start again. They run as they were signed off
+at commit 2dd00a6: `make -j 4 signoff` there
 signs off all four (run flow-r10 on f4ee09d, whose flow 2dd00a6 keeps).
 
 ## Using the repository
@@ -103,12 +108,13 @@ only when `signoff run --release` prints SIGNOFF PASS for it in one clean
 | `make views` | hand-off views of release 1.4 (`RELEASE=1.0` to `1.3` for those releases): GDS, abstract LEF, netlists, SPEF, SDC for each mode and corner, Liberty at SS and FF |
 | `make views-check` | the views read back and timed against the block |
 | `make compare_timers COMPARE_SIGNOFF_DIR=...` | the flow's timer against a sign-off run at its worst ends (release 1.0's layout) |
-| `make signoff` | release 1.4 from a clean checkout: its flow, the digest of its final layout, its equivalence proof, `signoff run --release` and the project's own checks, with release 1.0 and the release 1.1 ECO built as the start of its frozen check (`R14_SIGNOFF_FLAGS=--record` writes runs/signoff.csv for it in place of the release bars) |
+| `make signoff` | release 1.4 from a clean checkout: its flow, the digest of its final layout, its equivalence proof, `signoff run --release` and the project's own checks (`R14_SIGNOFF_FLAGS=--record` writes runs/signoff.csv for it in place of the release bars) |
+| `make frozen-start-check` | release 1.0 and the release 1.1 ECO built, the ECO's digest checked, and `signoff/release_1_1_frozen_start.def`, the start of release 1.4's frozen check, written again from it and compared |
 | `make signoff-1.0` ... `signoff-1.3` | one earlier release's sign-off, as it ran in flow-r10 |
 | `make synth` ... `make final`, `make eco-final`, `make grade-final`, `make spare-final` | the layouts of releases 1.0, 1.1 (the ECO on 1.0), 1.2 and 1.3 |
 | `make released-check-1.0` ... `released-check-1.4` | the rebuilt final layouts against their digests in `signoff/released_layouts.md5` |
 
-`make signoff` took 46.9 minutes in flow-r11 (40 of them in the sign-off run). Run nothing large beside a
+`make signoff` took 43.8 minutes in flow-r12 (40 of them in the sign-off run). Run nothing large beside a
 sign-off run: a run holds 9 to 15 GB at its peak, and three side by side on
 47 GB lost one to the out-of-memory killer in flow-r7.
 
@@ -123,8 +129,8 @@ early and floorplan checks, the flow through detailed routing and the repair
 after it, the sign-off command's layout and slack checks (placement, macros,
 grid, routing, slack), the slice and spare checks, the scan shift simulation
 and the equivalence of the routed netlist, and its final layout with its
-digest. On a clean clone of commit 0828950 with an empty home and build
-folder it passed in 15.4 minutes (run ci-r14-e, beside flow-r11).
+digest. On a clean clone of commit 26a2ca3 with an empty home and build
+folder it passed in 14.9 minutes (run ci-r14-f, beside flow-r12).
 
 Earlier, CI covered releases 1.0 to 1.3 in three branches (commit 2dd00a6,
 33 minutes at its landing).
