@@ -169,15 +169,12 @@ Review of the specification
        frames.
      - medium
      - A packet arms its target only at the next start-of-frame pixel of
-       its arm input, the input that its pending source's frames come
-       from, in time for that beat to commit. This holds only while the
-       downstream stage is not still armed from an earlier packet: a
-       packet that joins a pending set commits with it, one frame ahead of
-       the upstream stage. Software must not send a second packet before
-       the first has committed.
-     - Bench case ``cascade_commit`` (which shows the remaining case, and
-       in its release 1.4 segment a chain reconfigured inside one frame
-       from either input).
+       its arm input, the input that its frames come from, and the armed
+       values wait as a pending set until the frame that armed them
+       reaches the target (release 1.5). A later packet arms a set of its
+       own, so every target of a chain changes on the same frame.
+     - Bench case ``cascade_commit``, and the release 1.5 segment of
+       ``join_split`` (an update early in every frame).
    * - SR-5
      - Splitting a pair can start the downstream stage in mid-frame of its
        new source.
@@ -706,16 +703,13 @@ faults were found.
        frame N+1 has entered, so m0 drops frame N. With deeper chains a
        frame runs with a mix of old and new values.
      - high
-     - The specification states the condition under which frame N+1 is the
-       first with the new values (the start of frame N has passed each
-       target's source) and what software does otherwise. Not fixed in the
-       RTL: counting frame starts per input and carrying the count with each
-       start of frame through the stages would be needed, a change to the
-       stream network that release 1.4 does not make. The previous rule had
-       the same limit for packets carried on the chain's input.
-     - Open. Bench case ``cascade_commit``: its release 1.4 chain segment
-       uses frames long enough for the condition, and its re-arm segment
-       checks the stated commit one frame ahead behind two stages.
+     - Release 1.5: each input counts its starts of frame, every frame
+       carries its age through the stages, and a target commits only on a
+       frame that started at or after the start of frame that armed its
+       pending set; older frames still pass under the old values.
+     - Closed in release 1.5. Release 1.5 segments of ``phase_switch``
+       (one-row frames, two stages) and ``packet_slots`` (three stages),
+       which fail on the release 1.4 RTL.
    * - R14-2
      - One frame with lines of 65,534, 65,535, 65,600 and 65,600 pixels: row
        0 gave 65,534 beats and then 64 one-beat rows with TLAST, because the
@@ -752,3 +746,70 @@ path 20.6 ps of slack at SS in the flow's timer, 26.4 ps at sign-off). Not
 checked: four-state and netlist simulation, equivalence, hold, configurations
 other than four stages (a fifth stage adds a step to the trace), and the
 timing of the two fixes, which the sign-off of release 1.4 judges.
+
+Release 1.5: commit on the arming frame
+---------------------------------------
+
+Release 1.5 closes R14-1 and the remaining case of SR-4: behind a chain of
+stages a target committed at the first start of frame from its source, which
+could belong to a frame that entered the chain before its packets (frames of
+few rows), and a packet that finished while its target was still armed
+joined the armed values (an update sent early in every frame). The mend
+gives every frame an age and every target queued pending sets (the interface
+specification, Commit rules). The reference model was changed to the rule
+first, and the RTL was compared with it on the bench after each change.
+These faults were found while the mend was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15-1
+     - Stage 0 disabled in front of stage 1 while stage 1 gets a new kernel
+       in every frame: stage 1 sees no frame, so with two sets it filled
+       its queue, and the first frame after stage 0 was enabled again ran
+       on the oldest set (model unit test, then the bench on the first
+       RTL with queues).
+     - high
+     - A full queue replaces its newest set at the next arming, and a
+       commit takes the newest set that the frame is new for, among the
+       sets from the oldest on that have the same source; the sets before
+       it are dropped.
+     - Release 1.5 segment of ``enable_abort``, which fails on the RTL
+       without that choice; ``tests/test_model.py``.
+   * - R15-2
+     - Two sets per stage and three per output are too few: a frame's start
+       leaves a stage up to one frame period after it came in (frames of
+       two rows with long horizontal blanking), so a target behind d stages
+       can see d frames in flight.
+     - medium
+     - Three sets per stage and four per output.
+     - Derivation in the interface specification, Commit rules; bench
+       segments hold up to two and three sets.
+   * - R15-3
+     - The choice of the newest set, made in the commit cycle, put a set
+       compare and a 238-bit multiplexer behind the frame ages: synthesis
+       estimated the clock missed by 173 ps.
+     - medium
+     - The choice is made a cycle ahead from the frame that the source
+       holds. It is cleared after a commit and leaves out a replaced set,
+       the two cases in which the cycle ahead can differ.
+     - The interface specification states both cases; the model makes the
+       choice the same way.
+   * - R15-4
+     - A stage that waits to join stage k-1 could start an old frame of its
+       own source in the cycle of the join.
+     - low
+     - A stage that waits to join starts no frame of its own.
+     - Interface specification, Stitching.
+
+Not covered by a bench case: a frame that arrives in the cycle after its
+target's newest set was replaced (R15-3's second case), a join or split at
+an old frame of stage k-1 (not reachable with four stages at the blanking
+rules), and saturated ages (15 frames). The model's unit tests cover
+saturated ages; the other two are covered by neither.

@@ -328,83 +328,99 @@ Commit rules
 ------------
 
 Every stage and output has shadow registers, which packets write, and active
-registers, which the datapath uses. The shadow values take effect at a
-commit, which copies every shadow register into its active register. The
-source select of a target's shadow route register is its pending source, and
-that of its active route register is its active source. Each target also
-has an arm request flag and an armed flag.
+registers, which the datapath uses. Loaded values take effect at the next
+start of frame: packets that finish inside frame N of the input that a
+target's frames come from change the target with frame N+1, and every target
+of a chain changes on the same frame. Frames up to N leave the chain wholly
+under the old values and frames from N+1 on wholly under the new ones.
+
+To do this, each input counts its starts of frame, and every frame carries
+its age (the starts that its input has had since its own, counted up to 15)
+through the stages to its start of frame at a stage output. Each target keeps
+its new values as pending sets until the frame that they belong to reaches
+it. A pending set is a copy of all of the target's shadow registers, taken
+when the set is armed. A stage holds up to three pending sets and an output
+up to four. A frame's start leaves a stage or a pair less than one frame
+period after it came in, for every frame that keeps the blanking rules, so
+a target behind d stages never has more than d frames of its chain in
+flight, and no target is behind more than three stages (an output, four).
+The source select of a set's route register is the set's source.
+
+A frame is new for a set when it started on its input in the cycle in which
+the set was armed or later. The frames that reach a target from its source
+are new for its oldest set from frame N+1 on.
 
 Arming:
 
 - A packet without abort sets the target's arm request. While the arm
-  request is set, the target becomes armed in the cycle in which a
-  start-of-frame pixel beat from its arm input (below) is in that input's
-  port register, in time for that beat to commit. A target that has no arm
-  input becomes armed in the first cycle in which its arm request is set.
+  request is set and the target has room for a set, the target arms a set in
+  the cycle in which a start-of-frame pixel beat from its arm input (below)
+  is in that input's port register. The set holds the shadow registers as
+  they were before that cycle. The arm request is then cleared, unless a
+  packet for the target finishes in the same cycle, which sets it again.
+  A packet that finishes after its target has armed a set therefore waits
+  for the next start of frame of the arm input, and never changes a set
+  that is already armed.
+- A target that has no arm input is armed at once, in the first cycle in
+  which its arm request is set, and drops its pending sets. With sets
+  waiting, the drop and the arming take effect in the next cycle (the oldest
+  set can still commit in that cycle). It then commits
+  at the first start of frame that its source presents, with its shadow
+  registers as they are before the commit cycle. Packets that finish while
+  it is armed this way join that commit. A packet that finishes in the
+  commit cycle arms it at once again.
 - A packet with abort, in the cycle of its last beat, ends the target's
-  current frame at once and arms the target immediately. A start-of-frame
-  beat that the target would take in the abort cycle is dropped, and the
-  target is left armed. For a stage, every valid beat inside the stage is
-  dropped, its counters return to their idle values, and no further output
-  beat of that frame appears. A beat that is already in the stage output
-  register in the abort cycle still leaves. If the stage is part of a
-  stitched pair by the join bits at the start of the abort cycle, both
-  stages of the pair are ended. An abort of the upstream stage in the cycle
-  of a split thus ends the downstream stage's new frame as well, and an
-  abort of a stage in the cycle in which it joins leaves the new pair's frame
-  running and only arms the stage. For an output, the current frame ends and
-  the row count is cleared. A beat that is already in the output register
-  still appears.
-- A packet that finishes while the target is armed leaves it armed, and its
-  values commit with the pending set.
-- A commit clears the armed flag and the arm request. A packet, with or
-  without abort, that finishes for the target in its commit cycle sets both
-  again, so the target is armed from the next cycle and commits again at the
-  next start of frame that the rules below admit. The commit copies the
-  shadow registers as they were before the cycle, without that packet's
-  values.
+  current frame at once, drops its pending sets and arms the target at once
+  in the same way. A start-of-frame beat that the target would take in the
+  abort cycle is dropped, and the target is left armed. For a stage, every
+  valid beat inside the stage is dropped, its counters return to their idle
+  values, and no further output beat of that frame appears. A beat that is
+  already in the stage output register in the abort cycle still leaves. If
+  the stage is part of a stitched pair by the join bits at the start of the
+  abort cycle, both stages of the pair are ended. An abort of the upstream
+  stage in the cycle of a split thus ends the downstream stage's new frame
+  as well, and an abort of a stage in the cycle in which it joins leaves the
+  new pair's frame running and only arms the stage. For an output, the
+  current frame ends and the row count is cleared. A beat that is already in
+  the output register still appears.
+- A target commits from its oldest pending set, or, with none waiting, the
+  set that it arms in the same cycle. A commit copies a set into the active
+  registers: the newest waiting set that the committing frame is new for,
+  among the sets from the oldest on that have the oldest set's source (a
+  set with the join bit set commits alone). The sets before it are dropped.
+  A frame that arrives after frames of its chain were lost upstream (a
+  disabled stage, say) thus takes the latest values. The choice is made in
+  the cycle before the commit, from the frame that the source holds, so in
+  the cycle after a commit only the oldest set can commit, and in the cycle
+  after a replacement (below) the replaced set is left out.
+- A target whose sets all wait arms by replacing its newest set with the
+  shadow registers and the new arming point. Where the target also commits
+  in that cycle, its arm request stays set, and it arms again at the next
+  start of frame. Frames that keep the blanking rules never fill the queue,
+  but a stage behind a disabled stage can.
 
 The arm input is the input that the target's frames come from. It is found
 in every cycle from the registers as they are at the start of the cycle:
 
-1. Start at the target's pending source. For a stage k of 1 or more that is
-   the downstream stage of a pair (see Stitching below), or that has the
-   join bit set in its pending route, start at the output of stage k-1
-   instead, since such a stage splits or joins at a frame start of stage k-1.
+1. Start at the source of the target's shadow route. For a stage k of 1 or
+   more that is the downstream stage of a pair (see Stitching below), or
+   that has the join bit set in its shadow route, start at the output of
+   stage k-1 instead, since such a stage splits or joins at a frame start
+   of stage k-1.
 2. Where this is input s0 or s1, that input is the arm input.
 3. The output of stage j leads to the output of stage j-1 if j is 1 or more
-   and the join bit of stage j's pending route is set, and otherwise to the
-   pending source of stage j. Continue at step 2. A stage's pending route
-   equals its active route while no packet waits for it.
+   and the join bit of stage j's shadow route is set, and otherwise to the
+   source of stage j's shadow route. Continue at step 2.
 4. A code with no source, or a path that reaches the output of one stage
    twice, leads to no input, and the target has no arm input. The input
    that carried a packet plays no part in arming.
 
 For example, in a chain from s0 through stages 0 and 1 to m0, packets for
 all three targets that finish inside frame N of s0, on either input, arm all
-three at the start of frame N+1 of s0. A packet for stage 0 with source s0
-that is carried on s1 arms stage 0 at the next start of frame of s0.
-
-A target commits at the first start of frame from its own source after it
-is armed. Frame N+1 is therefore the first that every target of the chain
-handles with the new values only where the start of frame N has reached
-each target's source before the start of frame N+1 reaches the chain's
-input. The start of a frame leaves a stage with output pixel (0, 0), which
-follows the beat of pixel (2, 0) of the frame, or of the flush row that
-stands in for it, by the latency of `Latency and throughput`_ (pixel
-(4, 0) for a pair). Frames of few rows at the minimum vertical blanking can
-therefore fail this behind two or more stages. A target whose source still owes the start
-of frame N when it is armed commits on frame N, one frame ahead of the
-stages before it. Software that changes a chain with such frames should
-send the packets for the later targets only after the start of frame N
-has passed their sources.
-
-Note that a target fed by a stage is armed at the start of frame of its arm
-input, but commits only when its own source presents the start of that
-frame, rows later. A packet for it that finishes in between joins the
-pending set and commits one frame ahead of a packet sent at the same time to
-a stage before it in the chain. The next packet for a stage or output should
-therefore be sent only once its last one has committed.
+three at the start of frame N+1 of s0. Stage 0 commits on that beat, stage
+1 when stage 0 presents frame N+1's start, rows later, and m0 when stage 1
+presents it. Frame N still passes stage 1 and m0 under their old values
+after the packets have armed them, however few rows the frames have.
 
 Busy and idle:
 
@@ -421,16 +437,23 @@ Busy and idle:
 Frame start and commit for a stage that is not joined (join bit clear in its
 active route, or stage 0):
 
-- Not armed, enabled, idle: a start-of-frame pixel from the active source
-  starts a frame. The beat is row 0, column 0.
-- Armed with the join bit clear in its pending route: no frame under the old
-  values starts any more. Once the current frame has ended, the stage waits
-  idle and drops every beat. It commits in the first cycle in which it is
-  idle and its pending source presents a start-of-frame pixel. In that cycle
-  the stage's source select and valid qualification come from the pending
-  registers, so the start-of-frame beat is taken as row 0 of the new frame
-  if the pending enable is set. A commit with the enable clear leaves
-  the stage disabled and idle.
+- Enabled and idle, with no set waiting: a start-of-frame pixel from the
+  active source starts a frame. The beat is row 0, column 0.
+- With a set waiting whose join bit is clear: a start-of-frame pixel from
+  the active source of a frame that is not new for the set still starts a
+  frame under the active values, as above. The stage commits the set in the
+  first cycle in which it is idle and the set's source presents the start of
+  frame of a frame that is new for it. In that cycle the stage's source
+  select and valid qualification come from the set, so the start-of-frame
+  beat is taken as row 0 of the new frame if the set's enable is set. A
+  commit with the enable clear leaves the stage disabled and idle. A start
+  of frame that is new for the set but comes from another source is
+  dropped, and so is one from the active source in a cycle in which the
+  set's source, where it is another, presents a start of frame.
+- Armed at once (after an abort, or without an arm input): no frame under
+  the old values starts any more. The stage commits in the first cycle in
+  which it is idle and the source of its shadow route presents a
+  start-of-frame pixel.
 - A stage that selects its own output, or a code with no source, never sees
   a start of frame. It stays idle, and, if armed, it stays armed until a new
   packet names another source.
@@ -444,39 +467,47 @@ Stitching:
   ignored.
 - Where the join bits of stages k-1 and k (k at least 2) are both set, the
   join bit of stage k is ignored, so no stage is ever upstream and
-  downstream at once. A stage whose join bit is ignored is idle. Armed with
-  the join bit clear in its pending route, it commits by the rule for a
-  stage that is not joined. The join bits at the start of a cycle decide
+  downstream at once. A stage whose join bit is ignored is idle. With a set
+  waiting whose join bit is clear, it commits by the rule for a stage that
+  is not joined. The join bits at the start of a cycle decide
   which stages form pairs and which join bits are ignored in that cycle.
 - The downstream stage takes its rows from the upstream stage only. Its
   source select, height and enable are not used while it is joined. The
   upstream stage's height and source are the pair's. The upstream stage must
   be enabled for the pair to run.
-- Joining, or changing the values of a joined stage: stage k armed with the
-  join bit set in its pending route commits in the first cycle in which
-  stage k-1 starts a frame as a single or upstream stage while stage k is
-  idle. The pair's frame then starts with both stages on their new values.
-  Such a stage commits only by this rule, never at a start of frame of its
-  pending source. While stage k-1 is itself a downstream stage, stage k
-  stays armed and idle.
-- Splitting: a joined stage armed with the join bit clear in its pending
-  route clears its active join bit (and nothing else) in the first cycle in
-  which the upstream stage starts a frame while the joined stage is idle. It
-  stays armed, and then commits by the rule for a stage that is not joined,
-  at the first start of frame of its pending source. That can be the same
-  beat when its pending source presents a start of frame in that cycle.
+- Joining, or changing the values of a joined stage: stage k with a set
+  waiting whose join bit is set commits in the first cycle in which stage
+  k-1 starts a frame that is new for the set, as a single or upstream
+  stage, while stage k is idle. The pair's frame then starts with both
+  stages on their new values. Such a stage commits only by this rule, never
+  at a start of frame of its own source, and starts no frame of its own
+  while it waits. While stage k-1 is itself a downstream stage, stage k
+  stays armed and idle. A frame of stage k-1 that is not new for the set
+  starts under the active roles and values.
+- Splitting: a joined stage with a set waiting whose join bit is clear
+  clears its active join bit (and nothing else) in the first cycle in which
+  the upstream stage starts a frame that is new for the set while the joined
+  stage is idle. It then commits by the rule for a stage that is not
+  joined, at the first start of frame of the set's source. That can be the
+  same beat when that source presents a start of frame in that cycle.
 - A stage's role for a frame (single, upstream or downstream) is fixed when
   the frame starts.
 
 Outputs:
 
-- Not armed, enabled, idle: a start-of-frame pixel from the active source
-  starts a frame, and the output passes that beat and every later beat of
-  the source until it has passed H TLAST beats. Beats that arrive while the
-  output is idle are dropped.
-- Armed: after the current frame has ended, the output commits in the first
-  cycle in which its pending source presents a start-of-frame pixel, and
-  passes that beat if the pending enable is set.
+- Enabled and idle, with no set waiting: a start-of-frame pixel from the
+  active source starts a frame, and the output passes that beat and every
+  later beat of the source until it has passed H TLAST beats. Beats that
+  arrive while the output is idle are dropped.
+- With a set waiting: a frame from the active source that is not new for the
+  set still passes under the active values, as above. After the current
+  frame has ended, the output commits in the first cycle in which the set's
+  source presents the start of frame of a frame that is new for the set,
+  and passes that beat if the set's enable is set. Starts of frame are
+  dropped as for a stage.
+- Armed at once: after the current frame has ended, the output commits in
+  the first cycle in which the source of its shadow route presents a
+  start-of-frame pixel, and passes that beat if the shadow enable is set.
 
 Contention outcomes
 -------------------
@@ -488,12 +519,16 @@ Both inputs finish a packet for one target         Both written, s1's value kept
 in one cycle
 Packets for one target arrive on different         The target arms at the start of frame of its arm input,
 inputs                                             whatever input carried them
-A packet finishes in a commit cycle                The commit takes the shadow values from before the cycle.
-                                                   The packet's values are written, and the target is armed
-                                                   again from the next cycle
-A packet finishes while the target is armed        The new values join the pending set and commit with it
+A packet finishes in a commit cycle                The commit takes the set as it was armed. The packet's
+                                                   values are written and arm a new set at the next start of
+                                                   frame of the arm input (a target armed at once is armed
+                                                   again from the next cycle)
+A packet finishes after its target armed a set     The values go to a new set, armed at the next start of
+                                                   frame of the arm input, and commit one frame later
+Every set of a target is waiting                   The arming replaces the newest set. Frames that keep the
+                                                   blanking rules never lead to this
 An abort finishes in a cycle in which its target   The start-of-frame beat is dropped, and the target is left
-would take a start of frame                        armed
+would take a start of frame                        armed at once
 A stage is configured as upstream and downstream   Impossible: the lower pair wins and the stage above it is
 (join bits of stages k and k+1 both set, k >= 1)   idle
 A stage is fed by its own output                   It never sees a start of frame and stays idle

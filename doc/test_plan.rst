@@ -363,14 +363,13 @@ segment below count from its reset.
      - 5,778 to 6,660
      - A chain from s0 through stages 0, 1 and 2 to m0 with one-pixel
        frames, some at the minimum vertical blanking, so that an s0 start of
-       frame arrives before stage 2 and m0 commit on the frame before it. An
-       offset for stage 2, armed at the start of s0 frame 3, commits on
-       frame 2 (cycle 261), one frame ahead of the stages before it. A second
-       offset for stage 2 and a route to stage 1 for m0 each finish on s1 in
-       their target's commit cycle (cycles 261 and 641). Each target is
-       armed again at once and commits on the next frame from its own source
-       (cycles 313 and 665), not after the next s0 start of frame, which
-       comes late.
+       frame arrives before frame 2 reaches stage 2. An offset for stage 2,
+       armed at the start of s0 frame 3, leaves frame 2 on the old offset
+       (cycle 261) and commits on frame 3. A second offset for stage 2 and
+       a route to stage 1 for m0 each finish on s1 in their target's commit
+       cycle (cycles 261 and 641). Each arms a set at the next s0 start of
+       frame and commits on the frame that started there (cycles 413 and
+       817).
      - Commit rules (a packet finishes in a commit cycle, a target two
        stages behind its arm input).
    * - ``long_lines``, segment ``long_lines_wide``
@@ -515,6 +514,150 @@ stage 0, gave rows of 65,536, 65,536 and 65,530 beats on the RTL of commit
 342b3f9 and on the release 1.4 RTL.
 ``scripts/reset_from_unknown.sh`` and the sign-off command's coverage and
 mutant checks were not run on the release 1.4 bench.
+
+Release 1.5: commit on the arming frame
+---------------------------------------
+
+The bench of release 1.5 is the patch ``eco/r15/2_bench.patch``, applied
+after the patches of release 1.4 and ``eco/r15/1_rtl.patch``. The model
+follows the Commit rules of release 1.5: each input counts its starts of
+frame, every start of frame at a stage output carries the tag of the frame
+that the stage or pair took, and every target keeps a queue of pending sets
+(three for a stage, four for an output) with their arming points, besides
+the armed-at-once state of an abort or a target without an arm input. It
+makes the choice of the newest set a cycle ahead, as the RTL does, and logs
+an event for each older frame taken or passed, each full queue and each
+commit.
+
+The release 1.5 segments below use the same conventions as those of release
+1.4. Each drives a chain from s0 to m0 configured by packets on s0, checks
+every m0 frame against the whole-frame filter with the kernel set that the
+rule gives it, counts m0's frames and rows, checks that the kernel sets it
+tells apart give different pixels on that frame, that each packet's last
+beat lies inside its frame and at least 20 cycles before the next start of
+frame, and the arm and commit events. Legal frames queue up to two sets at
+a stage and three at an output in these cases (``gaps_rearm``), and stage 1
+and m0 behind a disabled stage in ``enable_abort`` fill their three and four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 50 27
+
+   * - Case and segment
+     - Cycles
+     - Segment checks
+     - Rule or review row
+   * - ``phase_switch``, segment ``chain_height``
+     - 9,848 to 10,746
+     - Stages 0 and 1 to m0, one-row frames of 16 pixels at the minimum
+       vertical blanking. New kernels and height 2 for both stages and m0
+       are carried on s1 inside frame 2. m0 gives frames 0 to 2 as one row
+       each through both old stages, frames 3 to 5 as two rows each
+       through both new stages, and passes frame 2 from stage 1 after the
+       start of frame 3 has armed it.
+     - Commit rules (older frames while sets wait). R14-1.
+   * - ``packet_slots``, segment ``chain_three``
+     - 6,322 to 7,236
+     - Stages 0, 1 and 2 to m0, one-row frames of 16 pixels at the minimum
+       vertical blanking. New kernel rows 0 to 3 for all three stages on s1
+       inside frame 2: frame 2 leaves the chain on the old kernels of all
+       three, with stage 2 taking it as an older frame, and frame 3 on the
+       new ones.
+     - Commit rules. R14-1.
+   * - ``join_split``, segment ``chain_sets``
+     - 5,737 to 7,259
+     - Stages 0 and 1 to m0, frames of 6 rows of 12 pixels. Kernels P1 for
+       both stages on s0 after row 0 of frame 1, P2 after row 0 of frame 2,
+       which ends 54 cycles before stage 1 commits P1. Frames 0 and 1 run on
+       the old kernels, frame 2 on P1 and frames 3 and 4 on P2, in both
+       stages.
+     - Commit rules (a packet after its target armed a set). SR-4.
+   * - ``gaps_rearm``, segment ``chain_every_frame``
+     - 3,076 to 4,750
+     - Stages 0 to 3 to m0, one-row frames of 24 pixels at the minimum
+       vertical blanking, new kernels for every stage and a route for m0
+       inside every frame (m0 disabled for frames 4 and 7). Every frame
+       leaves m0 on its own kernel set, and m0 drops the two disabled
+       frames. Stages 2 and 3 hold two sets at once and m0 three.
+     - Commit rules (pending sets). R15-2.
+   * - ``reset_traffic``, segment ``chain_every_frame``
+     - 2,245 to 4,313
+     - As above through stage 0, the pair of stages 1 and 2 and stage 3 to
+       m1, at the pair's minimum vertical blanking, with m0 disabled. m1's
+       routes disable it for frames 2, 4, 7 and 9, so that each of its four
+       set slots holds a disabling set after an enabling one. Stage 3
+       holds two sets.
+     - Commit rules, Stitching.
+   * - ``short_lines``, segment ``chain_other_input``
+     - 3,048 to 3,946
+     - Stages 2 and 3 from s1 to m1, one-row frames of 16 pixels at the
+       minimum vertical blanking with s0 idle. New kernels for both stages
+       and height 2 for m1 on s0 inside frame 2. m1 gives frames 0 to 2 as
+       one row each on the old kernels and frames 3 to 5 as two rows on the
+       new ones, passing frame 2 after the start of frame 3 has armed it.
+       Stage 3 takes frame 3 at its commit, so the frame keeps s1's count
+       only if the commit's tag does.
+     - Commit rules (frame ages per input). R14-1.
+   * - ``enable_abort``, segment ``disabled_upstream``
+     - 5,087 to 6,419
+     - Stages 0 and 1 to m0, frames of two rows of 16 pixels. Stage 0 is
+       disabled, and stage 1 gets a new kernel inside each of frames 1 to
+       5, so its queue fills and the later sets replace the newest. Stage 0
+       is enabled inside frame 6. m0 gets heights of 1, 3, 1, 3 and 2 rows
+       in frames 1 to 5 and fills its queue too. m0 gives frames 7 and 8
+       only, whole, through stage 1's fifth new kernel, and stage 1 and m0
+       commit first at frame 7.
+     - Commit rules (full queue, newest set). R15-1.
+
+The corrected expectation of ``cascade_commit`` (its first part) runs frame
+2 on the kernels of frame 1's packets in both stages and frame 3 on those of
+frame 2's, and its ``chain_rearm`` segment is described above. Only the
+eight cases named change: their stimulus and expected beats before the new
+segment are those of release 1.4, except in ``cascade_commit``, whose frames
+2 and 3 and ``chain_rearm`` change. The Verilator runs of the twelve cases
+took 9.7 s together, 8.7 s of it for ``long_lines``, beside two sign-off
+runs.
+
+On the release 1.4 RTL the seven cases below fail and the other five pass,
+``enable_abort`` among them: release 1.4 adds every packet to its single
+armed set, which gives the latest values in ``disabled_upstream``. That
+segment fails on a copy of the release 1.5 RTL that commits only the oldest
+set (first mismatch in cycle 6196, the first m0 frame). The
+``chain_other_input`` segment fails on a copy in which stage 3 gives the
+frames that it takes at a commit the count of s0, and ``reset_traffic`` on
+each of four copies in which m1 writes the ages of one of its set slots
+when another slot is armed. These are the two mutants that survived the
+sign-off command's mutant check before the segments took stages 2 and 3
+and m1. Every case passes on the release 1.5 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Case
+     - First mismatch on the release 1.4 RTL
+   * - ``cascade_commit``
+     - ``MISMATCH cycle 1178: m0 beat tuser 1 tlast 0 tdata 03af, expected tuser 1 tlast 0 tdata 07db``
+   * - ``phase_switch``
+     - ``MISMATCH cycle 10427: m0 expected beat missing: tuser 0 tlast 0 tdata 0591``
+   * - ``packet_slots``
+     - ``MISMATCH cycle 6869: m0 beat tuser 1 tlast 0 tdata 0a6c, expected tuser 1 tlast 0 tdata 0a83``
+   * - ``join_split``
+     - ``MISMATCH cycle 6572: m0 beat tuser 1 tlast 0 tdata 0644, expected tuser 1 tlast 0 tdata 0692``
+   * - ``gaps_rearm``
+     - ``MISMATCH cycle 3583: m0 beat tuser 1 tlast 0 tdata 05e3, expected tuser 1 tlast 0 tdata 04f5``
+   * - ``reset_traffic``
+     - ``MISMATCH cycle 2754: m1 expected beat missing: tuser 1 tlast 0 tdata 085e``
+   * - ``short_lines``
+     - ``MISMATCH cycle 3627: m1 expected beat missing: tuser 0 tlast 0 tdata 0728``
+
+``tests/test_model.py`` has 58 tests. The class ``PendingSets`` (frame tags,
+a pair's tag, saturated ages, two sets at a stage, a set that keeps its
+values, three sets at an output, a newer frame from the old source dropped,
+an abort and a route with no input that empty the queue, a full queue) and
+the corrected ``test_packet_behind_two_stages`` fail on the release 1.4
+model, 11 tests in all, six of them because a function or attribute they use
+is missing there.
 
 Readings of the specification
 -----------------------------
