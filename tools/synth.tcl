@@ -73,8 +73,13 @@ if {![llength $clock_gates]} {
 }
 set_dont_touch $clock_gates
 
+# Take SYNTH_EFFORT where a release sets it; releases 1.0 to 1.4 run at the default effort
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+    set effort [list -effort $::env(SYNTH_EFFORT)]
+}
 file mkdir $results/1_synth_stages
-synthesize -stages $results/1_synth_stages
+synthesize {*}$effort -stages $results/1_synth_stages
 
 # Write the netlist and the register record
 write_netlist -flat -paths $results/1_synth.v
