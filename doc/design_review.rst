@@ -807,6 +807,20 @@ These faults were found while the mend was built.
      - low
      - A stage that waits to join starts no frame of its own.
      - Interface specification, Stitching.
+   * - R15-5
+     - With the sets in place, the commit reached the load enables of a
+       stage's 217 coefficient, shift and offset registers through the
+       newness compare, and the first layouts closed at -1.1 ps (r15-b)
+       or stopped at -65 to -177 ps on the global routes.
+     - medium
+     - Those registers and the mode bit load in the cycle after the commit,
+       from the slot of the committed set, with the load enable from a
+       register; the stage's first use of them comes rows later. A target
+       armed at once writes its shadow registers into a free slot in every
+       cycle for that load, and a full queue does not replace the set that
+       is chosen to commit next.
+     - Every bench case (outputs unchanged); runs r15-f and r15-g in the
+       run record.
 
 Not covered by a bench case: a frame that arrives in the cycle after its
 target's newest set was replaced (R15-3's second case), a join or split at

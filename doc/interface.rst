@@ -394,9 +394,10 @@ Arming:
   the cycle after a commit only the oldest set can commit, and in the cycle
   after a replacement (below) the replaced set is left out.
 - A target whose sets all wait arms by replacing its newest set with the
-  shadow registers and the new arming point. Where the target also commits
-  in that cycle, its arm request stays set, and it arms again at the next
-  start of frame. Frames that keep the blanking rules never fill the queue,
+  shadow registers and the new arming point, unless the newest set is the
+  one chosen to commit next. Where it does not arm, or where it also commits
+  in that cycle, its arm request stays set, and it arms at the next start
+  of frame. Frames that keep the blanking rules never fill the queue,
   but a stage behind a disabled stage can.
 
 The arm input is the input that the target's frames come from. It is found
