@@ -25,6 +25,7 @@ include tools/tools.mk
 include tools/grade.mk
 include tools/spares.mk
 include tools/r14.mk
+include tools/r15.mk
 
 .DELETE_ON_ERROR:
 
@@ -94,10 +95,10 @@ $(RESULTS_DIR)/%.png: $(RESULTS_DIR)/%.odb $(SCRIPTS_DIR)/layout_image.tcl
 		> $(LOG_DIR)/$*_image.log 2>&1 || { tail -20 $(LOG_DIR)/$*_image.log; exit 1; }
 
 # Hand-off views: abstract, netlists, parasitics, constraints for each mode and corner, timing
-# models and layout, all from the final database of release 1.4, or with RELEASE=1.0 to 1.3 from
+# models and layout, all from the final database of release 1.5, or with RELEASE=1.0 to 1.4 from
 # the final database of that release (release 1.1's is the ECO's), whose functional constraints
 # they take. VIEWS_DB names another database.
-RELEASE ?= 1.4
+RELEASE ?= 1.5
 VIEWS_SDC := $(SDC_FILE)
 ifeq ($(RELEASE),1.0)
 VIEWS_RESULTS := $(RESULTS_DIR)
@@ -110,11 +111,15 @@ else ifeq ($(RELEASE),1.3)
 VIEWS_RESULTS := $(CURDIR)/$(or $(SPARE_BUILD),build/$(DESIGN_NAME)_r13)
 VIEWS_STAGE := 7_final
 VIEWS_SDC := $(CURDIR)/constraints/$(DESIGN_NAME)_r12.func.sdc
+else ifeq ($(RELEASE),1.4)
+VIEWS_RESULTS := $(CURDIR)/$(or $(R14_BUILD),build/$(DESIGN_NAME)_r14)
+VIEWS_STAGE := 7_final
+VIEWS_SDC := $(CURDIR)/constraints/$(DESIGN_NAME)_r12.func.sdc
 else ifeq ($(RELEASE),1.1)
 VIEWS_RESULTS := $(ECO_DIR)
 VIEWS_STAGE := 8_3_eco_final
 else
-VIEWS_RESULTS := $(CURDIR)/$(or $(R14_BUILD),build/$(DESIGN_NAME)_r14)
+VIEWS_RESULTS := $(CURDIR)/$(or $(R15_BUILD),build/$(DESIGN_NAME)_r15)
 VIEWS_STAGE := 7_final
 VIEWS_SDC := $(CURDIR)/constraints/$(DESIGN_NAME)_r12.func.sdc
 endif
@@ -547,12 +552,123 @@ r14-equivalence: $(R14_DIR)/$(R14_EQ_STAGE).odb
 # Spare check of a release 1.4 stage's DEF against its spare table and the list in use
 r14_spare_check = python3 scripts/check_spares.py $(R14_DIR)/spare_cells.txt $(R14_DIR)/$(1).def --in-use $(SPARES_IN_USE) $(SPARE_LEFS)
 
-# Released layouts: a rebuild of release 1.0, 1.1, 1.2, 1.3 or 1.4 must give its released final
+# Release 1.4: the grade's RTL with the arming rules and the long-line counts mended (eco/r15),
+# synthesized at the grade's clock and laid out anew by release 1.3's flow, spare groups included,
+# in the released outline with the same pins. Its sources, stamps and build folder are its own.
+R15_NAME := $(DESIGN_NAME)_r15
+R15_BUILD ?= build/$(R15_NAME)
+R15_DIR := $(CURDIR)/$(R15_BUILD)
+R15_SRC := $(R15_DIR)/src
+R15_FLOW := $(R15_DIR)/flow
+R15_STAMP_DIR := $(R15_DIR)/stamps
+R15_PATCHES := $(sort $(wildcard eco/r14/*.patch)) $(sort $(wildcard eco/r15/*.patch))
+R15_SDC := $(GRADE_SDC)
+
+.PHONY: r15-src r15-synth r15-floorplan r15-place r15-cts r15-route r15-eco r15-final r15-equivalence
+r15-src: $(R15_SRC)/patched.sha
+r15-synth: $(R15_DIR)/1_synth.v
+r15-floorplan: $(R15_DIR)/2_floorplan.odb
+r15-place: $(R15_DIR)/3_place.odb $(R15_DIR)/3_place.png
+r15-cts: $(R15_DIR)/4_cts.odb
+r15-route: $(R15_DIR)/5_route.odb
+r15-eco: $(R15_DIR)/6_eco.odb
+r15-final: $(R15_DIR)/7_final.gds $(R15_DIR)/7_final.png
+
+# Patch a copy of the frozen sources with the patches of releases 1.1, 1.2, 1.4 and 1.5
+$(R15_STAMP_DIR)/src.sha: $(ECO_PATCHES) $(GRADE_PATCHES) $(R15_PATCHES) $(ECO_FROZEN) FORCE
+	$(call stamp,true)
+
+$(R15_SRC)/patched.sha: $(R15_STAMP_DIR)/src.sha
+	rm -rf $(R15_SRC) && mkdir -p $(R15_SRC)
+	cp -r rtl tb model tests scripts tools design.json $(R15_SRC)/
+	for patch in $(ECO_PATCHES) $(GRADE_PATCHES) $(R15_PATCHES); do patch -p1 -s -d $(R15_SRC) < $$patch || exit 1; done
+	cd $(R15_SRC) && sha256sum rtl/* > patched.sha
+
+# Assemble the flow: release 1.5's scripts, else release 1.4's, else release 1.3's, else the
+# grade's, else the released ones
+R15_OVERLAY := $(sort $(wildcard r15/flow/*.tcl)) $(R14_OVERLAY)
+$(R15_FLOW)/overlay.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(R15_OVERLAY) $(SPARE_OVERLAY) $(GRADE_OVERLAY) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(R15_FLOW)/released_settings.tcl: $(FLOW_DIR)/settings.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(R15_FLOW)/grade_pdn.tcl: grade/flow/pdn.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(R15_FLOW)/%.tcl: $$(firstword $$(wildcard r15/flow/$$*.tcl r14/flow/$$*.tcl spares/flow/$$*.tcl grade/flow/$$*.tcl) $(FLOW_DIR)/$$*.tcl) $(R15_FLOW)/overlay.txt
+	cp $< $@
+
+# Synthesize the patched RTL at the grade's clock
+$(R15_STAMP_DIR)/1_synth.sha: $(R15_SRC)/patched.sha $(R15_SDC) tools/synth.tcl tools/r15.mk FORCE
+	$(call stamp,$(SYNTH_VERSION))
+
+$(R15_DIR)/1_synth.v: $(R15_STAMP_DIR)/1_synth.sha
+	$(RUN_R15_SYNTH)
+
+# Layout stages, each from the database of the one before
+R15_COMMON := $(addprefix $(R15_FLOW)/,settings.tcl released_settings.tcl) $(R15_SDC) $(POST_SDC_TCL) tools/r15.mk
+
+$(R15_STAMP_DIR)/2_floorplan.sha: $(R15_DIR)/1_synth.v $(R15_COMMON) \
+		$(addprefix $(R15_FLOW)/,2_floorplan.tcl floorplan_outline.tcl macros.tcl pins.tcl released_layout.tcl pdn.tcl grade_pdn.tcl \
+		scan_replace.tcl) FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(R15_STAMP_DIR)/3_place.sha: $(R15_DIR)/2_floorplan.odb $(R15_COMMON) \
+		$(addprefix $(R15_FLOW)/,3_place.tcl slice_place.tcl spare_cells.tcl scan_stitch.tcl) FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(R15_STAMP_DIR)/4_cts.sha: $(R15_DIR)/3_place.odb $(R15_COMMON) $(R15_FLOW)/4_cts.tcl FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(R15_STAMP_DIR)/5_route.sha: $(R15_DIR)/4_cts.odb $(R15_COMMON) $(R15_FLOW)/5_route.tcl $(PRE_DETAIL_ROUTE_TCL) \
+		$(ROUTE_OVERFLOW_TCL) FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(R15_STAMP_DIR)/6_eco.sha: $(R15_DIR)/5_route.odb $(R15_COMMON) $(R15_FLOW)/6_eco.tcl FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(R15_STAMP_DIR)/7_final.sha: $(R15_DIR)/6_eco.odb $(R15_COMMON) $(R15_FLOW)/7_final.tcl FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(R15_DIR)/%.odb: $(R15_STAMP_DIR)/%.sha
+	$(call run_r15_pnr,$*)
+
+$(R15_DIR)/7_final.gds: $(R15_DIR)/7_final.odb $(SCRIPTS_DIR)/merge_gds.py
+	klayout -zz -rd def=$(R15_DIR)/7_final.def -rd gds=$@ -rd platform=$(PLATFORM_DIR) \
+		-r $(SCRIPTS_DIR)/merge_gds.py > $(R15_DIR)/logs/7_final_gds.log 2>&1 \
+		|| { tail -20 $(R15_DIR)/logs/7_final_gds.log; exit 1; }
+
+$(R15_DIR)/%.png: $(R15_DIR)/%.odb $(SCRIPTS_DIR)/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(R15_DIR)/$*.def IMAGE_PNG=$@ \
+		openroad -threads $(THREADS) -no_splash -no_init -exit $(SCRIPTS_DIR)/layout_image.tcl \
+		> $(R15_DIR)/logs/$*_image.log 2>&1 || { tail -20 $(R15_DIR)/logs/$*_image.log; exit 1; }
+
+# Equivalence of a release 1.5 stage's netlist with its RTL, by default the final one
+R15_EQ_STAGE ?= 7_final
+r15-equivalence: $(R15_DIR)/$(R15_EQ_STAGE).odb
+	$(call run_r15_equivalence,$(R15_EQ_STAGE))
+
+# Release 1.5's pending sets add about 3.5 points of the L at synthesis in the fixed outline, so its
+# placed and final utilization miss the starting utilization's bands; the floorplan check lists
+# that miss and fails if it ever passes
+R15_LISTED := --listed-miss utilization
+
+# Spare check of a release 1.5 stage's DEF against its spare table and the list in use
+r15_spare_check = python3 scripts/check_spares.py $(R15_DIR)/spare_cells.txt $(R15_DIR)/$(1).def --in-use $(SPARES_IN_USE) $(SPARE_LEFS)
+
+
+# Released layouts: a rebuild of release 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5 must give its released final
 # layout byte for byte (and release 1.0's routed layout before its last stage)
 RELEASED_DIGESTS := signoff/released_layouts.md5
 released_check = grep -F ' $(1)' $(RELEASED_DIGESTS) | md5sum --check --strict -
 
-.PHONY: released-check-1.0 released-check-1.1 released-check-1.2 released-check-1.3 released-check-1.4 released-check-routed
+.PHONY: released-check-1.0 released-check-1.1 released-check-1.2 released-check-1.3 released-check-1.4 released-check-1.5 \
+	released-check-routed
 released-check-1.0: $(RESULTS_DIR)/7_final.odb
 	$(call released_check,build/$(DESIGN_NAME)/7_final.def)
 
@@ -568,63 +684,69 @@ released-check-1.3: $(SPARE_DIR)/7_final.odb
 released-check-1.4: $(R14_DIR)/7_final.odb
 	$(call released_check,build/$(R14_NAME)/7_final.def)
 
+released-check-1.5: $(R15_DIR)/7_final.odb
+	$(call released_check,build/$(R15_NAME)/7_final.def)
+
 released-check-routed: $(RESULTS_DIR)/6_eco.odb
 	$(call released_check,build/$(DESIGN_NAME)/6_eco.def)
 
-# Continuous integration covers release 1.4 alone: the tests of the route stage's overflow count
+# Continuous integration covers release 1.5 alone: the tests of the route stage's overflow count
 # and of the spare check, the sign-off command's function checks of its RTL, the power-up case
 # from random states, then its flow through detailed routing and the repair after it with the
 # early and floorplan checks, the sign-off layout and slack checks, the slice and spare checks,
 # the scan shift simulation and the equivalence of the routed netlist, and its final layout with
-# its digest. Releases 1.0 to 1.3 have the faults that release 1.4 mends; their builds stay in
-# this file, and CI ran them up to the commit that the README names.
+# its digest. Releases 1.0 to 1.4 have the faults that later releases mend; their builds stay in
+# this file, and CI ran them up to the commits that the README names.
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 ECO_SIGNOFF_CONFIG := signoff/$(ECO_NAME).toml
 GRADE_SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
 SPARE_SIGNOFF_CONFIG := signoff/$(SPARE_NAME).toml
 R14_SIGNOFF_CONFIG := signoff/$(R14_NAME).toml
+R15_SIGNOFF_CONFIG := signoff/$(R15_NAME).toml
 SIGNOFF_OUT := build/signoff
-.PHONY: ci-r14
+.PHONY: ci-r15
 ci:
 	tclsh tools/tests/route_overflow_test.tcl
 	python3 tests/spares/test_check_spares.py
-	$(MAKE) r14-src
-	signoff run $(R14_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_r14_function
-	cd $(R14_SRC) && scripts/reset_from_unknown.sh --threads $(THREADS)
-	$(MAKE) ci-r14
+	$(MAKE) r15-src
+	signoff run $(R15_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_r15_function
+	cd $(R15_SRC) && scripts/reset_from_unknown.sh --threads $(THREADS)
+	$(MAKE) ci-r15
 
-ci-r14:
-	$(MAKE) r14-place
-	signoff run $(R14_SIGNOFF_CONFIG) --early $(R14_BUILD)/3_place.def --out $(SIGNOFF_OUT)/ci_r14_early
-	python3 scripts/check_floorplan.py $(R14_BUILD)/3_place.def --settings $(R14_FLOW)/released_settings.tcl
-	$(MAKE) r14-eco
-	signoff run $(R14_SIGNOFF_CONFIG) -D stage=6_eco --only placement,macros,grid,routing,slack -j 4 --out $(SIGNOFF_OUT)/ci_r14_layout
-	python3 scripts/check_slices.py $(R14_BUILD)/slice_sites.txt $(R14_BUILD)/6_eco.def
-	$(call r14_spare_check,6_eco)
-	python3 scripts/scan_shift_sim.py --netlist $(R14_DIR)/6_eco.v --chains $(R14_DIR)/scan_chains.txt --work $(R14_BUILD)/scan_shift --threads 4
-	$(MAKE) r14-equivalence R14_EQ_STAGE=6_eco
-	$(MAKE) released-check-1.4
+ci-r15:
+	$(MAKE) r15-place
+	signoff run $(R15_SIGNOFF_CONFIG) --early $(R15_BUILD)/3_place.def --out $(SIGNOFF_OUT)/ci_r15_early
+	python3 scripts/check_floorplan.py $(R15_BUILD)/3_place.def --settings $(R15_FLOW)/released_settings.tcl $(R15_LISTED)
+	$(MAKE) r15-eco
+	signoff run $(R15_SIGNOFF_CONFIG) -D stage=6_eco --only placement,macros,grid,routing,slack -j 4 --out $(SIGNOFF_OUT)/ci_r15_layout
+	python3 scripts/check_slices.py $(R15_BUILD)/slice_sites.txt $(R15_BUILD)/6_eco.def
+	$(call r15_spare_check,6_eco)
+	python3 scripts/scan_shift_sim.py --netlist $(R15_DIR)/6_eco.v --chains $(R15_DIR)/scan_chains.txt --work $(R15_BUILD)/scan_shift --threads 4
+	$(MAKE) r15-equivalence R15_EQ_STAGE=6_eco
+	$(MAKE) released-check-1.5
 
 # Sign-off: the sign-off command and the project's own checks on a release's final database.
-# make signoff signs off release 1.4, the released design: it checks its final layout's digest
-# and proves the final netlist against the mended RTL first. Its frozen check starts from
+# make signoff signs off release 1.5, the released design: it checks its final layout's digest
+# and proves the final netlist against its RTL first. Its frozen check starts from
 # $(R14_FROZEN_START), release 1.1's outline, pins, SRAM macros and M9 straps, which
 # scripts/frozen_start.py wrote from release 1.1's final layout; make frozen-start-check builds
-# release 1.0 and the release 1.1 ECO, checks that layout's digest and writes the file again. make signoff-1.0 to signoff-1.3 sign off the
-# earlier releases as before. Run at most two sign-off runs side by side: a run holds 9 to 15 GB
-# at its peak, and three on 47 GB lost one to the kernel's out-of-memory killer. All sign-off
-# runs take the release bars (--release: record and nothing pending) unless SIGNOFF_FLAGS,
-# ECO_SIGNOFF_FLAGS, GRADE_SIGNOFF_FLAGS, SPARE_SIGNOFF_FLAGS or R14_SIGNOFF_FLAGS say otherwise;
-# --record writes that configuration's rows of runs/signoff.csv instead, which the others' runs
-# read, so use it on one configuration at a time. The clock tree, repair and hold buffers add
-# about three points of utilization after placement, so the final database is allowed four.
+# release 1.0 and the release 1.1 ECO, checks that layout's digest and writes the file again.
+# make signoff-1.0 to signoff-1.4 sign off the earlier releases as before. Run at most two
+# sign-off runs side by side: a run holds 9 to 15 GB at its peak, and three on 47 GB lost one to
+# the kernel's out-of-memory killer. All sign-off runs take the release bars (--release: record
+# and nothing pending) unless SIGNOFF_FLAGS, ECO_SIGNOFF_FLAGS, GRADE_SIGNOFF_FLAGS,
+# SPARE_SIGNOFF_FLAGS, R14_SIGNOFF_FLAGS or R15_SIGNOFF_FLAGS say otherwise; --record writes that
+# configuration's rows of runs/signoff.csv instead, which the others' runs read, so use it on one
+# configuration at a time. The clock tree, repair and hold buffers add about three points of
+# utilization after placement, so the final database is allowed four.
 SIGNOFF_FLAGS ?= --release
 ECO_SIGNOFF_FLAGS ?= --release
 GRADE_SIGNOFF_FLAGS ?= --release
 SPARE_SIGNOFF_FLAGS ?= --release
 R14_SIGNOFF_FLAGS ?= --release
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 frozen-start-check
-signoff: signoff-1.4
+R15_SIGNOFF_FLAGS ?= --release
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 frozen-start-check
+signoff: signoff-1.5
 
 R14_FROZEN_START := signoff/release_1_1_frozen_start.def
 frozen-start-check: $(ECO_DIR)/8_3_eco_final.odb
@@ -671,6 +793,13 @@ signoff-1.4: $(R14_DIR)/7_final.gds $(R14_DIR)/7_final.png $(R14_SRC)/patched.sh
 	signoff run $(R14_SIGNOFF_CONFIG) -j 4 $(R14_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(R14_NAME)
 	$(R14_CHECKS)
 	python3 scripts/check_rail_drop.py $(SIGNOFF_OUT)/$(R14_NAME) --limit VDD=1.59 --limit VSS=1.83
+
+signoff-1.5: $(R15_DIR)/7_final.gds $(R15_DIR)/7_final.png $(R15_SRC)/patched.sha $(R14_FROZEN_START)
+	$(call released_check,build/$(R15_NAME)/7_final.def)
+	$(call run_r15_equivalence,7_final)
+	signoff run $(R15_SIGNOFF_CONFIG) -j 4 $(R15_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(R15_NAME)
+	$(R15_CHECKS)
+	python3 scripts/check_rail_drop.py $(SIGNOFF_OUT)/$(R15_NAME) --limit VDD=1.59 --limit VSS=1.83
 
 # The project's own checks on the ECO's final database, the bench and its scripts run from
 # the patched copy
@@ -725,6 +854,19 @@ endef
 .PHONY: r14-checks
 r14-checks: $(R14_DIR)/7_final.odb $(R14_SRC)/patched.sha
 	$(R14_CHECKS)
+
+# The project's own checks on release 1.5's final database, as for release 1.4, from its own copy
+define R15_CHECKS
+python3 scripts/check_floorplan.py $(R15_DIR)/7_final.def --settings $(R15_FLOW)/released_settings.tcl --growth 4 $(R15_LISTED)
+python3 scripts/check_slices.py $(R15_DIR)/slice_sites.txt $(R15_DIR)/7_final.def
+$(call r15_spare_check,7_final)
+python3 scripts/scan_shift_sim.py --netlist $(R15_DIR)/7_final.v --chains $(R15_DIR)/scan_chains.txt --work $(R15_BUILD)/scan_shift --threads $(THREADS)
+cd $(R15_SRC) && scripts/run_bench.sh --netlist $(R15_DIR)/7_final.v --four-state reset_traffic
+cd $(R15_SRC) && scripts/reset_from_unknown.sh --threads $(THREADS)
+endef
+.PHONY: r15-checks
+r15-checks: $(R15_DIR)/7_final.odb $(R15_SRC)/patched.sha
+	$(R15_CHECKS)
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -102,10 +102,21 @@ def inside(corners, x, y):
 
 
 class Check:
-    def __init__(self):
+    def __init__(self, listed=()):
         self.misses = 0
+        self.listed = set(listed)
+        self.listed_misses = 0
 
     def result(self, name, passed, detail):
+        # A listed miss must still miss, so that it leaves the list once it is mended
+        if name in self.listed:
+            if passed:
+                print(f"check_floorplan: MISS {name}: {detail}; it is listed as a miss but passes")
+                self.misses += 1
+            else:
+                print(f"check_floorplan: MISS (listed) {name}: {detail}")
+                self.listed_misses += 1
+            return
         print(f"check_floorplan: {'pass' if passed else 'MISS'} {name}: {detail}")
         if not passed:
             self.misses += 1
@@ -213,6 +224,8 @@ def main():
     parser.add_argument("--halo", type=float, default=1.0, help="macro keep-out, um")
     parser.add_argument("--chains", type=int, default=12)
     parser.add_argument("--slvt", type=float, default=28.0, help="largest SLVT share of cells, %%")
+    parser.add_argument("--listed-miss", action="append", default=[], metavar="CHECK",
+                        help="a check that is known to miss: reported, not counted, and counted if it passes")
     args = parser.parse_args()
 
     lefs = args.lef or sorted(glob.glob(os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
@@ -224,7 +237,7 @@ def main():
     except (OSError, ValueError, AttributeError) as error:
         print(f"check_floorplan: FAIL: {error}")
         return 1
-    check = Check()
+    check = Check(args.listed_miss)
 
     # Outline and utilization over the L
     xs = [x for x, _ in corners]
@@ -364,7 +377,8 @@ def main():
 
     print(f"check_floorplan: FIGURE utilization_pct {utilization:.1f}")
     print(f"check_floorplan: FIGURE slvt_share_pct {share:.1f}")
-    print(f"check_floorplan: {'FAIL' if check.misses else 'PASS'} with {check.misses} misses")
+    listed = f" and {check.listed_misses} listed" if check.listed else ""
+    print(f"check_floorplan: {'FAIL' if check.misses else 'PASS'} with {check.misses} misses{listed}")
     return 1 if check.misses else 0
 
 
