@@ -2,10 +2,10 @@
 
 # Synthesis of its patched copy at the grade's clock, its layout stages in its own build folder
 # with its assembled flow scripts, and the equivalence of a stage's netlist with its RTL. A file
-# of its own, so that the stamps of releases 1.0 to 1.4 stay as they are. Synthesis runs at high
-# effort: at the default one the filter datapath was 65 ps short on the global routes once the
-# pending sets were added.
-R15_SYNTH_EFFORT ?= high
+# of its own, so that the stamps of releases 1.0 to 1.4 stay as they are. R15_SYNTH_EFFORT gives
+# synthesis an effort; the released layout (run r15-i) is synthesized at the default one, and
+# R15_SYNTH_EFFORT=high rebuilds run r15-h.
+R15_SYNTH_EFFORT ?=
 RUN_R15_SYNTH = mkdir -p $(R15_DIR)/reports $(R15_DIR)/logs && cd $(R15_SRC) \
 	&& RESULTS_DIR=$(R15_DIR) REPORTS_DIR=$(R15_DIR)/reports RTL_LIST=rtl/$(DESIGN_NAME).f SDC_FILE=$(R15_SDC) \
 	SYNTH_EFFORT=$(R15_SYNTH_EFFORT) \
