@@ -821,6 +821,15 @@ These faults were found while the mend was built.
        is chosen to commit next.
      - Every bench case (outputs unchanged); runs r15-f and r15-g in the
        run record.
+   * - R15-6
+     - The equivalence checker gave no verdict on r15-f's final netlist
+       (INCONCLUSIVE, no relation between the registers): a stage's three
+       sets were read with a two-bit index, whose fourth value the
+       reference takes as unknown and the netlist as any value.
+     - medium
+     - The sets are read through four entries, the fourth a copy of the
+       first, and the loop indexes are two bits wide.
+     - Equivalence of r15-h's netlists (EQUIVALENT); every bench case.
 
 Not covered by a bench case: a frame that arrives in the cycle after its
 target's newest set was replaced (R15-3's second case), a join or split at

@@ -589,15 +589,21 @@ and m0 behind a disabled stage in ``enable_abort`` fill their three and four.
        holds two sets.
      - Commit rules, Stitching.
    * - ``short_lines``, segment ``chain_other_input``
-     - 3,048 to 3,946
-     - Stages 2 and 3 from s1 to m1, one-row frames of 16 pixels at the
-       minimum vertical blanking with s0 idle. New kernels for both stages
-       and height 2 for m1 on s0 inside frame 2. m1 gives frames 0 to 2 as
-       one row each on the old kernels and frames 3 to 5 as two rows on the
-       new ones, passing frame 2 after the start of frame 3 has armed it.
-       Stage 3 takes frame 3 at its commit, so the frame keeps s1's count
-       only if the commit's tag does.
+     - 3,048 to 3,756
+     - Stage 3 from s1 and stage 2 behind it to m1, one-row frames of 16
+       pixels at the minimum vertical blanking with s0 idle. New kernels
+       for both stages on s0 inside frame 2 and a route that disables m1
+       inside frame 3. m1 gives frames 0 to 2 on the old kernels and frame
+       3 on the new ones, passing frame 3 after the start of frame 4 has
+       armed it, and drops frames 4 and 5. Stage 3 takes frame 3 from s1 at
+       its commit, so m1 keeps it only if the frame keeps s1's count.
      - Commit rules (frame ages per input). R14-1.
+   * - ``latency``, segment ``chain_every_frame``
+     - 3,762 to 5,436
+     - As the ``gaps_rearm`` segment through stages 0, 3, 2 and 1 in that
+       order, so that stage 1 is three stages behind s0 and holds two sets,
+       and m0 three. Every frame leaves m0 on its own kernel set.
+     - Commit rules (the newest set a frame is new for).
    * - ``enable_abort``, segment ``disabled_upstream``
      - 5,087 to 6,419
      - Stages 0 and 1 to m0, frames of two rows of 16 pixels. Stage 0 is
@@ -612,23 +618,25 @@ and m0 behind a disabled stage in ``enable_abort`` fill their three and four.
 The corrected expectation of ``cascade_commit`` (its first part) runs frame
 2 on the kernels of frame 1's packets in both stages and frame 3 on those of
 frame 2's, and its ``chain_rearm`` segment is described above. Only the
-eight cases named change: their stimulus and expected beats before the new
+nine cases named change: their stimulus and expected beats before the new
 segment are those of release 1.4, except in ``cascade_commit``, whose frames
 2 and 3 and ``chain_rearm`` change. The Verilator runs of the twelve cases
 took 9.7 s together, 8.7 s of it for ``long_lines``, beside two sign-off
-runs.
+runs, before the ``latency`` segment was added (1,674 more cycles).
 
-On the release 1.4 RTL the seven cases below fail and the other five pass,
+On the release 1.4 RTL the eight cases below fail and the other four pass,
 ``enable_abort`` among them: release 1.4 adds every packet to its single
 armed set, which gives the latest values in ``disabled_upstream``. That
 segment fails on a copy of the release 1.5 RTL that commits only the oldest
 set (first mismatch in cycle 6196, the first m0 frame). The
-``chain_other_input`` segment fails on a copy in which stage 3 gives the
-frames that it takes at a commit the count of s0, and ``reset_traffic`` on
-each of four copies in which m1 writes the ages of one of its set slots
-when another slot is armed. These are the two mutants that survived the
-sign-off command's mutant check before the segments took stages 2 and 3
-and m1. Every case passes on the release 1.5 RTL.
+``chain_other_input`` segment fails on each of five copies in which stage 3
+gives the frames that it takes at a commit from one of its sources the
+count of s0, ``reset_traffic`` on each of four copies in which m1 writes the
+ages of one of its set slots when another slot is armed, and ``latency`` on
+a copy in which stage 1 reads the ages of the wrong set when it chooses a
+newer one. These are the mutants that survived the sign-off command's
+mutant check before those segments were written. Every case passes on the
+release 1.5 RTL.
 
 .. list-table::
    :header-rows: 1
@@ -649,7 +657,9 @@ and m1. Every case passes on the release 1.5 RTL.
    * - ``reset_traffic``
      - ``MISMATCH cycle 2754: m1 expected beat missing: tuser 1 tlast 0 tdata 085e``
    * - ``short_lines``
-     - ``MISMATCH cycle 3627: m1 expected beat missing: tuser 0 tlast 0 tdata 0728``
+     - ``MISMATCH cycle 3603: m1 expected beat missing: tuser 1 tlast 0 tdata 071e``
+   * - ``latency``
+     - ``MISMATCH cycle 4269: m0 beat tuser 1 tlast 0 tdata 097c, expected tuser 1 tlast 0 tdata 0990``
 
 ``tests/test_model.py`` has 58 tests. The class ``PendingSets`` (frame tags,
 a pair's tag, saturated ages, two sets at a stage, a set that keeps its

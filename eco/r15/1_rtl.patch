@@ -1,5 +1,5 @@
 diff --git a/rtl/config_decoder.sv b/rtl/config_decoder.sv
-index 07011b4..109af1a 100644
+index 07011b4..77b2006 100644
 --- a/rtl/config_decoder.sv
 +++ b/rtl/config_decoder.sv
 @@ -27,6 +27,7 @@ module config_decoder #(
@@ -126,7 +126,7 @@ index 07011b4..109af1a 100644
        logic               partner_busy;
        logic               active_valid;
        logic               active_sof;
-@@ -268,6 +364,45 @@ module config_decoder #(
+@@ -268,6 +364,47 @@ module config_decoder #(
        logic               commit_single;
        logic               commit_join;
        logic               commit;
@@ -137,6 +137,8 @@ index 07011b4..109af1a 100644
 +      logic [STAGE_SETS-1:0][STAGE_BITS-1:0]         set_values_q;
 +      logic [STAGE_SETS-1:0][1:0][AGE_BITS-1:0]      set_age_q;
 +      logic [2:0]                                    set_count_q;
++      logic [3:0][STAGE_BITS-1:0]                         set_values;
++      logic [3:0][1:0][AGE_BITS-1:0]                 set_age;
 +      logic [1:0]                                    chosen;
 +      logic [1:0]                                    chosen_q;
 +      logic                                          load_q;
@@ -172,7 +174,7 @@ index 07011b4..109af1a 100644
  
        assign hit[0] = finish[0] & (finish_target[0] == k);
        assign hit[1] = finish[1] & (finish_target[1] == k);
-@@ -341,6 +476,76 @@ module config_decoder #(
+@@ -341,6 +478,84 @@ module config_decoder #(
          end
        end
  
@@ -181,9 +183,17 @@ index 07011b4..109af1a 100644
 +
 +      // Next set: the oldest queued one, else the shadow registers, which are armed at once or
 +      // are being armed in this cycle
++      // Read the sets through four entries, so that no index passes the end
++      always_comb begin
++        for (int set = 0; set < 4; set++) begin
++          set_values[set] = set_values_q[set % STAGE_SETS];
++          set_age[set] = set_age_q[set % STAGE_SETS];
++        end
++      end
++
 +      assign use_head = set_count_q != 3'd0;
 +      assign queued = count_control_q != 3'd0;
-+      assign next_values = use_head ? set_values_q[chosen_index] : shadow_values;
++      assign next_values = use_head ? set_values[chosen_index] : shadow_values;
 +      assign next_select = next_values[2 +: SOURCES];
 +      assign next_enable = next_values[1];
 +      assign next_join = next_values[0];
@@ -193,8 +203,8 @@ index 07011b4..109af1a 100644
 +      // armed. Sets armed at once take every frame, a set armed in this cycle only the input's
 +      // own start.
 +      // Compare with the head's ages and with the input's own start in parallel, and choose late
-+      assign head_age = set_age_q[head_q];
-+      assign head_select = set_values_q[head_q][HEAD_SELECT +: SOURCES];
++      assign head_age = set_age[head_q];
++      assign head_select = set_values[head_q][HEAD_SELECT +: SOURCES];
 +
 +      // Take the newest set that the frame at the head's source is new for, among the sets after
 +      // the head with the same source, so that a frame that comes late takes the latest values.
@@ -210,12 +220,12 @@ index 07011b4..109af1a 100644
 +        chosen = 2'd0;
 +        further = 1'b1;
 +        for (int set = 1; set < STAGE_SETS; set++) begin
-+          int index;
-+          index = (int'(head_q) + set) % STAGE_SETS;
++          logic [1:0] index;
++          index = 2'((int'(head_q) + set) % STAGE_SETS);
 +          further = further & (3'(set) < count_control_q) &
-+                    (set_values_q[index][HEAD_SELECT +: SOURCES] == head_select) &
-+                    ~set_values_q[index][0] & ~set_values_q[head_q][0] &
-+                    (head_frame[AGE_BITS-1:0] <= set_age_q[index][head_frame[AGE_BITS]]);
++                    (set_values[index][HEAD_SELECT +: SOURCES] == head_select) &
++                    ~set_values[index][0] & ~set_values[head_q][0] &
++                    (head_frame[AGE_BITS-1:0] <= set_age[index][head_frame[AGE_BITS]]);
 +          if (further) begin
 +            chosen = 2'(set);
 +          end
@@ -249,7 +259,7 @@ index 07011b4..109af1a 100644
        // Stage 0 has no stage below it to join
        if (k == 0) begin : gen_no_join
          assign shadow_join = 1'b0;
-@@ -366,7 +571,7 @@ module config_decoder #(
+@@ -366,7 +581,7 @@ module config_decoder #(
            if (rst) begin
              active_join_q <= 1'b0;
            end else if (commit) begin
@@ -258,7 +268,7 @@ index 07011b4..109af1a 100644
            end else if (split) begin
              active_join_q <= 1'b0;
            end
-@@ -375,11 +580,18 @@ module config_decoder #(
+@@ -375,11 +590,18 @@ module config_decoder #(
          assign shadow_join = shadow_join_q;
          assign join_q[k] = active_join_q;
  
@@ -282,7 +292,7 @@ index 07011b4..109af1a 100644
  
          // A joined or joining stage changes at a frame start of the stage below
          assign pending_input = (downstream[k] | shadow_join) ? frame_input[k-1] : arm_inputs(shadow_select_q, frame_input);
-@@ -391,8 +603,8 @@ module config_decoder #(
+@@ -391,8 +613,8 @@ module config_decoder #(
            active_select_q <= source_bits(3'd0);
            active_enable_q <= 1'b0;
          end else if (commit) begin
@@ -293,7 +303,7 @@ index 07011b4..109af1a 100644
          end
        end
  
-@@ -408,23 +620,77 @@ module config_decoder #(
+@@ -408,23 +630,77 @@ module config_decoder #(
                                      join_next ? SOURCES'(1) << (k + 1) :
                                      route_write ? source_bits(route_value[2:0]) : shadow_select_q;
  
@@ -327,7 +337,11 @@ index 07011b4..109af1a 100644
            arm_request_q <= 1'b0;
 -          armed_q <= 1'b0;
 +          live_q <= 1'b0;
-+        end else begin
+         end else begin
+-          if (|hit) begin
+-            arm_request_q <= 1'b1;
+-          end else if (armed | commit) begin
+-            arm_request_q <= 1'b0;
 +          arm_request_q <= |hit | (arm_request_q & ~((arm_set & ~(full & commit)) | arm_live | (live & commit)));
 +          live_q <= abort_hit[k] | (arm_live & queued) | (live & (~commit | (|hit)));
 +        end
@@ -341,11 +355,7 @@ index 07011b4..109af1a 100644
 +          count_control_q <= 3'd0;
 +          head_q <= 2'd0;
 +          tail_q <= 2'd0;
-         end else begin
--          if (|hit) begin
--            arm_request_q <= 1'b1;
--          end else if (armed | commit) begin
--            arm_request_q <= 1'b0;
++        end else begin
 +          set_count_q <= count_next;
 +          count_control_q <= count_next;
 +          if (pop) begin
@@ -382,7 +392,7 @@ index 07011b4..109af1a 100644
          end
        end
  
-@@ -438,42 +704,65 @@ module config_decoder #(
+@@ -438,42 +714,65 @@ module config_decoder #(
  
        assign stage_idle[k] = ~stage_busy[k] & ~(stage_in_valid[k] & stage_in_sof[k]) & ~partner_busy;
  
@@ -448,7 +458,7 @@ index 07011b4..109af1a 100644
 +        load_index_q <= queued ? chosen_index : tail_q;
 +      end
 +
-+      assign load_values = set_values_q[load_index_q];
++      assign load_values = set_values[load_index_q];
 +
        // Stage controls
        assign stage_commit[k] = commit;
@@ -467,7 +477,7 @@ index 07011b4..109af1a 100644
      end
    endgenerate
  
-@@ -500,6 +789,10 @@ module config_decoder #(
+@@ -500,6 +799,10 @@ module config_decoder #(
    endgenerate
  
    // Outputs m0 and m1
@@ -478,7 +488,7 @@ index 07011b4..109af1a 100644
    genvar o;
    generate
      for (o = 0; o < 2; o++) begin : gen_output
-@@ -514,21 +807,59 @@ module config_decoder #(
+@@ -514,21 +817,61 @@ module config_decoder #(
        logic               active_enable_q;
        logic [11:0]        last_row_q;
        logic               arm_request_q;
@@ -507,6 +517,8 @@ index 07011b4..109af1a 100644
 +      logic [OUTPUT_SETS-1:0][OUTPUT_BITS-1:0]       set_values_q;
 +      logic [OUTPUT_SETS-1:0][1:0][AGE_BITS-1:0]     set_age_q;
 +      logic [2:0]                                    set_count_q;
++      logic [3:0][OUTPUT_BITS-1:0]                         set_values;
++      logic [3:0][1:0][AGE_BITS-1:0]                 set_age;
 +      logic [1:0]                                    chosen;
 +      logic [1:0]                                    chosen_q;
 +      logic [1:0]                                    chosen_index;
@@ -540,22 +552,30 @@ index 07011b4..109af1a 100644
        assign hit[0] = finish[0] & (finish_target[0] == TARGET);
        assign hit[1] = finish[1] & (finish_target[1] == TARGET);
        assign abort = |(hit & finish_abort);
-@@ -557,6 +888,67 @@ module config_decoder #(
+@@ -557,6 +900,75 @@ module config_decoder #(
          end
        end
  
 +      assign shadow_values = {shadow_select_q, shadow_enable_q, shadow_height_q};
 +
 +      // Next set and the frames that are new for it
++      // Read the sets through four entries, so that no index passes the end
++      always_comb begin
++        for (int set = 0; set < 4; set++) begin
++          set_values[set] = set_values_q[set % OUTPUT_SETS];
++          set_age[set] = set_age_q[set % OUTPUT_SETS];
++        end
++      end
++
 +      assign use_head = set_count_q != 3'd0;
 +      assign queued = count_control_q != 3'd0;
-+      assign next_values = use_head ? set_values_q[chosen_index] : shadow_values;
++      assign next_values = use_head ? set_values[chosen_index] : shadow_values;
 +      assign {next_select, next_enable, next_height} = next_values;
 +      assign armed = live | queued | arm_set;
 +
 +      // Compare with the head's ages and with the input's own start in parallel, and choose late
-+      assign head_age = set_age_q[head_q];
-+      assign head_select = set_values_q[head_q][OUTPUT_SELECT +: SOURCES];
++      assign head_age = set_age[head_q];
++      assign head_select = set_values[head_q][OUTPUT_SELECT +: SOURCES];
 +
 +      // Take the newest set that the frame at the head's source is new for, among the sets after
 +      // the head with the same source, so that a frame that comes late takes the latest values.
@@ -570,11 +590,11 @@ index 07011b4..109af1a 100644
 +        chosen = 2'd0;
 +        further = 1'b1;
 +        for (int set = 1; set < OUTPUT_SETS; set++) begin
-+          int index;
-+          index = (int'(head_q) + set) % OUTPUT_SETS;
++          logic [1:0] index;
++          index = 2'((int'(head_q) + set) % OUTPUT_SETS);
 +          further = further & (3'(set) < count_control_q) &
-+                    (set_values_q[index][OUTPUT_SELECT +: SOURCES] == head_select) &
-+                    (head_frame[AGE_BITS-1:0] <= set_age_q[index][head_frame[AGE_BITS]]);
++                    (set_values[index][OUTPUT_SELECT +: SOURCES] == head_select) &
++                    (head_frame[AGE_BITS-1:0] <= set_age[index][head_frame[AGE_BITS]]);
 +          if (further) begin
 +            chosen = 2'(set);
 +          end
@@ -608,7 +628,7 @@ index 07011b4..109af1a 100644
        // Active route, with the height kept as the last row index
        always_ff @(posedge clk) begin
          if (rst) begin
-@@ -564,46 +956,99 @@ module config_decoder #(
+@@ -564,46 +976,99 @@ module config_decoder #(
            active_enable_q <= 1'b0;
            last_row_q <= 12'd0;
          end else if (commit) begin
