@@ -658,10 +658,6 @@ r15-equivalence: $(R15_DIR)/$(R15_EQ_STAGE).odb
 # that miss and fails if it ever passes
 R15_LISTED := --listed-miss utilization
 
-# Release 1.5's VDD drop misses release 1.1's 1.59% (run r15-l-record: 1.65%), which the rail check
-# lists and fails on if it ever passes
-R15_RAIL_LISTED := --listed-miss VDD
-
 # Spare check of a release 1.5 stage's DEF against its spare table and the list in use
 r15_spare_check = python3 scripts/check_spares.py $(R15_DIR)/spare_cells.txt $(R15_DIR)/$(1).def --in-use $(SPARES_IN_USE) $(SPARE_LEFS)
 
@@ -803,7 +799,7 @@ signoff-1.5: $(R15_DIR)/7_final.gds $(R15_DIR)/7_final.png $(R15_SRC)/patched.sh
 	$(call run_r15_equivalence,7_final)
 	signoff run $(R15_SIGNOFF_CONFIG) -j 4 $(R15_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(R15_NAME)
 	$(R15_CHECKS)
-	python3 scripts/check_rail_drop.py $(SIGNOFF_OUT)/$(R15_NAME) --limit VDD=1.59 --limit VSS=1.83 $(R15_RAIL_LISTED)
+	python3 scripts/check_rail_drop.py $(SIGNOFF_OUT)/$(R15_NAME) --limit VDD=1.59 --limit VSS=1.83
 
 # The project's own checks on the ECO's final database, the bench and its scripts run from
 # the patched copy

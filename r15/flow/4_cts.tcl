@@ -12,7 +12,14 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 # pair set the worst VDD drop of the block. The smaller buffer goes to the nearest free place in
 # a row on another VDD rail, and stays FIRM there so that legalization moves its neighbours.
 set rail_share_reach 2.0
-set rail_share_rows 3
+set rail_share_rows 6
+# Sites tried left and right of a buffer, nearest first: one site at a time up to 10, then in
+# growing steps out to 80 sites (4.3 um), since the SRAM clock buffers of a stage all start at
+# its clock gate and run r15-l found no free rail for 13 of them within 10 sites and 3 rows
+set rail_share_steps {0}
+for {set site 1} {$site <= 80} {incr site [expr {$site < 10 ? 1 : ($site < 30 ? 2 : 5)}]} {
+    lappend rail_share_steps $site -$site
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set strong_masters {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -52,7 +59,7 @@ proc vdd_rail {bottom top} {
 # Move each clock buffer that shares a strong buffer's VDD rail within reach to the nearest free
 # place in a row on another VDD rail with no strong buffer within reach
 proc keep_off_strong_rails {clock_cells report} {
-    global strong_masters rail_share_reach rail_share_rows dbu row_pieces fixed_cells
+    global strong_masters rail_share_reach rail_share_rows rail_share_steps dbu row_pieces fixed_cells
     set moved 0
 
     # Index the strong buffers by rail, so that no buffer moves next to another one
@@ -81,7 +88,7 @@ proc keep_off_strong_rails {clock_cells report} {
                 if {[vdd_rail $bottom [expr {$bottom + $height}]] == $rail} continue
                 foreach piece [dict get $row_pieces $bottom] {
                     lassign $piece low high site_width orient
-                    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10} {
+                    foreach step $rail_share_steps {
                         set left [expr {$low + round(double([$box xMin] - $low) / $site_width) * $site_width + $step * $site_width}]
                         if {$left < $low || $left + $width > $high} continue
                         set free 1
