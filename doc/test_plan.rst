@@ -598,6 +598,21 @@ and m0 behind a disabled stage in ``enable_abort`` fill their three and four.
        armed it, and drops frames 4 and 5. Stage 3 takes frame 3 from s1 at
        its commit, so m1 keeps it only if the frame keeps s1's count.
      - Commit rules (frame ages per input). R14-1.
+   * - ``short_lines``, segment ``chain_stage_source``
+     - 3,756 to 4,991
+     - Stages 0 and 1 both from s1, stage 3 from s1 and stage 2 behind it
+       to m1, one-row frames of 16 pixels at the minimum vertical blanking,
+       m0 disabled. Packets on s0 inside frame 2 move stage 3 to stage 1's
+       output and give stage 2 a new kernel, and inside frame 5 move stage
+       3 to stage 0's output with a third kernel, disabling the feed that
+       stage 3 leaves. m1 gives frames 0 to 2 through stage 3 alone, 3 to 5
+       through stage 1 and 6 to 8 through stage 0, each on its own stage 2
+       kernel. Stage 3 takes frames 3 and 6 from a stage at its commit, and
+       stage 2, armed by the same s1 start, commits on them only if the
+       frame keeps s1's count. One-pixel s0 frames start in stage 3's commit
+       cycles and before stage 2's, none between the arming and stage 3's
+       commit, and the generator checks the commit cycles and that window.
+     - Commit rules (frame ages per input, a stage as the new source).
    * - ``latency``, segment ``chain_every_frame``
      - 3,762 to 5,436
      - As the ``gaps_rearm`` segment through stages 0, 3, 2 and 1 in that
@@ -622,7 +637,9 @@ nine cases named change: their stimulus and expected beats before the new
 segment are those of release 1.4, except in ``cascade_commit``, whose frames
 2 and 3 and ``chain_rearm`` change. The Verilator runs of the twelve cases
 took 9.7 s together, 8.7 s of it for ``long_lines``, beside two sign-off
-runs, before the ``latency`` segment was added (1,674 more cycles).
+runs, before the ``latency`` segment was added (1,674 more cycles). With the
+``chain_stage_source`` segment (1,235 more cycles in ``short_lines``) they
+took 7.4 s together, 6.6 s of it for ``long_lines``.
 
 On the release 1.4 RTL the eight cases below fail and the other four pass,
 ``enable_abort`` among them: release 1.4 adds every packet to its single
@@ -634,9 +651,16 @@ gives the frames that it takes at a commit from one of its sources the
 count of s0, ``reset_traffic`` on each of four copies in which m1 writes the
 ages of one of its set slots when another slot is armed, and ``latency`` on
 a copy in which stage 1 reads the ages of the wrong set when it chooses a
-newer one. These are the mutants that survived the sign-off command's
-mutant check before those segments were written. Every case passes on the
-release 1.5 RTL.
+newer one. The ``chain_stage_source`` segment fails on two copies in which
+stage 3 takes the frame at a commit from stage 1's or stage 0's output as
+an s0 frame (first mismatches in cycles 4,432 and 4,720, both m1 frames on
+stage 2's previous kernel); before it, all twelve cases passed on both.
+These are the mutants that survived the sign-off command's mutant check
+before those segments were written (the one from stage 1's output in run
+r15-l-record, as survivor 3). An s0 start between stage 3's arming and its
+commit hides that fault, because it steps the set's s0 age as well, so the
+segment keeps s0 idle in that window. Every case passes on the release 1.5
+RTL.
 
 .. list-table::
    :header-rows: 1
