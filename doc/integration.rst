@@ -344,18 +344,12 @@ array interface, sections Commit rules and Frames and lines, has the rules):
 - A packet that finishes in its target's commit cycle arms the target
   again at once, so its values commit at the next start of frame of the
   target's source.
-- Behind a chain of stages with frames of few rows, a target commits at
-  the first start of frame from its source after it is armed, which can be
-  the frame before the one that the stages ahead of it change on. Send the
-  packets for such targets after that frame's start has passed their
-  sources.
 - Lines longer than 2,560 pixels keep their TLAST and the next frame at
   any length. A line of more than 65,536 pixels counts as 65,536 pixels.
 
 What you change at the parent, as for releases 1.2 and 1.3: the netlists,
-SPEF, timing models and GDS, replaced together (``make views``, whose
-default is now release 1.4, writes them into
-``build/stencil_array_r14/views/``), and the clock latency and port
+SPEF, timing models and GDS, replaced together (``make views RELEASE=1.4``
+writes them into ``build/stencil_array_r14/views/``), and the clock latency and port
 constraints from those views. The tree reaches the registers 345.1 ps (SS)
 and 201.7 ps (FF) after the core_clk pin on the mean, and the port
 registers lie within 24.9 ps (SS) and 9.0 ps (FF) of it (limit 30 ps).
@@ -405,11 +399,92 @@ spares are placed as in release 1.3 (114 groups, 56 of them with flops, 28 in ea
 hold for release 1.4 with its own spare table,
 ``build/stencil_array_r14/spare_cells.txt``.
 
+Release 1.5
+-----------
+
+Release 1.5 makes every target of a chain of stages change on the same
+frame, and is laid out anew at 625 ps in the same outline, with the same
+pins, pin order and M9 straps as release 1.1, and with spare-cell groups as
+in release 1.3. Its sign-off compared it with the release 1.1 layout
+(0 changes in ports, pins, pin order, outline and M9 with its cuts). The figures below are those of its final layout (run r15-m,
+sign-off run r15-m-record); see the README for the state of its sign-off.
+
+What changes for software, against release 1.4 (the Stencil filter array
+interface, section Commit rules, has the rules):
+
+- Packets that finish inside frame N of the input that a chain's frames
+  come from change every target of the chain with frame N+1, however few
+  rows the frames have. Frame N still leaves the chain on the old values.
+  You no longer wait for a frame to pass a target's source before you send
+  its packets.
+- A packet that finishes after its target has armed a set, or in its commit
+  cycle, arms a set of its own at the next start of frame of the arm input,
+  so an update sent early in every frame changes every stage of a chain on
+  the same frame. You no longer wait for a commit before the next packet.
+- A stage keeps up to three and an output up to four pending sets. Frames
+  that keep the blanking rules never need more; a target whose frames are
+  held up (behind a disabled stage, say) replaces its newest set and takes
+  the latest values on the first frame that reaches it.
+- Aborts and routes with no source behave as in release 1.4.
+
+What you change at the parent, as for release 1.4: the netlists, SPEF,
+timing models and GDS, replaced together (``make views``, whose default is
+now release 1.5, writes them into ``build/stencil_array_r15/views/``), and
+the clock latency and port constraints from those views. The tree reaches
+the registers 334.8 ps (SS) and 198.0 ps (FF) after the core_clk pin on the
+mean, and the port registers lie within 24.8 ps (SS) and 13.1 ps (FF) of it
+(limit 30 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (release 1.5)
+     - SS
+     - FF
+     - Source
+   * - mean arrival at the registers
+     - 334.8 ps
+     - 198.0 ps
+     - r15-m, final stage
+   * - port registers from the mean (limit 30 ps)
+     - within 24.8 ps
+     - within 13.1 ps
+     - r15-m, final stage
+   * - setup inside the block, functional mode
+     - +9.2 ps
+     - n/a
+     - r15-m-record
+   * - hold inside the block, functional mode
+     - +19.9 ps
+     - +5.7 ps
+     - r15-m-record
+   * - clock-gate enables and scan outputs, functional mode
+     - +22.8 and +38.5 ps setup
+     - +142.9 and +20.3 ps hold
+     - r15-m, final stage check
+   * - static drop in the block, VDD / VSS
+     - 1.42% / 1.73% (estimate)
+     - n/a
+     - r15-m-record
+   * - share left to the parent, VDD / VSS
+     - 1.41% / 1.17% (estimate), release 1.1's
+     - n/a
+     - 3% per rail less release 1.1's 1.59% VDD and 1.83% VSS
+   * - power at the workload, TT
+     - 108.3 mW (clock 17.6 mW) (estimate)
+     - n/a
+     - r15-m-record
+
+Both rails drop less than in release 1.1, so the parent's shares stand. The spares are placed as in release 1.3 (125 groups, 56 of them
+with flops, 31 in each stage region); the steps of the section Spares above
+hold for release 1.5 with its own spare table,
+``build/stencil_array_r15/spare_cells.txt``.
+
 Views
 -----
 
-``make views`` writes every view from the final database of release 1.4 into
-``build/stencil_array_r14/views/`` (``RELEASE=1.0`` to ``1.3`` for the
+``make views`` writes every view from the final database of release 1.5 into
+``build/stencil_array_r15/views/`` (``RELEASE=1.0`` to ``1.4`` for the
 earlier releases, into their own build folders):
 
 ===============================  ===================================================

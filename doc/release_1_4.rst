@@ -116,7 +116,7 @@ r14-d, unless the row names another source.
      - closed
    * - values behind a chain take effect at the chain's next frame
      - the requirements, Configuration decoder
-     - only where the start of frame N has passed each target's source (R14-1)
+     - only where the start of frame N has passed each target's source (R14-1, mended in release 1.5)
      - design review
      - open
    * - lines longer than 2,560 pixels keep TLAST and the next frame
@@ -213,12 +213,10 @@ r14-d, unless the row names another source.
 Open items
 ----------
 
-- R14-1 of the design review stays open: behind a chain of stages with
-  frames of few rows, a target commits at the first start of frame from
+- R14-1 of the design review: behind a chain of stages with frames of few
+  rows, a target of release 1.4 commits at the first start of frame from
   its source after it is armed, which can be the frame before the one that
-  the stages ahead of it change on. The specification states the condition
-  and what software does; the RTL fix (a frame count carried with each
-  start of frame through the stages) is not made.
+  the stages ahead of it change on. Release 1.5 mends it.
 - The global routes of r14-d leave 3 gcell edges one track over their
   derated capacity after the repair (9 before it), at (108.3, 14.8),
   (104.3, 68.4) and (137.9, 100.9) um. The router ends with 0 violations.

@@ -200,10 +200,13 @@ frame is left in the stage. The minimum vertical blanking in the interface
 specification keeps that wait inside the blanking.
 
 Commit detection is combinational in the sink's hop: an armed, idle target
-whose pending source presents a start of frame commits in that cycle, and
-its input register takes the beat through the pending select. The stage's
-coefficient, shift, offset and height registers load from the shadow
-registers at the commit edge.
+whose next set's source presents the start of a frame that is new for the
+set commits in that cycle, and its input register takes the beat through
+that set's select. The stage's height register and the target's active
+route load at the commit edge. The coefficient, shift, offset and mode
+registers load one cycle later from the committed set's slot, with a load
+enable from a register, because their 217 enables behind the commit did not
+fit 625 ps; the stage reaches them rows after the frame's first beat.
 
 The input that each stage's frames come from is traced through the chain of
 stages, one step per stage, from the shadow route values that the registers
@@ -562,3 +565,30 @@ on one rail draw their current along 0.018 um M1 and M2 rails to stacks
 7.2 um apart, and such a pair, in the part of the die farthest from the VDD
 bumps in y, set the worst VDD drop of the first layout (1.66%). The rule
 moves about ten buffers by one or two rows.
+
+Release 1.5: pending sets
+-------------------------
+
+Release 1.5 keeps pending sets in config_decoder (the rules are in the
+Stencil filter array interface, Commit rules). A set of a stage holds 238
+bits (25 coefficients, shift, offset, height, mode, one-hot source, enable
+and join), a set of an output 19, and each set two 4-bit ages, one per
+input. A frame's start leaves a stage 12 cycles after the beat of its pixel
+(2, 0), or of the flush row that stands in for it, and that beat comes less
+than one frame period after the frame's start for every frame that keeps
+the blanking rules, because the minimum vertical blanking alone spans the
+flush rows (four rows and 14 cycles for a pair, with the pair's blanking). A
+target behind d stages therefore sees at most d frames of its chain in
+flight, which gives three sets for a stage (at most three stages ahead of
+it) and four for an output. Frames of one row need only two and three,
+because a stage's lag of 2(L + 8) + 12 cycles is then under two thirds of
+the period of at least 3L + 48. Frames of two rows with long horizontal
+blanking need all of them.
+
+The sets take 12 x 238 + 8 x 19 = 3,008 bits, with ages 3,168 flops, and
+raise config_decoder at synthesis from 988 to 2,799 um2 (run r15-k),
+3.3 points of the L. The frame ages add 16 flops per stage: the tag of
+the stage's frame and the two candidate tags captured in the cycle of a
+start. The placed utilization rises from 64% to 68%,
+above the starting utilization's band, in the same outline.
+

@@ -1262,3 +1262,233 @@ whose flow they match, and say what differed.
      - n/a
      - release 1.1 ECO digest OK; ``signoff/release_1_1_frozen_start.def`` written again byte for byte
      - arming_r14.rst
+   * - r15-a
+     - 172f329's flow with two sets a stage, working tree
+     - ``make r15-final``, first layout of the pending sets
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - stopped at the spare stage: registers in the west strip beyond reach
+     - commit_r15.rst
+   * - r15-b
+     - working tree before 172f329 (three and four sets, strips blocked)
+     - ``make r15-final``
+     - -1.1
+     - -6.6
+     - +6.7
+     - 8 / 4
+     - n/a
+     - 104,976 cells, 16,025.0 um2, SLVT 10.2%; 69.9% final
+     - commit_r15.rst
+   * - r15-c
+     - working tree, newest set chosen in the commit cycle
+     - ``make r15-final``
+     - -177.6 (global routes)
+     - n/a
+     - +7.0
+     - 27 / 22
+     - n/a
+     - stopped by the route stage's floor of -60 ps; synthesis -173 ps
+     - commit_r15.rst
+   * - r15-d
+     - working tree, choice a cycle ahead
+     - ``make r15-final``
+     - -65.5 (global routes)
+     - -27,991.6
+     - +7.0
+     - 10 / 7
+     - n/a
+     - stopped by the route stage's floor
+     - commit_r15.rst
+   * - r15-e
+     - working tree, synthesis at high effort
+     - ``make r15-final``
+     - -72.0 (repair start)
+     - n/a
+     - n/a
+     - 14 / n/a
+     - n/a
+     - stopped in the route stage's placement check
+     - commit_r15.rst
+   * - r15-f
+     - working tree, coefficients loaded a cycle late, high effort
+     - ``make r15-final``
+     - +6.1
+     - 0
+     - +6.5
+     - 4 / 3
+     - n/a
+     - 100,029 cells, 15,544.7 um2, SLVT 13.9%; sign-off stopped after 23 checks passed
+     - commit_r15.rst
+   * - r15-g
+     - as r15-f, default effort, ``build/stencil_array_r15_b``
+     - ``make r15-final R15_SYNTH_EFFORT=``
+     - +16.7
+     - 0
+     - +6.6
+     - 10 / 6
+     - n/a
+     - 102,137 cells, 15,752.8 um2; spare check fails (20.9 um)
+     - commit_r15.rst
+   * - r15-h
+     - fc11027's flow with the sets read through four entries, ``build/stencil_array_r15_h``
+     - ``make r15-final``
+     - +24.9
+     - 0
+     - +6.5
+     - 8 / 5
+     - n/a
+     - 101,458 cells, 15,759.9 um2, SLVT 19.5%; EQUIVALENT; spare check fails (20.33 um)
+     - commit_r15.rst
+   * - r15-j
+     - as r15-h with a spare build reach of 15 um, then 16 um, in a copied script, ``build/stencil_array_r15_j``
+     - ``make r15-final``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - stopped twice at the spare stage, where the zone groups could not even the regions out (stage 0 43 groups, short of 46; stage 3 35, short of 38)
+     - commit_r15.rst
+   * - r15-i
+     - 63b0ba3's flow (sets read through four entries), default effort, ``build/stencil_array_r15_i``
+     - ``make r15-final R15_SYNTH_EFFORT=``, rebuilt byte for byte in the same folder
+     - +3.6
+     - 0
+     - +5.8
+     - 11 / 7
+     - n/a
+     - 101,518 cells, 15,692.0 um2, SLVT 14.6%; EQUIVALENT; own checks pass
+     - commit_r15.rst
+   * - r15-i-record
+     - r15-i's DEF (63b0ba3's RTL)
+     - sign-off, ``--record``, all checks
+     - +8.6
+     - 0
+     - +5.7
+     - n/a
+     - passed
+     - SIGNOFF FAIL (goals: ir_drop_pct 1.854, at most 1.83; VDD 1.85% at four BUFx16f beside stage 2's clock gate); 28 passed; 108.3 mW
+     - commit_r15.rst
+   * - r15-k
+     - as r15-i with the SRAM clock buffers kept off strong buffers' rails, ``build/stencil_array_r15_k``
+     - ``make r15-final R15_SYNTH_EFFORT=``
+     - +4.5
+     - 0
+     - +6.9
+     - 16 / 9
+     - n/a
+     - EQUIVALENT; spare check passes; its record run was stopped after 11 checks had passed
+     - commit_r15.rst
+   * - r15-k-ir
+     - r15-k's DEF
+     - ``signoff run --only ir,goals``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - drop VDD 1.78%, VSS 1.74% (goal 1.83% met, release 1.1's 1.59% on VDD not)
+     - commit_r15.rst
+   * - r15-l
+     - b0d9a12
+     - ``make r15-final``, no buffer moved next to another strong one
+     - +7.2
+     - 0
+     - +6.1
+     - 9 / 4
+     - n/a
+     - 102,156 cells, 15,749.7 um2, SLVT 17.0%; EQUIVALENT; own checks pass (utilization listed 69.0%)
+     - commit_r15.rst
+   * - r15-l-record
+     - r15-l's DEF (b0d9a12)
+     - sign-off, ``--record``, all checks
+     - +9.0
+     - 0
+     - +6.0
+     - n/a
+     - passed, 3 of 3
+     - SIGNOFF PASS, 29 checks; 92,075 markers in 18 stock rules; drop 1.65% / 1.74%; 108.6 mW
+     - commit_r15.rst
+   * - views-r15-l
+     - r15-l's build (b0d9a12)
+     - ``make views views-check``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS: 107 pins, 0 faults, 4 planted faults caught, models within 0.8 ps (SS) and 0.3 ps (FF)
+     - commit_r15.rst
+   * - ci-r15-a
+     - b0d9a12, clean clone, empty home and build
+     - ``.ci/run``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed in 20.1 minutes; digest of r15-l OK
+     - commit_r15.rst
+   * - ci-r15-b
+     - 788cb1f, clean clone, empty home and build
+     - ``.ci/run``, beside flow-r13
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed in 21.3 minutes; digest of r15-l OK
+     - commit_r15.rst
+   * - flow-r13
+     - 788cb1f, clean clone, empty build
+     - ``make signoff THREADS=8``: release 1.5's flow, digest, equivalence, sign-off with the release bars, own checks
+     - +9.0
+     - 0
+     - +6.0
+     - 9 / 4
+     - passed, 3 of 3
+     - SIGNOFF PASS with the release bars (30 checks, record 20 of 20); digest of r15-l OK; EQUIVALENT; own checks pass with the listed misses of utilization (69.0%) and VDD drop (1.65%); 55.9 minutes
+     - commit_r15.rst
+   * - r15-m
+     - 51f32ce
+     - ``make r15-final``, the rail rule searching six rows and 80 sites each way
+     - +5.2
+     - 0
+     - +5.8
+     - 9 / 6
+     - n/a
+     - 101,727 cells, 15,700.1 um2, SLVT 14.1%; EQUIVALENT; scan shift 13 of 13, reset_traffic on the netlist in four states, spare, slice and floorplan checks pass (utilization listed 68.9%)
+     - commit_r15.rst
+   * - r15-m-ir
+     - r15-m's DEF
+     - ``signoff run --only ir,goals``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - drop VDD 1.42%, VSS 1.73% (release 1.1's 1.59% and 1.83% met); ir passes, goals errs as the run measures no other figure
+     - commit_r15.rst
+   * - r15-m-record
+     - r15-m's DEF (51f32ce)
+     - sign-off, ``--record``, all checks
+     - +9.2
+     - 0
+     - +5.7
+     - n/a
+     - passed, 3 of 3
+     - SIGNOFF PASS, 29 checks; 92,178 markers in 19 stock rules; drop 1.42% / 1.73%; 108.3 mW; mutants 28 of 30 (survivors 3 and 12)
+     - commit_r15.rst
+   * - views-r15-m
+     - r15-m's build (51f32ce)
+     - ``make views views-check``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS: 107 pins, 0 faults, 4 planted faults caught, models within 0.9 ps (SS) and 0.3 ps (FF)
+     - commit_r15.rst

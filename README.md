@@ -8,83 +8,76 @@ filtered streams. Two neighbouring stages can be stitched into one 9x5
 filter, and a registered stream network routes any input or stage output to
 any stage or output. Configuration packets travel in-band and take effect at
 a frame boundary. The block was first closed flat in ASAP7 at 680 ps
-(1.47 GHz); release 1.4, the current one, runs at 625 ps (1.6 GHz). It is
+(1.47 GHz); release 1.5, the current one, runs at 625 ps (1.6 GHz). It is
 handed to chip integration as a hard partition with an L-shaped outline, a
 362.880 x 181.440 um box with a 127.008 x 82.080 um notch in its northeast
 corner, an L of 55,416 um2, and every signed-off release keeps it with the
 same pins.
 
-![Release 1.4's final layout, routed in run r14-d](runs/layout_r14_small.png)
+![Release 1.5's final layout, routed in run r15-m](runs/layout_r15_small.png)
 
-*Release 1.4's final layout, from run r14-d, rebuilt byte for byte in flow-r11 and flow-r12.*
+*Release 1.5's final layout, from run r15-m.*
 
-## Targets and results of release 1.4
+## Targets and results of release 1.5
 
-Release 1.4 is the current release: the grade's RTL with the configuration
-arming and the line counts mended, laid out anew at 625 ps with spare-cell
-groups. Figures are from its sign-off run r14-d-record on the final database of
-run r14-d (commit 941c279, flow unchanged since), whose DEF flow-r12
-rebuilt byte for byte and signed off with the release bars (signoff-r14-r12-release),
-unless the Run column names another. Every check, with its notes, is in
-[Release 1.4](doc/release_1_4.rst).
+Release 1.5 is the current release: release 1.4's RTL with frame ages and
+pending sets, so that every target of a chain changes on the chain's next
+frame, laid out anew at 625 ps with spare-cell groups. Figures are from its
+sign-off run r15-m-record on the final database of run r15-m (commit
+51f32ce), unless the Run column names another. Every
+check, with its notes, is in [Release 1.5](doc/release_1_5.rst).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| core_clk setup, func, SS with 5% OCV and 20 ps | 625 ps | +14.8 ps slack | r14-d-record, slack | closed |
-| hold, func, SS / FF with 8 ps | >= 0 | +17.0 / +7.0 ps | r14-d-record, slack | closed |
-| scan shift, 10 ns, setup | >= 0 | +4,797 ps | r14-d-record, slack | closed |
-| configuration: re-arm in a commit cycle, arm input, no wait on the carrying input | interface specification, Commit rules | new segments of phase_switch and cascade_commit fail on the old RTL and pass | bench, r14-d-record | closed |
-| configuration: values behind a chain take effect at the chain's next frame | the requirement, Configuration decoder | only where frame N's start has passed each target's source (R14-1) | design review | open |
-| lines longer than 2,560 pixels keep TLAST and the next frame | interface specification, Frames and lines | lines of 5,121, 8,202, 65,534 to 65,600 pixels pass | bench long_lines, r14-d-record | closed |
-| latency: single stage / stitched pair | 12 / 14 cycles, binding | 12 / 14 cycles | bench, r14-d-record | closed |
-| throughput per stage | 25 MACs per cycle | 25.00 | bench workload, r14-d-record | closed |
-| outline, pins, pin order, M9 straps of release 1.1 | unchanged | 0 changes | r14-d-record, frozen | closed |
-| static IR drop, VDD / VSS, 1.0 mW per SRAM | at most 1.59% / 1.83% | 1.18% / 1.64% | r14-d-record, ir; scripts/check_rail_drop.py | closed (estimate) |
-| power at the workload (TT) | release 1.3's 100.0 mW | 99.5 mW (clock 16.2 mW) | r14-d-record, power | measured (estimate) |
-| spares | every register within 20 um, same count in each stage region | 114 groups (56 with flops, 112 flops), worst register 18.4 um, 28 in each stage region, 0 moved | r14-d, scripts/check_spares.py | closed |
-| SLVT share of cells | at most 28% | 9.4% | r14-d, scripts/check_floorplan.py | closed |
-| utilization | 60 to 68% final | 64.3% placed, 65.0% final | r14-d, stage reports | closed |
-| global routes within derated capacity before detailed routing | no overflow | 3 gcell edges one track over after the repair (9 before it) | r14-d, route stage | open |
-| routing: router DRC, opens, shorts | none | 0 | r14-d-record, routing | closed |
-| DRC and LVS | kit deck, no class beyond a stock block's | DRC 3 of 3 (141 of 703 windows), LVS 7 of 7 | r14-d-record | closed |
-| equivalence: final netlist against synthesis and RTL | proved | equiv 6 of 6, rtl 7 of 7; EQUIVALENT | r14-d-record; equivalence checker | closed |
-| slice check: moved registers | 0 | 0 of 8,264 | r14-d, scripts/check_slices.py | closed |
-| scan: 12 chains balanced within one flop | as stated | 1,296 to 1,297 flops, shift simulation passes on all 12 | r14-d, scripts/scan_shift_sim.py | closed |
-| bench on RTL and netlists, coverage, mutants | pass, 90%, 26 of 30 | gate-level 24 of 24; lines 100%, branches 100%; mutants 96.7% and 100% | r14-d-record | closed |
-| hand-off views | built and checked | 0 faults, models within 0.9 ps (SS) and 0.5 ps (FF) | views-r14-d | closed |
+| core_clk setup, func, SS with 5% OCV and 20 ps | 625 ps | +9.2 ps slack | r15-m-record, slack | closed |
+| hold, func, SS / FF with 8 ps | >= 0 | +19.9 ps / +5.7 ps | r15-m-record, slack | closed |
+| scan shift, 10 ns, setup | >= 0 | +4,786 ps | r15-m-record, slack | closed |
+| configuration: values behind a chain take effect at the chain's next frame | the requirement, Configuration decoder | segments of forms (a) and (b) fail on the release 1.4 RTL and pass; frames up to N on the old values, from N+1 on the new, none lost | bench, r15-m-record | closed |
+| latency: single stage / stitched pair | 12 / 14 cycles, binding | 12 / 14 cycles | bench, r15-m-record | closed |
+| throughput per stage | 25 MACs per cycle | 25.00 | bench workload, r15-m-record | closed |
+| outline, pins, pin order, M9 straps of release 1.1 | unchanged | 0 changes | r15-m-record, frozen | closed |
+| static IR drop, VDD / VSS, 1.0 mW per SRAM | at most 1.59% / 1.83% (release 1.1's) | 1.42% / 1.73% | r15-m-record, ir; scripts/check_rail_drop.py | closed (estimate) |
+| power at the workload (TT) | release 1.4's 99.5 mW | 108.3 mW (clock 17.6 mW) | r15-m-record, power | measured (estimate) |
+| spares | every register within 20 um, same count in each stage region | 125 groups (56 with flops, 112 flops), worst register 17.0 um, 31 in each stage region, 0 moved | r15-m, scripts/check_spares.py | closed |
+| SLVT share of cells | at most 28% | 14.1% | r15-m, scripts/check_floorplan.py | closed |
+| utilization | 60 to 64% placed, 68% final | 68.5% placed, 69.3% final (the floorplan check reads 68.9% on the final DEF): the pending sets add 3.3 points | r15-m, stage reports, floorplan check (listed miss) | open |
+| global routes within derated capacity before detailed routing | no overflow | 6 gcell edges one track over after the repair (9 before it), all in the south band at x = 114 um | r15-m, route stage | open |
+| routing: router DRC, opens, shorts | none | 0 | r15-m-record, routing | closed |
+| DRC and LVS | kit deck, no class beyond a stock block's | DRC 3 of 3 (141 of 703 windows; 92,178 markers in 19 rules that stock blocks break too, none in any other); LVS 7 of 7 | r15-m-record | closed |
+| equivalence: final netlist against synthesis and RTL | proved | equiv 6 of 6, rtl 7 of 7; EQUIVALENT | r15-m-record; equivalence checker | closed |
+| slice check: moved registers | 0 | 0 of 8,264 | r15-m, scripts/check_slices.py | closed |
+| scan: 12 chains balanced within one flop | as stated | 1,572 to 1,573 flops, shift simulation passes on all 12 | r15-m, scripts/scan_shift_sim.py | closed |
+| bench on RTL and netlists, coverage, mutants | pass, 90%, 26 of 30 | bench 15 of 15 items (12 cases on the RTL), gate-level 24 of 24 runs (synthesized and final, four power-up states each); lines 99.4%, branches 99.4%; mutants 28 of 30 (93.3%), control 20 of 20 | r15-m-record | closed |
+| hand-off views | built and checked | 107 pins, 0 faults, 4 planted faults caught, models within 0.9 ps (SS) and 0.3 ps (FF) | views-r15-m, `make views views-check` | closed |
 
 ## Releases
 
 | Release | What it is | State | Sign-off: commit and runs | Open closure targets | Record |
 |---|---|---|---|---|---|
-| 1.0 | the filter array at 680 ps (1.47 GHz), laid out from the frozen RTL | signed off; has the faults that 1.4 mends | flow-r1 (5ed25c6) with signoff-r1, and signoff-r1-release (77d4956); again in flow-r2 (87a7712), flow-r9 (89ce445) and flow-r10 (f4ee09d, signoff-r10-release) | global routes 10 gcell edges one track over their derated capacity (flow-r1), at the supply stack columns | [Release 1.0](doc/release_1_0.rst), [runs/signoff_r1.rst](runs/signoff_r1.rst), [runs/closure.rst](runs/closure.rst) |
-| 1.1 | release 1.0 with a magnitude mode in each stage, made as a functional ECO on the 1.0 layout | signed off; has the faults that 1.4 mends | eco-r1 (dc063a4) with signoff-eco-r1, and signoff-eco-r1-release (af269c2); flow-r2 (87a7712), flow-r9 (89ce445) and flow-r10 (f4ee09d, signoff-eco-r10-release) | 11 gcell edges one track over after the ECO's incremental route (flow-r9), not placed against the grid | [Release 1.1](doc/release_1_1.rst), [runs/eco_magnitude.rst](runs/eco_magnitude.rst), [runs/signoff_r2.rst](runs/signoff_r2.rst) |
-| 1.2 | a 625 ps (1.6 GHz) grade of release 1.1, laid out anew from synthesis in the same outline with the same pins and straps | signed off; has the faults that 1.4 mends | flow-r9 (89ce445) with signoff-r12-r9-release; flow-r10 (f4ee09d, signoff-r12-r10-release) | 2 gcell edges one track over after the repair, 8 before it (flow-r9), on gcells that hold moved supply stacks | [Release 1.2](doc/release_1_2.rst), [runs/grade_r12.rst](runs/grade_r12.rst), [runs/signoff_r9.rst](runs/signoff_r9.rst) |
-| 1.3 | release 1.2 laid out again with 121 spare-cell groups (112 spare flops) for metal-only changes, VSS stacks under the M9 straps | signed off; has the faults that 1.4 mends | r13-v6-record (1d50e82); flow-r10 (f4ee09d, signoff-r13-r10-release) | 3 gcell edges one track over after the repair, 5 before it (r13-v6), all in the south band | [Release 1.3](doc/release_1_3.rst), [runs/spares_r13.rst](runs/spares_r13.rst), [runs/signoff_r10.rst](runs/signoff_r10.rst) |
-| 1.4 | the grade's RTL with the arming rules and line counts mended, laid out anew at 625 ps with spare groups, in the same outline with the same pins and straps | signed off | r14-d-record (941c279); flow-r12 (26a2ca3, signoff-r14-r12-release), earlier flow-r11 (0828950) | 3 gcell edges one track over after the repair, 9 before it (r14-d); R14-1 of the design review | [Release 1.4](doc/release_1_4.rst), [runs/arming_r14.rst](runs/arming_r14.rst) |
+| 1.0 | the filter array at 680 ps (1.47 GHz), laid out from the frozen RTL | signed off; has the faults that 1.4 and 1.5 mend | flow-r1 (5ed25c6) with signoff-r1, and signoff-r1-release (77d4956); again in flow-r2 (87a7712), flow-r9 (89ce445) and flow-r10 (f4ee09d, signoff-r10-release) | global routes 10 gcell edges one track over their derated capacity (flow-r1), at the supply stack columns | [Release 1.0](doc/release_1_0.rst), [runs/signoff_r1.rst](runs/signoff_r1.rst), [runs/closure.rst](runs/closure.rst) |
+| 1.1 | release 1.0 with a magnitude mode in each stage, made as a functional ECO on the 1.0 layout | signed off; has the faults that 1.4 and 1.5 mend | eco-r1 (dc063a4) with signoff-eco-r1, and signoff-eco-r1-release (af269c2); flow-r2 (87a7712), flow-r9 (89ce445) and flow-r10 (f4ee09d, signoff-eco-r10-release) | 11 gcell edges one track over after the ECO's incremental route (flow-r9), not placed against the grid | [Release 1.1](doc/release_1_1.rst), [runs/eco_magnitude.rst](runs/eco_magnitude.rst), [runs/signoff_r2.rst](runs/signoff_r2.rst) |
+| 1.2 | a 625 ps (1.6 GHz) grade of release 1.1, laid out anew from synthesis in the same outline with the same pins and straps | signed off; has the faults that 1.4 and 1.5 mend | flow-r9 (89ce445) with signoff-r12-r9-release; flow-r10 (f4ee09d, signoff-r12-r10-release) | 2 gcell edges one track over after the repair, 8 before it (flow-r9), on gcells that hold moved supply stacks | [Release 1.2](doc/release_1_2.rst), [runs/grade_r12.rst](runs/grade_r12.rst), [runs/signoff_r9.rst](runs/signoff_r9.rst) |
+| 1.3 | release 1.2 laid out again with 121 spare-cell groups (112 spare flops) for metal-only changes, VSS stacks under the M9 straps | signed off; has the faults that 1.4 and 1.5 mend | r13-v6-record (1d50e82); flow-r10 (f4ee09d, signoff-r13-r10-release) | 3 gcell edges one track over after the repair, 5 before it (r13-v6), all in the south band | [Release 1.3](doc/release_1_3.rst), [runs/spares_r13.rst](runs/spares_r13.rst), [runs/signoff_r10.rst](runs/signoff_r10.rst) |
+| 1.4 | the grade's RTL with the arming rules and line counts mended, laid out anew at 625 ps with spare groups, in the same outline with the same pins and straps | signed off; has the chain fault that 1.5 mends (R14-1) | r14-d-record (941c279); flow-r12 (26a2ca3, signoff-r14-r12-release), earlier flow-r11 (0828950) | 3 gcell edges one track over after the repair, 9 before it (r14-d) | [Release 1.4](doc/release_1_4.rst), [runs/arming_r14.rst](runs/arming_r14.rst) |
+| 1.5 | release 1.4's RTL with frame ages and pending sets, so that every target of a chain changes on the chain's next frame, laid out anew at 625 ps with spare groups in the same outline with the same pins and straps | recorded (r15-m-record passes); its release run follows | r15-m-record (51f32ce); release run to follow; r15-l in flow-r13 (788cb1f) | 6 gcell edges one track over after the repair, 9 before it (r15-m); utilization above the starting bands | [Release 1.5](doc/release_1_5.rst), [runs/commit_r15.rst](runs/commit_r15.rst) |
 
-Run flow-r12, one `make signoff` on a clean clone of commit 26a2ca3 with an
-empty build folder, signed off release 1.4: it printed SIGNOFF PASS with
-the release bars (`--release`: record, nothing pending), the project's own
-checks passed in the same run, and the rebuilt final layout of release 1.4
-matched its digest in `signoff/released_layouts.md5`. The frozen check
-starts from `signoff/release_1_1_frozen_start.def`, release 1.1's outline,
-pins, SRAM macros and M9 straps as `scripts/frozen_start.py` keeps them from
-its final layout; `make frozen-start-check` builds release 1.1, checks its
-digest and writes the file again byte for byte (run fs-check). The router
-ends with 0 violations. Run flow-r11 on commit 0828950, whose `make signoff`
-still built release 1.0 and the release 1.1 ECO as the frozen check's
-start, had passed the same way.
+Release 1.5's release run on layout r15-m, one `make signoff` on a clean
+clone that prints SIGNOFF PASS with the release bars, follows this commit.
+Run flow-r13, one `make signoff` on a clean clone of commit 788cb1f with an
+empty build folder, signed off release 1.5 with the layout before it
+(r15-l), whose VDD drop of 1.65% missed release 1.1's 1.59%.
 
 Releases 1.0 to 1.3 have the three faults of the configuration arming and
-the long lines that release 1.4 mends. Their builds stay in the tree and in
-the Makefile, the release 1.1 ECO's scripts among them (`flow/8_*.tcl`,
+the long lines that release 1.4 mends, and releases 1.0 to 1.4 the chain
+fault that release 1.5 mends. Their builds stay in the tree and in the
+Makefile, the release 1.1 ECO's scripts among them (`flow/8_*.tcl`,
 `flow/eco_edit.tcl`, `scripts/eco_cones.py`, `scripts/eco_except.py`,
 `eco/changed_registers.txt`), but `make signoff` and CI no longer run them;
 only `make frozen-start-check` builds release 1.0 and the release 1.1 ECO,
-to write release 1.4's frozen start again. They run as they were signed off
-at commit 2dd00a6: `make -j 4 signoff` there
-signs off all four (run flow-r10 on f4ee09d, whose flow 2dd00a6 keeps).
+to write the frozen start again. Release 1.4 runs as it was signed off at
+commit 4f577c4, where `make signoff` signs it off (run flow-r12 on 26a2ca3,
+whose flow 4f577c4 keeps), and releases 1.0 to 1.3 at commit 2dd00a6, where
+`make -j 4 signoff` signs off all four (run flow-r10 on f4ee09d).
 
 ## Using the repository
 
@@ -102,38 +95,40 @@ only when `signoff run --release` prints SIGNOFF PASS for it in one clean
 | `make ci` | the test command: what CI runs on every landing |
 | `scripts/run_bench.sh` | every bench case in Verilator and in four states |
 | `scripts/reset_from_unknown.sh` | the power-up case from random register states |
-| `make r14-src` | the frozen sources copied to `build/stencil_array_r14/src` and patched with `eco/` and `eco/r14/`; run the bench of release 1.4 there (`cd build/stencil_array_r14/src && scripts/run_bench.sh`) |
-| `make r14-synth`, `make r14-floorplan` ... `make r14-final` | release 1.4: its patched RTL synthesized at 625 ps and laid out by release 1.3's flow with `r14/flow` over it, one stage each from the database of the one before, in `build/stencil_array_r14` (`R14_BUILD` names another folder) |
-| `make r14-equivalence`, `make r14-checks` | release 1.4's netlist proved against its RTL, and the project's own checks on its final database |
-| `make views` | hand-off views of release 1.4 (`RELEASE=1.0` to `1.3` for those releases): GDS, abstract LEF, netlists, SPEF, SDC for each mode and corner, Liberty at SS and FF |
+| `make r15-src` | the frozen sources copied to `build/stencil_array_r15/src` and patched with `eco/`, `eco/r14/` and `eco/r15/`; run the bench of release 1.5 there (`cd build/stencil_array_r15/src && scripts/run_bench.sh`) |
+| `make r15-synth`, `make r15-floorplan` ... `make r15-final` | release 1.5: its patched RTL synthesized at 625 ps and laid out by release 1.4's flow with `r15/flow` over it, one stage each from the database of the one before, in `build/stencil_array_r15` (`R15_BUILD` names another folder, `R15_SYNTH_EFFORT=high` synthesizes at high effort) |
+| `make r15-equivalence`, `make r15-checks` | release 1.5's netlist proved against its RTL, and the project's own checks on its final database |
+| `make r14-src` ... `make r14-final`, `make r14-checks` | release 1.4 in `build/stencil_array_r14`, as above |
+| `make views` | hand-off views of release 1.5 (`RELEASE=1.0` to `1.4` for those releases): GDS, abstract LEF, netlists, SPEF, SDC for each mode and corner, Liberty at SS and FF |
 | `make views-check` | the views read back and timed against the block |
 | `make compare_timers COMPARE_SIGNOFF_DIR=...` | the flow's timer against a sign-off run at its worst ends (release 1.0's layout) |
-| `make signoff` | release 1.4 from a clean checkout: its flow, the digest of its final layout, its equivalence proof, `signoff run --release` and the project's own checks (`R14_SIGNOFF_FLAGS=--record` writes runs/signoff.csv for it in place of the release bars) |
-| `make frozen-start-check` | release 1.0 and the release 1.1 ECO built, the ECO's digest checked, and `signoff/release_1_1_frozen_start.def`, the start of release 1.4's frozen check, written again from it and compared |
-| `make signoff-1.0` ... `signoff-1.3` | one earlier release's sign-off, as it ran in flow-r10 |
+| `make signoff` | release 1.5 from a clean checkout: its flow, the digest of its final layout, its equivalence proof, `signoff run --release` and the project's own checks (`R15_SIGNOFF_FLAGS=--record` writes runs/signoff.csv for it in place of the release bars) |
+| `make frozen-start-check` | release 1.0 and the release 1.1 ECO built, the ECO's digest checked, and `signoff/release_1_1_frozen_start.def`, the start of the frozen check of releases 1.4 and 1.5, written again from it and compared |
+| `make signoff-1.0` ... `signoff-1.4` | one earlier release's sign-off, as it ran in flow-r10 (1.0 to 1.3) and flow-r12 (1.4) |
 | `make synth` ... `make final`, `make eco-final`, `make grade-final`, `make spare-final` | the layouts of releases 1.0, 1.1 (the ECO on 1.0), 1.2 and 1.3 |
-| `make released-check-1.0` ... `released-check-1.4` | the rebuilt final layouts against their digests in `signoff/released_layouts.md5` |
+| `make released-check-1.0` ... `released-check-1.5` | the rebuilt final layouts against their digests in `signoff/released_layouts.md5` |
 
-`make signoff` took 43.8 minutes in flow-r12 (40 of them in the sign-off run). Run nothing large beside a
-sign-off run: a run holds 9 to 15 GB at its peak, and three side by side on
-47 GB lost one to the out-of-memory killer in flow-r7.
+`make signoff` took 55.9 minutes in flow-r13 (about 50 of them in the
+sign-off run). Run nothing large beside a sign-off run: a run holds 9 to 15
+GB at its peak, and three side by side on 47 GB lost one to the
+out-of-memory killer in flow-r7.
 
 ### Continuous integration
 
 CI runs `.ci/run`, which checks that the tools are there and calls
-`make ci`. It covers release 1.4: the tests of the route stage's overflow
+`make ci`. It covers release 1.5: the tests of the route stage's overflow
 count and of the spare check (30 planted cases), the sign-off command's
-lock, design, bench, coverage and mutant checks of release 1.4's RTL, the 65
-random power-up starts, then release 1.4's synthesis and placement with the
+lock, design, bench, coverage and mutant checks of release 1.5's RTL, the 65
+random power-up starts, then release 1.5's synthesis and placement with the
 early and floorplan checks, the flow through detailed routing and the repair
 after it, the sign-off command's layout and slack checks (placement, macros,
 grid, routing, slack), the slice and spare checks, the scan shift simulation
 and the equivalence of the routed netlist, and its final layout with its
-digest. On a clean clone of commit 26a2ca3 with an empty home and build
-folder it passed in 14.9 minutes (run ci-r14-f, beside flow-r12).
+digest. On a clean clone of commit 788cb1f with an empty home and build
+folder it passed in 21.3 minutes (run ci-r15-b, beside flow-r13).
 
 Earlier, CI covered releases 1.0 to 1.3 in three branches (commit 2dd00a6,
-33 minutes at its landing).
+33 minutes at its landing) and release 1.4 alone (commit 4f577c4).
 
 ## Documents
 
@@ -144,6 +139,6 @@ Earlier, CI covered releases 1.0 to 1.3 in three branches (commit 2dd00a6,
 | [doc/design_review.rst](doc/design_review.rst) | the review table of the plan and the specification |
 | [doc/test_plan.rst](doc/test_plan.rst) | the bench cases and what each covers |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration: outline, pins, clock, reset, scan, power, margins, views |
-| [doc/release_1_0.rst](doc/release_1_0.rst), [doc/release_1_1.rst](doc/release_1_1.rst), [doc/release_1_2.rst](doc/release_1_2.rst), [doc/release_1_3.rst](doc/release_1_3.rst), [doc/release_1_4.rst](doc/release_1_4.rst) | each release: what it is, its sign-off, its full table of targets and results, its open items |
+| [doc/release_1_0.rst](doc/release_1_0.rst), [doc/release_1_1.rst](doc/release_1_1.rst), [doc/release_1_2.rst](doc/release_1_2.rst), [doc/release_1_3.rst](doc/release_1_3.rst), [doc/release_1_4.rst](doc/release_1_4.rst), [doc/release_1_5.rst](doc/release_1_5.rst) | each release: what it is, its sign-off, its full table of targets and results, its open items |
 | [runs/runs.rst](runs/runs.rst) | the table of runs; beside it in runs/ is a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | the design tools, their versions and the step each one runs |
