@@ -59,9 +59,14 @@ Sign-off
 
 Release 1.5 is signed off, by the project's definition, when one
 ``make signoff`` on a clean clone prints SIGNOFF PASS with the release bars
-and its own checks pass. That run on layout r15-m follows this commit; run
-flow-r13 on commit 788cb1f passed it with the layout before (r15-l), whose
-VDD drop missed release 1.1's.
+and its own checks pass: run flow-r14 on commit ff3926f (see `Release 1.5:
+commit on the arming frame <../runs/commit_r15.rst>`__, section Sign-off).
+Its final DEF matched its digest (MD5 c2e8d8fff75fd27522ee428273ccce65,
+that of run r15-m), the equivalence checker proved its final netlist
+EQUIVALENT to its RTL, the frozen check found 0 changes against the
+committed start, and the record check compared its 20 figures with release
+1.5's rows of ``runs/signoff.csv``. The bench, coverage and mutant figures
+below are flow-r14's, with the bench of commit 4fc941b.
 
 The record figures come from run r15-m-record (``signoff run --record`` on
 the final DEF of run r15-m), which printed SIGNOFF PASS with 29 checks passed and 5 not applicable (antenna: the kit has no antenna rules; rebuilt, levels and faults: none listed; record: its 18 figures written to runs/signoff.csv, not compared).
@@ -188,8 +193,8 @@ r15-m, unless the row names another source.
      - closed
    * - bench on RTL and netlists, coverage, mutants
      - pass, 90%, 26 of 30
-     - bench 15 of 15 items (12 cases on the RTL), gate-level 24 of 24 runs (synthesized and final, four power-up states each); lines 99.4%, branches 99.4%; mutants 28 of 30 (93.3%), control 20 of 20
-     - r15-m-record
+     - bench 15 of 15 items (12 cases on the RTL), gate-level 24 of 24 runs (synthesized and final, four power-up states each); lines 99.4%, branches 99.4%; mutants 29 of 30 (96.7%), control 20 of 20
+     - flow-r14 (signoff-r15-r14-release)
      - closed
    * - hand-off views
      - built and checked
@@ -219,6 +224,10 @@ Open items
   out of the next cycle's choice (one for stages, one for outputs) is not
   reached by any case (design review R15-3). A join or split at an old frame
   of stage k-1 and saturated ages are not reached either.
+- The sign-off command's mutant check leaves survivor 12, the reset term
+  of stage 0's clock-gate enable held at 0, which the bench cannot reach
+  from a known reset state; ``scripts/reset_from_unknown.sh`` catches it
+  (test plan, section Sign-off checks).
 - Power rose by 8.8 mW over release 1.4, most of it in the sets'
   registers, which are clocked in every cycle.
 - DRC ran on the default draw only.

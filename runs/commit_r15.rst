@@ -288,6 +288,30 @@ moved), spares (worst register 17.01 um), the scan shift simulation (12
 chains, 13 of 13 runs) and reset_traffic on the netlist in four states;
 the equivalence checker proved its final netlist EQUIVALENT to the RTL.
 
+Run flow-r14 is one ``make signoff THREADS=8`` on a clean clone of commit
+ff3926f with an empty build folder, beside CI run ci-r15-c for its first 18
+minutes. It took 47.9 minutes. The rebuilt final DEF matched r15-m's digest
+(c2e8d8ff...), the equivalence checker proved the final netlist EQUIVALENT
+to the RTL, and ``signoff run --release`` (signoff-r15-r14-release) printed
+SIGNOFF PASS with 30 checks, the record check comparing 20 figures with
+``runs/signoff.csv`` (record 20 of 20). Its figures are r15-m-record's
+except the mutants check, which now runs the bench with
+``chain_stage_source`` and catches 29 of 30 (only survivor 12 left) and 20
+of 20 control mutants. The project's own checks passed in the same run:
+floorplan (utilization 68.9% listed, SLVT 14.1%), slices, spares (worst
+17.01 um), scan shift (13 of 13), reset_traffic on the netlist in four
+states, 65 of 65 random power-up starts, and the drop per rail (VDD 1.42%,
+VSS 1.73% against 1.59% and 1.83%). Excerpt of its summary::
+
+   PASS  mutants      2 of 2 items passed, 2475 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS stencil_array-r15: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   check_rail_drop: pass VDD drops 1.42 %, limit 1.59 %
+
+CI run ci-r15-c, ``.ci/run`` on a clean clone of ff3926f with an empty home
+and build folder, passed in 18.3 minutes, r15-m's final DEF matching its
+digest.
+
 Run ci-r15-a, ``.ci/run`` on a clean clone of commit b0d9a12 with an empty
 home and build folder, passed in 20.1 minutes, r15-l's final DEF matching
 its digest.

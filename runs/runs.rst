@@ -1492,3 +1492,23 @@ whose flow they match, and say what differed.
      - n/a
      - PASS: 107 pins, 0 faults, 4 planted faults caught, models within 0.9 ps (SS) and 0.3 ps (FF)
      - commit_r15.rst
+   * - ci-r15-c
+     - ff3926f, clean clone, empty home and build
+     - ``.ci/run``, beside flow-r14
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed in 18.3 minutes; digest of r15-m OK
+     - commit_r15.rst
+   * - flow-r14
+     - ff3926f, clean clone, empty build
+     - ``make signoff THREADS=8``: release 1.5's flow, digest, equivalence, sign-off with the release bars, own checks
+     - +9.2
+     - 0
+     - +5.7
+     - 9 / 6
+     - passed, 3 of 3
+     - SIGNOFF PASS with the release bars (signoff-r15-r14-release, 30 checks, record 20 of 20); digest of r15-m OK; EQUIVALENT; mutants 29 of 30; own checks pass (utilization listed 68.9%, drop 1.42% / 1.73%); 47.9 minutes
+     - commit_r15.rst

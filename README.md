@@ -16,7 +16,7 @@ same pins.
 
 ![Release 1.5's final layout, routed in run r15-m](runs/layout_r15_small.png)
 
-*Release 1.5's final layout, from run r15-m.*
+*Release 1.5's final layout, from run r15-m, rebuilt byte for byte in flow-r14.*
 
 ## Targets and results of release 1.5
 
@@ -24,7 +24,7 @@ Release 1.5 is the current release: release 1.4's RTL with frame ages and
 pending sets, so that every target of a chain changes on the chain's next
 frame, laid out anew at 625 ps with spare-cell groups. Figures are from its
 sign-off run r15-m-record on the final database of run r15-m (commit
-51f32ce), unless the Run column names another. Every
+51f32ce), which run flow-r14 rebuilt byte for byte and signed off, unless the Run column names another. Every
 check, with its notes, is in [Release 1.5](doc/release_1_5.rst).
 
 | Target | Specification | Measured | Run | State |
@@ -47,7 +47,7 @@ check, with its notes, is in [Release 1.5](doc/release_1_5.rst).
 | equivalence: final netlist against synthesis and RTL | proved | equiv 6 of 6, rtl 7 of 7; EQUIVALENT | r15-m-record; equivalence checker | closed |
 | slice check: moved registers | 0 | 0 of 8,264 | r15-m, scripts/check_slices.py | closed |
 | scan: 12 chains balanced within one flop | as stated | 1,572 to 1,573 flops, shift simulation passes on all 12 | r15-m, scripts/scan_shift_sim.py | closed |
-| bench on RTL and netlists, coverage, mutants | pass, 90%, 26 of 30 | bench 15 of 15 items (12 cases on the RTL), gate-level 24 of 24 runs (synthesized and final, four power-up states each); lines 99.4%, branches 99.4%; mutants 28 of 30 (93.3%), control 20 of 20 | r15-m-record | closed |
+| bench on RTL and netlists, coverage, mutants | pass, 90%, 26 of 30 | bench 15 of 15 items (12 cases on the RTL), gate-level 24 of 24 runs (synthesized and final, four power-up states each); lines 99.4%, branches 99.4%; mutants 29 of 30 (96.7%), control 20 of 20 | flow-r14 (bench of commit 4fc941b) | closed |
 | hand-off views | built and checked | 107 pins, 0 faults, 4 planted faults caught, models within 0.9 ps (SS) and 0.3 ps (FF) | views-r15-m, `make views views-check` | closed |
 
 ## Releases
@@ -59,13 +59,20 @@ check, with its notes, is in [Release 1.5](doc/release_1_5.rst).
 | 1.2 | a 625 ps (1.6 GHz) grade of release 1.1, laid out anew from synthesis in the same outline with the same pins and straps | signed off; has the faults that 1.4 and 1.5 mend | flow-r9 (89ce445) with signoff-r12-r9-release; flow-r10 (f4ee09d, signoff-r12-r10-release) | 2 gcell edges one track over after the repair, 8 before it (flow-r9), on gcells that hold moved supply stacks | [Release 1.2](doc/release_1_2.rst), [runs/grade_r12.rst](runs/grade_r12.rst), [runs/signoff_r9.rst](runs/signoff_r9.rst) |
 | 1.3 | release 1.2 laid out again with 121 spare-cell groups (112 spare flops) for metal-only changes, VSS stacks under the M9 straps | signed off; has the faults that 1.4 and 1.5 mend | r13-v6-record (1d50e82); flow-r10 (f4ee09d, signoff-r13-r10-release) | 3 gcell edges one track over after the repair, 5 before it (r13-v6), all in the south band | [Release 1.3](doc/release_1_3.rst), [runs/spares_r13.rst](runs/spares_r13.rst), [runs/signoff_r10.rst](runs/signoff_r10.rst) |
 | 1.4 | the grade's RTL with the arming rules and line counts mended, laid out anew at 625 ps with spare groups, in the same outline with the same pins and straps | signed off; has the chain fault that 1.5 mends (R14-1) | r14-d-record (941c279); flow-r12 (26a2ca3, signoff-r14-r12-release), earlier flow-r11 (0828950) | 3 gcell edges one track over after the repair, 9 before it (r14-d) | [Release 1.4](doc/release_1_4.rst), [runs/arming_r14.rst](runs/arming_r14.rst) |
-| 1.5 | release 1.4's RTL with frame ages and pending sets, so that every target of a chain changes on the chain's next frame, laid out anew at 625 ps with spare groups in the same outline with the same pins and straps | recorded (r15-m-record passes); its release run follows | r15-m-record (51f32ce); release run to follow; r15-l in flow-r13 (788cb1f) | 6 gcell edges one track over after the repair, 9 before it (r15-m); utilization above the starting bands | [Release 1.5](doc/release_1_5.rst), [runs/commit_r15.rst](runs/commit_r15.rst) |
+| 1.5 | release 1.4's RTL with frame ages and pending sets, so that every target of a chain changes on the chain's next frame, laid out anew at 625 ps with spare groups in the same outline with the same pins and straps | signed off | r15-m-record (51f32ce); flow-r14 (ff3926f, signoff-r15-r14-release); earlier layout r15-l in flow-r13 (788cb1f) | 6 gcell edges one track over after the repair, 9 before it (r15-m); utilization above the starting bands | [Release 1.5](doc/release_1_5.rst), [runs/commit_r15.rst](runs/commit_r15.rst) |
 
-Release 1.5's release run on layout r15-m, one `make signoff` on a clean
-clone that prints SIGNOFF PASS with the release bars, follows this commit.
-Run flow-r13, one `make signoff` on a clean clone of commit 788cb1f with an
-empty build folder, signed off release 1.5 with the layout before it
-(r15-l), whose VDD drop of 1.65% missed release 1.1's 1.59%.
+Run flow-r14, one `make signoff` on a clean clone of commit ff3926f with an
+empty build folder, signed off release 1.5: it printed SIGNOFF PASS with
+the release bars (`--release`: record 20 of 20, nothing pending), the
+project's own checks passed in the same run (the floorplan check with its
+listed utilization miss, 68.9%), and the rebuilt final layout matched run
+r15-m's digest in `signoff/released_layouts.md5`. The frozen check starts
+from `signoff/release_1_1_frozen_start.def`, release 1.1's outline, pins,
+SRAM macros and M9 straps as `scripts/frozen_start.py` keeps them; `make
+frozen-start-check` writes it again byte for byte from a rebuilt release
+1.1 (run fs-check, at commit 26a2ca3). The router ends with 0 violations. Run flow-r13 on
+commit 788cb1f had signed off the layout before (r15-l) the same way, whose
+VDD drop of 1.65% missed release 1.1's 1.59%.
 
 Releases 1.0 to 1.3 have the three faults of the configuration arming and
 the long lines that release 1.4 mends, and releases 1.0 to 1.4 the chain
@@ -108,7 +115,7 @@ only when `signoff run --release` prints SIGNOFF PASS for it in one clean
 | `make synth` ... `make final`, `make eco-final`, `make grade-final`, `make spare-final` | the layouts of releases 1.0, 1.1 (the ECO on 1.0), 1.2 and 1.3 |
 | `make released-check-1.0` ... `released-check-1.5` | the rebuilt final layouts against their digests in `signoff/released_layouts.md5` |
 
-`make signoff` took 55.9 minutes in flow-r13 (about 50 of them in the
+`make signoff` took 47.9 minutes in flow-r14 (about 45 of them in the
 sign-off run). Run nothing large beside a sign-off run: a run holds 9 to 15
 GB at its peak, and three side by side on 47 GB lost one to the
 out-of-memory killer in flow-r7.
@@ -124,8 +131,8 @@ early and floorplan checks, the flow through detailed routing and the repair
 after it, the sign-off command's layout and slack checks (placement, macros,
 grid, routing, slack), the slice and spare checks, the scan shift simulation
 and the equivalence of the routed netlist, and its final layout with its
-digest. On a clean clone of commit 788cb1f with an empty home and build
-folder it passed in 21.3 minutes (run ci-r15-b, beside flow-r13).
+digest. On a clean clone of commit ff3926f with an empty home and build
+folder it passed in 18.3 minutes (run ci-r15-c, beside flow-r14).
 
 Earlier, CI covered releases 1.0 to 1.3 in three branches (commit 2dd00a6,
 33 minutes at its landing) and release 1.4 alone (commit 4f577c4).
