@@ -836,3 +836,76 @@ target's newest set was replaced (R15-3's second case), a join or split at
 an old frame of stage k-1 (not reachable with four stages at the blanking
 rules), and saturated ages (15 frames). The model's unit tests cover
 saturated ages; the other two are covered by neither.
+
+Release 1.6: sets that frames can use
+-------------------------------------
+
+Release 1.6 closes three cases in which release 1.5 filtered the first
+frame after frames lost ahead of a target under different updates at the
+targets of one chain, or under stale values. In each, the detailed commit
+rules of release 1.5 gave the outcome that the first paragraph of Commit
+rules and the requirement forbid. The mend keeps only the sets that a frame
+on its way can still use, lets a commit at an input's start of frame take
+the set armed in that cycle, and sizes the sets by NUM_STAGES (the
+interface specification, Commit rules). The model was changed to the rule,
+and the RTL was compared with it on the bench after each change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16-1
+     - A busy stage moved to another input: stage 0 committed its waiting
+       set at the next start of frame and armed the set of the frame's own
+       packets behind it in the same cycle, so the frame passed stage 0
+       under the older update and stage 1 under the newer one.
+     - high
+     - A start of frame at an input belongs to the set that the target
+       arms in that cycle, and a commit there takes that set and drops the
+       older ones.
+     - Release 1.6 segment ``busy_move`` of ``phase_switch``.
+   * - R16-2
+     - A pair behind a lost frame: the upstream stage took the newest set
+       that the frame was new for, while the joined stage committed its
+       oldest set alone, so the two stages of the pair ran different
+       updates.
+     - high
+     - A set that no frame held by a stage ahead maps to is dropped, so
+       the oldest set is the one that the next frame maps to, at every
+       target alike, and the choice among sets goes.
+     - Release 1.6 segment ``pair_lost_frame`` of ``join_split``.
+   * - R16-3
+     - A target behind a disabled stage with an update in every frame
+       filled its queue with sets for frames that never came, so the arm
+       request stayed set and later packets merged into one set, and a
+       frame ran under stale values.
+     - high
+     - The same drop, and NUM_STAGES sets per stage and NUM_STAGES + 1 per
+       output, the most that frames on their way can use.
+     - Release 1.6 segment ``stale_sets`` of ``enable_abort``.
+   * - R16-4
+     - With the drop in place, the slot of a new set was chosen from the
+       sets that held frames map to, and that choice reached the write
+       enables of the 238-bit slots: synthesis found the clock out of
+       reach (-342 ps) and gave up the adder trees' speed.
+     - medium
+     - An arming writes the first free slot, else the newest set's, which
+       has no frame whenever every slot is taken (Pending sets in the
+       specification), so the write enables come from registers.
+     - Every bench case; runs r16-a to r16-c in the run record.
+   * - R16-5
+     - The commit of a joining stage, which waits for the stage below to
+       start a frame, reached the slot order and the active route through
+       a new choice of set and source: synthesis estimated the clock
+       missed by 125 to 140 ps (runs r16-d and r16-e).
+     - medium
+     - The join is worked out for both sources of the stage below, and the
+       commit chooses between them and between the kept and the reduced
+       sets last.
+     - Every bench case; run r16-f (77 ps at synthesis, closed by the
+       flow) in the run record.

@@ -339,22 +339,52 @@ its age (the starts that its input has had since its own, counted up to 15)
 through the stages to its start of frame at a stage output. Each target keeps
 its new values as pending sets until the frame that they belong to reaches
 it. A pending set is a copy of all of the target's shadow registers, taken
-when the set is armed. A stage holds up to three pending sets and an output
-up to four. A frame's start leaves a stage or a pair less than one frame
-period after it came in, for every frame that keeps the blanking rules, so
-a target behind d stages never has more than d frames of its chain in
-flight, and no target is behind more than three stages (an output, four).
-The source select of a set's route register is the set's source.
+when the set is armed, with the age of its arming on each input (the starts
+that the input has had since, also counted up to 15). A target keeps its
+sets in the order in which it armed them. The source select of a set's route
+register is the set's source.
 
 A frame is new for a set when it started on its input in the cycle in which
-the set was armed or later. The frames that reach a target from its source
-are new for its oldest set from frame N+1 on.
+the set was armed or later. A frame whose age and the set's age on its input
+have both reached 15 is new for the set. A frame maps to the newest pending
+set that it is new for. The frames that reach a target from its source are
+new for its oldest set from frame N+1 on.
+
+Frames on their way and the number of sets:
+
+- A stage holds a frame's start from the cycle in which the start-of-frame
+  beat is in the stage's input register until the cycle in which the stage's
+  output presents that start of frame. A single stage holds the frames that
+  it starts. For a stitched pair, the downstream stage holds the pair's
+  frame and the upstream stage holds none. An abort of the stage ends the
+  hold after the abort cycle.
+- The leading stages of a target are the stages whose outputs are the
+  source of its shadow route or of one of its pending sets, for a stage k of
+  1 or more also stage k-1 where one of these has the join bit set, and, in
+  turn, every stage that feeds one of them through its active route, its
+  shadow route, a pending set or a join bit. A target is never its own
+  leading stage, and its own active route is not followed, since a frame
+  that comes only that way and is new for a set is dropped. The leading
+  stages of a cycle are found in the cycle before, from its routes and
+  sets and from the routes that its packets write.
+- At the end of every cycle, a target drops each pending set that no frame
+  held by one of its leading stages maps to, unless it is the newest set and
+  the target arms no set in that cycle. A set that no frame can still use
+  thus holds no slot, and a frame that reaches a target after frames of its
+  chain were lost ahead of it (at a busy or disabled stage, say) finds as its
+  oldest set the newest one that was armed at or before its own start.
+- A stage holds at most one frame's start. A stage target, with at most
+  NUM_STAGES - 1 leading stages, therefore keeps at most NUM_STAGES - 1 sets
+  for frames on their way and one for the frames to come, and an output,
+  with at most NUM_STAGES leading stages, one more. A stage holds up to
+  NUM_STAGES pending sets and an output up to NUM_STAGES + 1 (four and five
+  for four stages), so every arming finds a slot that is free or that is
+  dropped in the same cycle, for NUM_STAGES from 2 to 5.
 
 Arming:
 
 - A packet without abort sets the target's arm request. While the arm
-  request is set and the target has room for a set, the target arms a set in
-  the cycle in which a start-of-frame pixel beat from its arm input (below)
+  request is set, the target arms a set in the cycle in which a start-of-frame pixel beat from its arm input (below)
   is in that input's port register. The set holds the shadow registers as
   they were before that cycle. The arm request is then cleared, unless a
   packet for the target finishes in the same cycle, which sets it again.
@@ -383,22 +413,19 @@ Arming:
   new pair's frame running and only arms the stage. For an output, the
   current frame ends and the row count is cleared. A beat that is already in
   the output register still appears.
-- A target commits from its oldest pending set, or, with none waiting, the
-  set that it arms in the same cycle. A commit copies a set into the active
-  registers: the newest waiting set that the committing frame is new for,
-  among the sets from the oldest on that have the oldest set's source (a
-  set with the join bit set commits alone). The sets before it are dropped.
-  A frame that arrives after frames of its chain were lost upstream (a
-  disabled stage, say) thus takes the latest values. The choice is made in
-  the cycle before the commit, from the frame that the source holds, so in
-  the cycle after a commit only the oldest set can commit, and in the cycle
-  after a replacement (below) the replaced set is left out.
-- A target whose sets all wait arms by replacing its newest set with the
-  shadow registers and the new arming point, unless the newest set is the
-  one chosen to commit next. Where it does not arm, or where it also commits
-  in that cycle, its arm request stays set, and it arms at the next start
-  of frame. Frames that keep the blanking rules never fill the queue,
-  but a stage behind a disabled stage can.
+- A target commits its oldest pending set, and the commit drops that set.
+  In a cycle in which the target arms a set, every start of frame at an
+  input is new for that set and maps to it, so no older set commits at it.
+  The target then commits the arming set where its source is an input that
+  presents a start of frame in that cycle, or, for stage k of 1 or more,
+  where stage k-1 starts a frame from an input (by the rules for joining and
+  splitting below), and that commit drops every other set. A start of frame
+  at an input that is not the arming set's source is dropped in that cycle.
+  With no set waiting, a target commits the set that it arms in the same
+  cycle by the same rules. In the rules for stages, stitching and outputs
+  below, the set that waits is the one that may commit in the cycle: the
+  arming set where a start of frame at an input belongs to it as just
+  stated, else the oldest pending set.
 
 The arm input is the input that the target's frames come from. It is found
 in every cycle from the registers as they are at the start of the cycle:
@@ -526,8 +553,9 @@ A packet finishes in a commit cycle                The commit takes the set as i
                                                    again from the next cycle)
 A packet finishes after its target armed a set     The values go to a new set, armed at the next start of
                                                    frame of the arm input, and commit one frame later
-Every set of a target is waiting                   The arming replaces the newest set. Frames that keep the
-                                                   blanking rules never lead to this
+Frames are lost ahead of a target with sets        The sets that no frame on its way maps to are dropped, and
+waiting                                            the next frame that arrives takes the newest set armed at
+                                                   or before its own start
 An abort finishes in a cycle in which its target   The start-of-frame beat is dropped, and the target is left
 would take a start of frame                        armed at once
 A stage is configured as upstream and downstream   Impossible: the lower pair wins and the stage above it is

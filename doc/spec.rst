@@ -566,29 +566,47 @@ on one rail draw their current along 0.018 um M1 and M2 rails to stacks
 bumps in y, set the worst VDD drop of the first layout (1.66%). The rule
 moves about ten buffers by one or two rows.
 
-Release 1.5: pending sets
--------------------------
+Pending sets
+------------
 
-Release 1.5 keeps pending sets in config_decoder (the rules are in the
+Since release 1.5, config_decoder keeps pending sets (the rules are in the
 Stencil filter array interface, Commit rules). A set of a stage holds 238
 bits (25 coefficients, shift, offset, height, mode, one-hot source, enable
 and join), a set of an output 19, and each set two 4-bit ages, one per
-input. A frame's start leaves a stage 12 cycles after the beat of its pixel
-(2, 0), or of the flush row that stands in for it, and that beat comes less
+input. Each stage carries the tag of the frame that it started (its input
+and 4-bit age), and from release 1.6 a flag that it holds that frame's
+start, set when the start is in its input register and cleared when its
+output presents the start or when it is aborted. The downstream stage of
+a pair takes the flag and tag of the pair's frame.
+
+Release 1.6 sizes the sets by NUM_STAGES. A set that no frame held by a
+leading stage maps to is dropped at the end of the cycle, unless it is the
+newest one and no set arms, and a stage holds one frame's start at most.
+So a stage target keeps at most NUM_STAGES - 1 sets for frames on their way
+and one for the frames to come, and an output one more, however many frames
+were lost ahead of it. The sets are NUM_STAGES per stage and NUM_STAGES + 1
+per output (four and five in this block), which holds for every NUM_STAGES
+from 2 to 5. Each target keeps its sets in slots with a valid bit and a
+matrix of which slot was armed first, so that a set can be dropped from the
+middle without moving any set. An arming writes the first free slot. Where
+every slot is taken, each other stage (for an output, each stage) held a
+frame that maps to a set of its own in the cycle before, so no stage took a
+new frame then and the newest set has no frame. The arming then writes the
+newest set's slot, which keeps the write enables of the 238-bit slots on
+registers. The leading stages of each target are found from its routes and
+those of the stages ahead, and registered, a cycle behind the routes.
+
+A frame's start leaves a stage 12 cycles after the beat of its pixel (2,
+0), or of the flush row that stands in for it, and that beat comes less
 than one frame period after the frame's start for every frame that keeps
 the blanking rules, because the minimum vertical blanking alone spans the
-flush rows (four rows and 14 cycles for a pair, with the pair's blanking). A
-target behind d stages therefore sees at most d frames of its chain in
-flight, which gives three sets for a stage (at most three stages ahead of
-it) and four for an output. Frames of one row need only two and three,
-because a stage's lag of 2(L + 8) + 12 cycles is then under two thirds of
-the period of at least 3L + 48. Frames of two rows with long horizontal
-blanking need all of them.
+flush rows (four rows and 14 cycles for a pair, with the pair's blanking).
+Frames that keep the blanking rules and are all taken therefore never need
+more sets than the stages ahead of a target. The extra set serves the
+frames lost at a busy or disabled stage.
 
-The sets take 12 x 238 + 8 x 19 = 3,008 bits, with ages 3,168 flops, and
-raise config_decoder at synthesis from 988 to 2,799 um2 (run r15-k),
-3.3 points of the L. The frame ages add 16 flops per stage: the tag of
-the stage's frame and the two candidate tags captured in the cycle of a
-start. The placed utilization rises from 64% to 68%,
-above the starting utilization's band, in the same outline.
-
+The sets take 16 x 238 + 10 x 19 = 3,998 bits, with ages 4,206 flops, and
+with the slot order and the held flags raise config_decoder at synthesis
+from 2,799 um2 in release 1.5 (run r15-m) to 3,530 um2 (run r16-h), 1.3
+points of the L. The placed utilization rises to 70%, above the starting
+utilization's band, in the same outline.

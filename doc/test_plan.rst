@@ -519,8 +519,9 @@ Release 1.5: commit on the arming frame
 ---------------------------------------
 
 The bench of release 1.5 is the patch ``eco/r15/2_bench.patch``, applied
-after the patches of release 1.4 and ``eco/r15/1_rtl.patch``. The model
-follows the Commit rules of release 1.5: each input counts its starts of
+after the patches of release 1.4 and ``eco/r15/1_rtl.patch``. Its model
+followed the Commit rules of release 1.5 (release 1.6 changes them, see
+below): each input counts its starts of
 frame, every start of frame at a stage output carries the tag of the frame
 that the stage or pair took, and every target keeps a queue of pending sets
 (three for a stage, four for an output) with their arming points, besides
@@ -536,8 +537,7 @@ rule gives it, counts m0's frames and rows, checks that the kernel sets it
 tells apart give different pixels on that frame, that each packet's last
 beat lies inside its frame and at least 20 cycles before the next start of
 frame, and the arm and commit events. Legal frames queue up to two sets at
-a stage and three at an output in these cases (``gaps_rearm``), and stage 1
-and m0 behind a disabled stage in ``enable_abort`` fill their three and four.
+a stage and three at an output in these cases (``gaps_rearm``).
 
 .. list-table::
    :header-rows: 1
@@ -623,11 +623,11 @@ and m0 behind a disabled stage in ``enable_abort`` fill their three and four.
      - 5,087 to 6,419
      - Stages 0 and 1 to m0, frames of two rows of 16 pixels. Stage 0 is
        disabled, and stage 1 gets a new kernel inside each of frames 1 to
-       5, so its queue fills and the later sets replace the newest. Stage 0
-       is enabled inside frame 6. m0 gets heights of 1, 3, 1, 3 and 2 rows
-       in frames 1 to 5 and fills its queue too. m0 gives frames 7 and 8
-       only, whole, through stage 1's fifth new kernel, and stage 1 and m0
-       commit first at frame 7.
+       5, and m0 heights of 1, 3, 1, 3 and 2 rows. Stage 0 is enabled
+       inside frame 6. No frame reaches stage 1 or m0 meanwhile, so each
+       arming drops the set before it. m0 gives frames 7 and 8 only, whole,
+       through stage 1's fifth new kernel, and stage 1 and m0 commit first
+       at frame 7.
      - Commit rules (full queue, newest set). R15-1.
 
 The corrected expectation of ``cascade_commit`` (its first part) runs frame
@@ -685,13 +685,111 @@ RTL.
    * - ``latency``
      - ``MISMATCH cycle 4269: m0 beat tuser 1 tlast 0 tdata 097c, expected tuser 1 tlast 0 tdata 0990``
 
-``tests/test_model.py`` has 58 tests. The class ``PendingSets`` (frame tags,
+Release 1.5 had 58 tests in ``tests/test_model.py``. The class ``PendingSets`` (frame tags,
 a pair's tag, saturated ages, two sets at a stage, a set that keeps its
 values, three sets at an output, a newer frame from the old source dropped,
 an abort and a route with no input that empty the queue, a full queue) and
 the corrected ``test_packet_behind_two_stages`` fail on the release 1.4
 model, 11 tests in all, six of them because a function or attribute they use
 is missing there.
+
+Release 1.6: sets that frames can use
+-------------------------------------
+
+The bench of release 1.6 is the patch ``eco/r16/2_bench.patch``, applied
+after ``eco/r16/1_rtl.patch`` and the patches of releases 1.4 and 1.5. The
+model follows the Commit rules of release 1.6. Each stage records the frame
+whose start it holds, the leading stages of each target are worked out in
+the cycle before from the routes, the sets and that cycle's packets, and at
+the end of each cycle every set that no held frame maps to is dropped
+(logged as a drop). A target commits its oldest set, or the set that it
+arms at an input's start of frame, and the choice a cycle ahead, the full
+queue and the replacement are gone. The generator refuses a case in which
+an arming finds no room (logged by the model).
+
+Three segments, one for each way in which release 1.5 filtered the first
+frame after lost frames wrongly, are appended to existing cases with the
+conventions of release 1.5. Each begins with a reset pulse and follows the
+cycle numbers of its scenario from that reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 48 22
+
+   * - Case, segment
+     - Cycles
+     - What it drives and checks
+     - Covers
+   * - ``phase_switch``, segment ``busy_move``
+     - 10,746 to 12,474
+     - Stage 0 on s1 with stage 1 behind it to m0, all at height 2.
+       Packets A on s0, inside s0 frame 0, move stage 0 to s0 and give new
+       kernels and height 1 to all three targets. The start of s0 frame 1
+       arms A while a second s1 frame keeps stage 0 busy, so that frame is
+       lost. Packets B with new kernels for both stages come inside s0
+       frame 1. m0 gives both s1 frames on the old values and s0 frames 2
+       to 4 on B in both stages. The segment checks that B gives other
+       pixels than A in both stages and than stage 0 on A with stage 1 on
+       B, that stage 0 commits B at frame 2's start, and that stages 0 and
+       1 drop A in that cycle.
+     - Commit rules (a commit at an input's start takes the arming set).
+       R16-1.
+   * - ``join_split``, segment ``pair_lost_frame``
+     - 7,259 to 8,453
+     - Stage 0 on s0 feeds the pair of stages 1 and 2, which feeds m0, with
+       frames of 3 rows of 16 pixels at the pair's minimum vertical
+       blanking. Packets on s1 inside frame 0 disable stage 0 and give the
+       pair values A, and inside frame 1 enable stage 0 again and give the
+       pair values B. Frame 1 is lost at stage 0. m0 gives frame 0 on the
+       old values and frames 2 to 4 on B in both stages of the pair. The
+       segment checks that B gives other pixels than stage 2 on A and than
+       A in both, that both stages drop A when B arms, and that the pair
+       commits B together at frame 2.
+     - Commit rules (dropping sets), Stitching. R16-2.
+   * - ``enable_abort``, segment ``stale_sets``
+     - 6,419 to 7,765
+     - Stages 0, 1 and 2 to m0, one-row frames at the minimum vertical
+       blanking. Stage 0 is disabled inside frame 1 and enabled again
+       inside frame 6, and stage 2 gets a new kernel, P2 to P8, inside each
+       of frames 2 to 8. m0 gives frames 0 and 1 on the first kernels,
+       frame 7 on P6, frame 8 on P7 and frames 9 and 10 on P8, and frames 2
+       to 6 are lost. Stage 2 keeps only its newest set while no frame
+       comes, holds P6 and P7 when frame 8 starts, and commits P6, P7 and
+       P8 as frames 7 to 9 reach it.
+     - Commit rules (dropping sets, the number of sets). R16-3.
+
+Every earlier part of every case keeps its stimulus and expected beats
+byte for byte. On the release 1.5 RTL the three segments fail and the nine
+other cases pass; every case passes on the release 1.6 RTL, in Verilator
+and in four states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Case
+     - First mismatch on the release 1.5 RTL
+   * - ``phase_switch``
+     - cycle 11,795 (1,049 after the segment's reset), m0 tdata 03c4, expected 0239 (s0 frame 2)
+   * - ``join_split``
+     - cycle 7,942 (683 after), m0 tdata 07fb, expected 0709 (frame 2)
+   * - ``enable_abort``
+     - cycle 7,494 (1,075 after), m0 tdata 0749, expected 04e6 (frame 8)
+
+``tests/test_model.py`` has 76 tests, all passing. Of those added or
+changed for release 1.6, 17 fail on the release 1.5 model (8 of them because
+a function or attribute that they use is missing there), and the three on
+leading stages with a route written by a packet fail on a copy of the model
+that takes the leading stages from the registers alone. Each of nine copies
+of the model with one point of the rule done wrong fails at least one. Five of
+those points (the leading stages one cycle behind, the time a stage holds a
+frame, a waiting set at an input's start in an arming cycle, a target's own
+active route left out, a join judged at an input's start) are caught by the
+unit tests alone, not by the twelve cases. Two unit tests pin the leading
+stages with a route that a packet writes in the cycle before the arming,
+for the target and for a stage ahead of it; the same scenarios as port
+stimuli fail on an RTL that takes the leading stages from the registers
+alone and pass on release 1.6.
 
 Readings of the specification
 -----------------------------
