@@ -448,6 +448,47 @@ foreach entry $spare_registers {
 puts "spares: $spare_off_rows of [llength $spare_registers] registers off the rows after global placement"
 set spare_reach [spare_um 20.0]
 set spare_build_reach [spare_um 17.0]
+
+# Pull a register that the nearest group still misses towards that group's nearest cell, to 1 um
+# inside the build reach. Registers packed against the east edge below the SRAM columns can lie
+# just beyond every free row, and legalization moves them by less than the 3 um left.
+proc spare_pull {x y} {
+    set bound [expr {2 * $::spare_reach}]
+    set best {}
+    set reach [expr {int(ceil(double($bound) / $::spare_bin))}]
+    set bx [expr {$x / $::spare_bin}]
+    set by [expr {$y / $::spare_bin}]
+    for {set i [expr {$bx - $reach}]} {$i <= $bx + $reach} {incr i} {
+        for {set j [expr {$by - $reach}]} {$j <= $by + $reach} {incr j} {
+            if {![dict exists $::spare_bins [list $i $j]]} continue
+            foreach point [dict get $::spare_bins [list $i $j]] {
+                set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance {*}$point] }
+            }
+        }
+    }
+    set where "[expr {$x / double($::spare_dbu)}] [expr {$y / double($::spare_dbu)}]"
+    if {$best eq "" || [lindex $best 0] > $bound} {
+        error "spares: no place within reach of the register at $where"
+    }
+    lassign $best distance px py
+    set share [expr {double($distance - $::spare_build_reach + [spare_um 1.0]) / $distance}]
+    set dx [expr {round($share * ($px - $x))}]
+    set dy [expr {round($share * ($py - $y))}]
+    set pulled 0
+    set index 0
+    foreach entry $::spare_registers {
+        lassign $entry inst rx ry
+        if {$rx == $x && $ry == $y} {
+            set box [$inst getBBox]
+            $inst setLocation [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}]
+            lset ::spare_registers $index [list $inst [expr {$rx + $dx}] [expr {$ry + $dy}]]
+            incr pulled
+        }
+        incr index
+    }
+    puts "spares: $pulled register(s) at $where pulled by [expr {$dx / double($::spare_dbu)}] [expr {$dy / double($::spare_dbu)}] um"
+}
 for {set round 0} {1} {incr round} {
     set far {}
     foreach entry $spare_registers {
@@ -479,7 +520,7 @@ for {set round 0} {1} {incr round} {
     }
     spare_make $place logic
     if {[spare_distance $fx $fy $spare_reach] > $spare_build_reach} {
-        error "spares: no place within reach of the register at [expr {$fx / double($spare_dbu)}] [expr {$fy / double($spare_dbu)}]"
+        spare_pull $fx $fy
     }
 }
 set spare_reach_groups [expr {[llength $spare_groups] - $spare_grid_groups}]
