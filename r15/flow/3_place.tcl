@@ -54,6 +54,7 @@ dict for {span bottoms} $column_bottoms {
     }
 }
 
+set strip_blockages {}
 foreach {side pattern} {west {s[01]_axis_*} east {m[01]_axis_*}} {
     set pin_top 0
     foreach bterm [$block getBTerms] {
@@ -64,11 +65,11 @@ foreach {side pattern} {west {s[01]_axis_*} east {m[01]_axis_*}} {
     }
     set strip_bottom [expr {$pin_top + 3 * $dbu}]
     if {$side eq "west"} {
-        lappend band_blockages [odb::dbBlockage_create $block 0 $strip_bottom $west_column [$die yMax]]
+        lappend strip_blockages [odb::dbBlockage_create $block 0 $strip_bottom $west_column [$die yMax]]
     } else {
-        lappend band_blockages [odb::dbBlockage_create $block $east_column $strip_bottom $die_right $east_top]
+        lappend strip_blockages [odb::dbBlockage_create $block $east_column $strip_bottom $die_right $east_top]
     }
-    puts "$side strip above [expr {$strip_bottom / double($dbu)}] um kept free during global placement"
+    puts "$side strip above [expr {$strip_bottom / double($dbu)}] um kept free until the cells are legal"
 }
 
 # Spread the cells for timing, with the ports timed against the tree still to come. Keep
@@ -78,8 +79,8 @@ set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -virtual_cts -density $placement_density
 unset_dont_touch [get_nets scan_en]
 
-# Remove the band and strip blockages once the cells are spread. A DEF blockage cannot be soft and
-# partial at once, so the open tools would refuse the written layout.
+# Remove the band blockages once the cells are spread. A DEF blockage cannot be soft and partial
+# at once, so the open tools would refuse the written layout.
 foreach blockage $band_blockages {
     odb::dbBlockage_destroy $blockage
 }
@@ -102,9 +103,14 @@ repair_design
 repair_setup_in_steps
 fix_slices $slices
 
-# Legalize, then improve wire length and timing in place
+# Legalize, then improve wire length and timing in place. The strips stay blocked until then,
+# because legalization pushed stage 3's crowded line-buffer registers into the empty east strip,
+# beyond the reach of every spare group (21.95 um in run r16-h).
 detailed_placement
 improve_placement
+foreach blockage $strip_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 check_placement -verbose
 global_connect
 

@@ -7,10 +7,12 @@ read_stage 3_place
 set clock_max_skew 25
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 
-# Keep strong clock buffers off each other's VDD rail. A root or strong buffer and a leaf buffer
-# that share a stretch of rail add their currents along the thin M1 and M2 rails, and such a
-# pair set the worst VDD drop of the block. The smaller buffer goes to the nearest free place in
-# a row on another VDD rail, and stays FIRM there so that legalization moves its neighbours.
+# Keep strong clock buffers off each other's supply rails. A root or strong buffer and a leaf
+# buffer that share a stretch of rail add their currents along the thin M1 and M2 rails, and such
+# a pair set the worst VDD drop of the block (release 1.5) and the worst VSS drop (two BUFx12f
+# leaf buffers in rows on either side of one VSS rail, 1.96% in run r16-i). The smaller buffer
+# goes to the nearest free place in a row that shares neither rail, and stays FIRM there so that
+# legalization moves its neighbours.
 set rail_share_reach 2.0
 set rail_share_rows 6
 # Sites tried left and right of a buffer, nearest first: one site at a time up to 10, then in
@@ -56,8 +58,9 @@ proc vdd_rail {bottom top} {
     return [expr {[dict exists $vdd_rails $bottom] ? $bottom : $top}]
 }
 
-# Move each clock buffer that shares a strong buffer's VDD rail within reach to the nearest free
-# place in a row on another VDD rail with no strong buffer within reach
+# Move each clock buffer that shares a rail of a strong buffer within reach to the nearest free
+# place in a row that shares neither of its rails and has no strong buffer within reach on its
+# own rails. A row's rails are its bottom and top edges, one VDD and one VSS.
 proc keep_off_strong_rails {clock_cells report} {
     global strong_masters rail_share_reach rail_share_rows rail_share_steps dbu row_pieces fixed_cells
     set moved 0
@@ -67,16 +70,19 @@ proc keep_off_strong_rails {clock_cells report} {
     foreach cell $clock_cells {
         if {[[$cell getMaster] getName] ni $strong_masters} continue
         set box [$cell getBBox]
-        dict lappend strong_spans [vdd_rail [$box yMin] [$box yMax]] [list $cell [$box xMin] [$box xMax]]
+        foreach rail [list [$box yMin] [$box yMax]] {
+            dict lappend strong_spans $rail [list $cell [$box xMin] [$box xMax]]
+        }
     }
     foreach strong $clock_cells {
         if {[[$strong getMaster] getName] ni $strong_masters} continue
         set strong_box [$strong getBBox]
-        set rail [vdd_rail [$strong_box yMin] [$strong_box yMax]]
+        set rails [list [$strong_box yMin] [$strong_box yMax]]
         foreach other $clock_cells {
             if {$other eq $strong || [$other getPlacementStatus] eq "FIRM"} continue
             set box [$other getBBox]
-            if {[vdd_rail [$box yMin] [$box yMax]] != $rail} continue
+            set shared [expr {[$box yMin] in $rails ? [$box yMin] : ([$box yMax] in $rails ? [$box yMax] : "")}]
+            if {$shared eq ""} continue
             set gap [expr {max([$box xMin] - [$strong_box xMax], [$strong_box xMin] - [$box xMax])}]
             if {$gap > $rail_share_reach * $dbu} continue
             set width [expr {[$box xMax] - [$box xMin]}]
@@ -85,7 +91,7 @@ proc keep_off_strong_rails {clock_cells report} {
             for {set shift -$rail_share_rows} {$shift <= $rail_share_rows} {incr shift} {
                 set bottom [expr {[$box yMin] + $shift * $height}]
                 if {![dict exists $row_pieces $bottom]} continue
-                if {[vdd_rail $bottom [expr {$bottom + $height}]] == $rail} continue
+                if {$bottom in $rails || $bottom + $height in $rails} continue
                 foreach piece [dict get $row_pieces $bottom] {
                     lassign $piece low high site_width orient
                     foreach step $rail_share_steps {
@@ -98,8 +104,8 @@ proc keep_off_strong_rails {clock_cells report} {
                             }
                         }
                         if {!$free} continue
-                        set new_rail [vdd_rail $bottom [expr {$bottom + $height}]]
-                        if {[dict exists $strong_spans $new_rail]} {
+                        foreach new_rail [list $bottom [expr {$bottom + $height}]] {
+                            if {![dict exists $strong_spans $new_rail]} continue
                             foreach span [dict get $strong_spans $new_rail] {
                                 lassign $span cell low_x high_x
                                 if {$cell eq $other} continue
@@ -113,12 +119,13 @@ proc keep_off_strong_rails {clock_cells report} {
                 }
             }
             if {$best eq ""} {
-                puts $report [format "%-40s shares the VDD rail of %s, no free place on another rail" [$other getName] [$strong getName]]
+                puts $report [format "%-40s shares a rail of %s, no free place on other rails" [$other getName] [$strong getName]]
                 continue
             }
             lassign $best distance left bottom orient
-            puts $report [format "%-40s %-20s shared the VDD rail at %.3f with %s, moved %.3f um in x and %.3f um in y" \
-                [$other getName] [[$other getMaster] getName] [expr {double($rail) / $dbu}] [$strong getName] \
+            puts $report [format "%-40s %-20s shared the %s rail at %.3f with %s, moved %.3f um in x and %.3f um in y" \
+                [$other getName] [[$other getMaster] getName] \
+                [expr {[vdd_rail [$box yMin] [$box yMax]] == $shared ? "VDD" : "VSS"}] [expr {double($shared) / $dbu}] [$strong getName] \
                 [expr {double($left - [$box xMin]) / $dbu}] [expr {double($bottom - [$box yMin]) / $dbu}]]
             $other setPlacementStatus PLACED
             $other setOrient $orient
@@ -126,7 +133,9 @@ proc keep_off_strong_rails {clock_cells report} {
             $other setPlacementStatus FIRM
             dict lappend fixed_cells $bottom [list $left [expr {$left + $width}]]
             if {[[$other getMaster] getName] in $strong_masters} {
-                dict lappend strong_spans [vdd_rail $bottom [expr {$bottom + $height}]] [list $other $left [expr {$left + $width}]]
+                foreach new_rail [list $bottom [expr {$bottom + $height}]] {
+                    dict lappend strong_spans $new_rail [list $other $left [expr {$left + $width}]]
+                }
             }
             incr moved
         }
@@ -137,7 +146,7 @@ proc keep_off_strong_rails {clock_cells report} {
 
 set report [open $reports/4_cts_rail_share.rpt w]
 set moved [keep_off_strong_rails $clock_cells $report]
-puts "$moved clock buffers moved off the VDD rail of a strong clock buffer"
+puts "$moved clock buffers moved off the rails of a strong clock buffer"
 detailed_placement
 
 # Time the ports from the built tree
@@ -194,7 +203,7 @@ foreach gate [get_cells -filter "ref_name =~ ICG*" *u_sram.u_clock_gate.*] {
 }
 close $report
 
-# Keep the SRAM clock buffers off the VDD rails of strong clock buffers too. They stand beside
+# Keep the SRAM clock buffers off the rails of strong clock buffers too. They stand beside
 # their stage's clock gate, and four BUFx16f on one rail there set the worst VDD drop of run
 # r15-i (1.85%, at stage 2's gate).
 set clock_cells {}
@@ -208,7 +217,7 @@ foreach inst [$block getInsts] {
 set report [open $reports/4_cts_rail_share_sram.rpt w]
 set moved [keep_off_strong_rails $clock_cells $report]
 close $report
-puts "$moved clock buffers moved off the VDD rail of a strong clock buffer after the SRAM clocks"
+puts "$moved clock buffers moved off the rails of a strong clock buffer after the SRAM clocks"
 detailed_placement
 
 # Hold the clocks of the port registers near the mean arrival
