@@ -758,10 +758,66 @@ cycle numbers of its scenario from that reset.
        P8 as frames 7 to 9 reach it.
      - Commit rules (dropping sets, the number of sets). R16-3.
 
+Five more segments target the mutants that the sign-off command's mutant
+check left alive in run r16-i-record, in the leading stages and in the
+sets' order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 48 22
+
+   * - Case, segment
+     - Cycles
+     - What it drives and checks
+     - Covers
+   * - ``packet_rules``, four segments ``unrelated_hold``
+     - 4,220 to 12,484
+     - Each begins with a reset and builds a chain from s0 through stages
+       (0, 1, 2), (2, 1, 0), (0, 2, 1) or (2, 0, 1) to m0, with frames of 2
+       rows of 16 pixels, and s1 through stage 3 to m1, with the chain's
+       first stage disabled. Packets on s0 inside s0 frames 0 to 3 give the
+       last stage a new kernel and m0 heights of 1, 3, 1 and 2. An s1 frame
+       of three 300-pixel lines starts between the armings at frames 2 and
+       3, and stage 3 holds its start until after m0's commit (the
+       generator checks the order). The first stage is enabled inside frame
+       4. m0 passes exactly frames 5 and 6, two rows each, on the kernel and
+       height sent inside frame 3 (the set of frame 1 would give 3 rows, and
+       every pixel differs), m1 passes the s1 frame, and the last stage and
+       m0 drop a set at each arming from frame 1 on.
+     - Commit rules (leading stages: a frame held by a stage that does not
+       lead to the target keeps no set)
+   * - ``reset_traffic``, segment ``back_to_back``
+     - 4,313 to 5,907
+     - After a reset, stage 2 on s0, stage 3 on s1, and stages 0 and 1 in a
+       chain on s0. In three rounds m1 gets a set X (stage 3, disabled)
+       armed by s1 and then a set Y (stage 2, enabled) armed by s0, with s1
+       lines of 26 or 51 pixels so that stage 3 presents its frame one cycle
+       before stage 2. Round A has no other set, in round B a set W on stage
+       2 commits before Y arms, and in round C a set W on stage 1 behind
+       stage 0 still waits when Y arms. m1 passes exactly 7 frames, 1, 1
+       and 2 sets wait when Y arms, and X and Y commit in consecutive
+       cycles. The generator fails if the line lengths no longer give that
+       timing.
+     - Commit rules (an output's next oldest set after a commit)
+
+Copies of the RTL with each instance of those mutants put in (in
+Verilator) show what these segments reach. The stage-3 leading-stage fault
+of the closure is killed for all 18 instances in which a stage other than
+stage 3 feeds another (first mismatches between cycles 5,175 and 11,373);
+the 21 instances that name stage 3 are equivalent, and the 9 on a stage's
+own route are reached by no segment. The fault that keeps m1's slots 0, 1
+and 2 from becoming the oldest set after a commit is killed (cycles 5,225,
+4,814 and 5,732); slots 3 and 4 are reached by no segment. A stage-1 slot
+that is never the newest is killed for slots 0 and 1 by earlier cases
+(``enable_abort`` and ``join_split``); slots 2 and 3 need three or four
+stage-1 sets at once, which one input at the minimum vertical blanking does
+not give, and are reached by no segment.
+
 Every earlier part of every case keeps its stimulus and expected beats
-byte for byte. On the release 1.5 RTL the three segments fail and the nine
-other cases pass; every case passes on the release 1.6 RTL, in Verilator
-and in four states.
+byte for byte. On the release 1.5 RTL the three segments of the first
+table failed and the nine other cases passed, before the five segments for
+the mutants were added; every case passes on the release 1.6 RTL, in
+Verilator and in four states.
 
 .. list-table::
    :header-rows: 1
