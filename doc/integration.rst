@@ -421,10 +421,10 @@ interface, section Commit rules, has the rules):
   cycle, arms a set of its own at the next start of frame of the arm input,
   so an update sent early in every frame changes every stage of a chain on
   the same frame. You no longer wait for a commit before the next packet.
-- A stage keeps up to three and an output up to four pending sets. Frames
-  that keep the blanking rules never need more; a target whose frames are
-  held up (behind a disabled stage, say) replaces its newest set and takes
-  the latest values on the first frame that reaches it.
+- A stage keeps up to three and an output up to four pending sets. Behind
+  a busy or disabled stage, the first frame after frames that were lost
+  there could pass the targets of a chain under different updates, or under
+  stale values, until release 1.6.
 - Aborts and routes with no source behave as in release 1.4.
 
 What you change at the parent, as for release 1.4: the netlists, SPEF,
@@ -480,12 +480,94 @@ with flops, 31 in each stage region); the steps of the section Spares above
 hold for release 1.5 with its own spare table,
 ``build/stencil_array_r15/spare_cells.txt``.
 
+Release 1.6
+-----------
+
+Release 1.6 makes the first frame after frames lost ahead of a target (at a
+busy or disabled stage) pass every target of its chain under the newest
+values armed at or before its own start, and is laid out anew at 625 ps in
+the same outline, with the same pins, pin order and M9 straps as release
+1.1, and with spare-cell groups as in release 1.3. Its sign-off compared it
+with the release 1.1 layout (0 changes in ports, pins, pin order, outline
+and M9 with its cuts). The figures below are those of its final layout (run
+r16-j, sign-off run r16-j-record); see the README for the state of its
+sign-off.
+
+What changes for software, against release 1.5 (the Stencil filter array
+interface, section Commit rules, has the rules):
+
+- A target keeps only the pending sets that a frame on its way can still
+  use. After frames were lost at a busy or disabled stage, the next frame
+  that reaches each target of the chain takes the newest set armed at or
+  before its own start, at every target alike, however many frames were
+  lost and however many updates were sent meanwhile.
+- A start of frame at an input commits the set that it arms, where that
+  input is the set's source, even while older sets wait.
+- A stage keeps up to NUM_STAGES and an output up to NUM_STAGES + 1 pending
+  sets (four and five), which every arming finds room in.
+- Everything else, aborts and routes with no source among it, behaves as in
+  release 1.5.
+
+What you change at the parent, as for release 1.5: the netlists, SPEF,
+timing models and GDS, replaced together (``make views``, whose default is
+now release 1.6, writes them into ``build/stencil_array_r15/views/``), and
+the clock latency and port constraints from those views. The tree reaches
+the registers 345.6 ps (SS) and 203.3 ps (FF) after the core_clk pin on the
+mean, and the port registers lie within 24.6 ps (SS) and 11.5 ps (FF) of it
+(limit 30 ps).
+
+Both rails drop less than in release 1.1, so the parent's shares stand. The
+spares are placed as in release 1.3 (135 groups, 56 of them with flops, 33
+in each stage region); the steps of the section Spares above hold for
+release 1.6 with its own spare table, ``build/stencil_array_r15/spare_cells.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (release 1.6)
+     - SS
+     - FF
+     - Source
+   * - mean arrival at the registers
+     - 345.6 ps
+     - 203.3 ps
+     - r16-j, final stage
+   * - port registers from the mean (limit 30 ps)
+     - within 24.6 ps
+     - within 11.5 ps
+     - r16-j, final stage
+   * - setup inside the block, functional mode
+     - +6.7 ps
+     - n/a
+     - r16-j-record
+   * - hold inside the block, functional mode
+     - +17.5 ps
+     - +6.1 ps
+     - r16-j-record
+   * - clock-gate enables and scan outputs, functional mode
+     - +27.9 and +60.1 ps setup
+     - +152.0 and +21.7 ps hold
+     - r16-j, final stage check
+   * - static drop in the block, VDD / VSS
+     - 1.28% / 1.80% (estimate)
+     - n/a
+     - r16-j-record
+   * - share left to the parent, VDD / VSS
+     - 1.41% / 1.17% (estimate), release 1.1's
+     - n/a
+     - 3% per rail less release 1.1's 1.59% VDD and 1.83% VSS
+   * - power at the workload, TT
+     - 114.6 mW (clock 21.3 mW) (estimate)
+     - n/a
+     - r16-j-record
+
 Views
 -----
 
-``make views`` writes every view from the final database of release 1.5 into
+``make views`` writes every view from the final database of release 1.6 into
 ``build/stencil_array_r15/views/`` (``RELEASE=1.0`` to ``1.4`` for the
-earlier releases, into their own build folders):
+earlier releases, into their own build folders; release 1.5's views are
+written at commit 2676482):
 
 ===============================  ===================================================
 File                             Contents

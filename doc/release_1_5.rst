@@ -19,7 +19,10 @@ rules are in the interface specification (Commit rules, Stitching,
 Contention outcomes), the faults found while building it in the design
 review (section Release 1.5), the cases in the test plan (section Release
 1.5) and the closure in `Release 1.5: commit on the arming frame
-<../runs/commit_r15.rst>`__.
+<../runs/commit_r15.rst>`__. Release 1.6 mends the first frame after frames
+lost ahead of a target, which release 1.5 could filter under different
+updates at the targets of a chain, or under stale values once a target's
+queue had filled (design review, R16-1 to R16-3).
 
 .. figure:: ../runs/layout_r15.png
    :alt: Routed layout of release 1.5, run r15-m
@@ -42,8 +45,9 @@ What changed
   arms a set of its own at the next start of frame.
 - A commit takes the newest waiting set that the frame is new for, among
   the sets with the oldest set's source, and a full queue replaces its
-  newest set, so a target behind a disabled stage takes its latest values
-  on the first frame that reaches it.
+  newest set, so that a target behind a disabled stage takes its latest
+  values on the first frame that reaches it (not where its queue had filled,
+  R16-3).
 - A stage loads its coefficient, shift, offset and mode registers in the
   cycle after its commit, from the committed set.
 - Targets armed at once (after an abort, or without an arm input) behave
@@ -214,12 +218,6 @@ Open items
   the gcell columns at x = 114.0 to 115.1 um, between two supply stack
   columns, where releases 1.2 and 1.3 overflowed too. The router ends with
   0 violations. Release 1.4 left 3.
-- A target whose queue is full replaces its newest set. Where frames of the
-  chain are in flight when that happens (a stage two or more stages behind
-  a stage that was disabled while it got a new set in every frame, and is
-  enabled again), the set armed for a frame can be replaced before the frame
-  arrives, and the frame takes the older set before it. The queue fills
-  only while frames are held up; no case covers this.
 - Coverage of the RTL is below 100%: the branch that leaves a replaced set
   out of the next cycle's choice (one for stages, one for outputs) is not
   reached by any case (design review R15-3). A join or split at an old frame

@@ -1512,3 +1512,133 @@ whose flow they match, and say what differed.
      - passed, 3 of 3
      - SIGNOFF PASS with the release bars (signoff-r15-r14-release, 30 checks, record 20 of 20); digest of r15-m OK; EQUIVALENT; mutants 29 of 30; own checks pass (utilization listed 68.9%, drop 1.42% / 1.73%); 47.9 minutes
      - commit_r15.rst
+   * - r16-a
+     - 56602ab (working tree: first release 1.6 RTL)
+     - placement, stopped at the spare stage
+     - -157.3 (floorplan)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 91,183 synthesized cells; no place within reach of a register at (362.0, 28.9) um
+     - commit_r16.rst
+   * - r16-b
+     - 56602ab (working tree)
+     - route, stopped on the global routes
+     - -98.8
+     - -223,561
+     - +5.6
+     - n/a / 12
+     - n/a
+     - 106,350 cells; synthesis out of reach by 342 ps, ripple adder trees
+     - commit_r16.rst
+   * - r16-c to r16-e
+     - 56602ab (working tree)
+     - synthesis or floorplan, stopped
+     - -125 to -140 (synthesis estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - write enables and commit ripple in the set logic
+     - commit_r16.rst
+   * - r16-f
+     - 56602ab (working tree)
+     - final
+     - 0.0
+     - 0
+     - +6.7
+     - 8 / 8
+     - n/a
+     - 110,007 cells, 16,861 um2, 14.0% SLVT; trial sign-off with the release 1.5 bench: 28 checks pass, mutants 24 of 30
+     - commit_r16.rst
+   * - r16-g
+     - 56602ab
+     - placement, stopped at the spare stage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no place within reach of a register at (362.1, 28.7) um
+     - commit_r16.rst
+   * - r16-h
+     - 033e8a1
+     - final
+     - +2.0
+     - 0
+     - +6.3
+     - 10 / 5
+     - n/a
+     - 109,348 cells, 16,775 um2, 17.7% SLVT; spare check fails (21.95 um)
+     - commit_r16.rst
+   * - r16-i
+     - 15c9e0f (working tree: strips blocked until legal)
+     - final
+     - +2.0
+     - 0
+     - +6.2
+     - 11 / 9
+     - n/a
+     - 109,161 cells, 16,766 um2, 17.5% SLVT
+     - commit_r16.rst
+   * - r16-i-record
+     - r16-i's DEF
+     - sign-off, ``--record``, all checks
+     - +6.3
+     - 0
+     - +5.9
+     - n/a
+     - passed, 3 of 3
+     - SIGNOFF FAIL: drop VSS 1.96% (goal 1.83%), mutants 25 of 30
+     - commit_r16.rst
+   * - r16-j
+     - 15c9e0f
+     - final
+     - +4.0
+     - 0
+     - +6.2
+     - 12 / 1
+     - n/a
+     - 110,219 cells, 16,865 um2, 16.6% SLVT
+     - commit_r16.rst
+   * - r16-j-ir
+     - r16-j's DEF
+     - ``signoff run --only ir,goals``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - drop 1.28% VDD, 1.80% VSS
+     - commit_r16.rst
+   * - r16-j-record
+     - r16-j's DEF (15c9e0f, bench 6193f7b)
+     - sign-off, ``--record``, all checks
+     - +6.7
+     - 0
+     - +6.1
+     - n/a
+     - passed, 3 of 3
+     - SIGNOFF PASS, 29 checks; 94,726 markers in 18 stock rules; drop 1.28% / 1.80%; 114.6 mW; mutants 27 of 30 (survivors 13, 24, 28)
+     - commit_r16.rst
+   * - views-r16-j
+     - r16-j's build (15c9e0f)
+     - ``make views views-check``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS: 107 pins, 0 faults, 4 planted faults caught, models within 1.4 ps (SS) and 0.5 ps (FF)
+     - commit_r16.rst
+   * - ci-r16-a
+     - 6193f7b, clean clone, empty home and build
+     - ``.ci/run``, beside r16-j-record
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed in 23.0 minutes; digest of r16-j OK; mutants 27 of 30
+     - commit_r16.rst
