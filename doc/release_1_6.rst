@@ -59,8 +59,14 @@ Sign-off
 
 Release 1.6 is signed off, by the project's definition, when one
 ``make signoff`` on a clean clone prints SIGNOFF PASS with the release bars
-and its own checks pass. The sign-off run r16-j-record printed SIGNOFF PASS
-on r16-j's final database; the release run on a clean clone follows.
+and its own checks pass. Run flow-r15, on commit 47830a1 with an empty build
+folder, did so (see `Release 1.6: sets that frames can use
+<../runs/commit_r16.rst>`__, section Sign-off). Its final DEF matched its
+digest (MD5 e7ce2dc2bd849cf770a2497feba5f181, that of run r16-j), the
+equivalence checker proved its final netlist EQUIVALENT to its RTL, the
+frozen check found 0 changes against the committed start, the record check
+compared its 20 figures with release 1.6's rows of ``runs/signoff.csv``, and
+its mutant check caught 27 of 30 (control 16 of 20). It took 55.3 minutes.
 
 The record figures come from run r16-j-record (``signoff run --record`` on
 the final DEF of run r16-j, with the bench of commit 6193f7b), which printed

@@ -194,3 +194,12 @@ DEF byte for byte (digest e7ce2dc2bd849cf770a2497feba5f181).
 .. figure:: spares_r16.png
 
    Spare groups of run r16-j (scripts/spare_map.py).
+
+Run flow-r15, ``make signoff THREADS=8`` on a clean clone of commit 47830a1
+with an empty build folder, rebuilt r16-j's final DEF byte for byte (digest
+OK), proved it EQUIVALENT, and printed SIGNOFF PASS with the release bars
+(29 checks, record 20 of 20, mutants 27 of 30, control 16 of 20; lock N/A
+without the lock folder); the project's own checks passed (floorplan with
+utilization 71.0% listed, slices, spares, scan shift on 12 chains, the
+four-state netlist case, 65 random power-ups, drop 1.28% / 1.80%). It took
+55.3 minutes. Release 1.6 is signed off.

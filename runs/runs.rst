@@ -1642,3 +1642,13 @@ whose flow they match, and say what differed.
      - n/a
      - passed in 23.0 minutes; digest of r16-j OK; mutants 27 of 30
      - commit_r16.rst
+   * - flow-r15
+     - 47830a1, clean clone, empty build
+     - ``make signoff THREADS=8``: release 1.6's flow, digest, equivalence, sign-off with the release bars, own checks
+     - +6.7
+     - 0
+     - +6.1
+     - 12 / 1
+     - passed, 3 of 3
+     - SIGNOFF PASS with the release bars (signoff-r16-r15-release, 29 checks, record 20 of 20); digest of r16-j OK; EQUIVALENT; mutants 27 of 30; own checks pass (utilization listed 71.0%, drop 1.28% / 1.80%); 55.3 minutes
+     - commit_r16.rst

@@ -16,7 +16,7 @@ same pins.
 
 ![Release 1.6's final layout, routed in run r16-j](runs/layout_r16_small.png)
 
-*Release 1.6's final layout, from run r16-j.*
+*Release 1.6's final layout, from run r16-j, rebuilt byte for byte in flow-r15.*
 
 ## Targets and results of release 1.6
 
@@ -26,7 +26,7 @@ frame after frames lost ahead of a target takes the newest values armed at
 or before its start at every target of its chain, laid out anew at 625 ps
 with spare-cell groups. Figures are from its sign-off run r16-j-record on the
 final database of run r16-j (commit 15c9e0f, bench of commit 6193f7b),
-which CI run ci-r16-a rebuilt byte for byte on a clean clone, unless the Run column names another. Every check, with its
+which CI run ci-r16-a and run flow-r15 rebuilt byte for byte on clean clones and flow-r15 signed off, unless the Run column names another. Every check, with its
 notes, is in [Release 1.6](doc/release_1_6.rst).
 
 | Target | Specification | Measured | Run | State |
@@ -62,13 +62,18 @@ notes, is in [Release 1.6](doc/release_1_6.rst).
 | 1.3 | release 1.2 laid out again with 121 spare-cell groups (112 spare flops) for metal-only changes, VSS stacks under the M9 straps | signed off; has the faults that 1.4 and 1.5 mend | r13-v6-record (1d50e82); flow-r10 (f4ee09d, signoff-r13-r10-release) | 3 gcell edges one track over after the repair, 5 before it (r13-v6), all in the south band | [Release 1.3](doc/release_1_3.rst), [runs/spares_r13.rst](runs/spares_r13.rst), [runs/signoff_r10.rst](runs/signoff_r10.rst) |
 | 1.4 | the grade's RTL with the arming rules and line counts mended, laid out anew at 625 ps with spare groups, in the same outline with the same pins and straps | signed off; has the chain fault that 1.5 mends (R14-1) | r14-d-record (941c279); flow-r12 (26a2ca3, signoff-r14-r12-release), earlier flow-r11 (0828950) | 3 gcell edges one track over after the repair, 9 before it (r14-d) | [Release 1.4](doc/release_1_4.rst), [runs/arming_r14.rst](runs/arming_r14.rst) |
 | 1.5 | release 1.4's RTL with frame ages and pending sets, so that every target of a chain changes on the chain's next frame, laid out anew at 625 ps with spare groups in the same outline with the same pins and straps | signed off; has the lost-frame faults that 1.6 mends (R16-1 to R16-3) | r15-m-record (51f32ce); flow-r14 (ff3926f, signoff-r15-r14-release); earlier layout r15-l in flow-r13 (788cb1f) | 6 gcell edges one track over after the repair, 9 before it (r15-m); utilization above the starting bands | [Release 1.5](doc/release_1_5.rst), [runs/commit_r15.rst](runs/commit_r15.rst) |
-| 1.6 | release 1.5's RTL with pending sets kept only while a frame on its way can use them, NUM_STAGES sets per stage and NUM_STAGES + 1 per output, laid out anew at 625 ps with spare groups in the same outline with the same pins and straps | SIGNOFF PASS in r16-j-record; the release run on a clean clone follows | r16-j-record (15c9e0f, bench 6193f7b); release run to follow | 1 gcell edge one track over after the repair, 12 before it (r16-j); utilization above the starting bands | [Release 1.6](doc/release_1_6.rst), [runs/commit_r16.rst](runs/commit_r16.rst) |
+| 1.6 | release 1.5's RTL with pending sets kept only while a frame on its way can use them, NUM_STAGES sets per stage and NUM_STAGES + 1 per output, laid out anew at 625 ps with spare groups in the same outline with the same pins and straps | signed off | r16-j-record (15c9e0f, bench 6193f7b); flow-r15 (47830a1, signoff-r16-r15-release) | 1 gcell edge one track over after the repair, 12 before it (r16-j); utilization above the starting bands | [Release 1.6](doc/release_1_6.rst), [runs/commit_r16.rst](runs/commit_r16.rst) |
 
-Sign-off run r16-j-record (`signoff run --record` on run r16-j's final
-DEF, with the bench of commit 6193f7b) printed SIGNOFF PASS with 29 checks
-for release 1.6, and its drop and the project's own checks pass on r16-j
-(the floorplan check with its listed utilization miss, 71.0%). The release
-run, one `make signoff` on a clean clone, follows. The frozen check starts from
+Run flow-r15, one `make signoff` on a clean clone of commit 47830a1 with an
+empty build folder, signed off release 1.6: it printed SIGNOFF PASS with
+the release bars (`--release`: record 20 of 20, nothing pending; 29 checks,
+mutants 27 of 30), the project's own checks passed in the same run (the
+floorplan check with its listed utilization miss, 71.0%, slices, spares,
+scan shift on all 12 chains, the four-state netlist case, 65 random
+power-ups, drop 1.28% VDD and 1.80% VSS), the equivalence checker proved the
+final netlist EQUIVALENT, and the rebuilt final layout matched run r16-j's
+digest in `signoff/released_layouts.md5`. In a clone without the lock
+folder the lock check reads N/A; it passed in r16-j-record. The frozen check starts from
 `signoff/release_1_1_frozen_start.def`, release 1.1's outline, pins, SRAM
 macros and M9 straps as `scripts/frozen_start.py` keeps them; `make
 frozen-start-check` writes it again byte for byte from a rebuilt release
@@ -119,7 +124,7 @@ only when `signoff run --release` prints SIGNOFF PASS for it in one clean
 | `make synth` ... `make final`, `make eco-final`, `make grade-final`, `make spare-final` | the layouts of releases 1.0, 1.1 (the ECO on 1.0), 1.2 and 1.3 |
 | `make released-check-1.0` ... `released-check-1.4`, `released-check-1.6` | the rebuilt final layouts against their digests in `signoff/released_layouts.md5` |
 
-`make signoff` took 47.9 minutes in flow-r14 (about 45 of them in the
+`make signoff` took 55.3 minutes in flow-r15 (about 50 of them in the
 sign-off run). Run nothing large beside a sign-off run: a run holds 9 to 15
 GB at its peak, and three side by side on 47 GB lost one to the
 out-of-memory killer in flow-r7.
