@@ -3,9 +3,13 @@
 # Synthesis of its patched copy at the grade's clock, its layout stages in its own build folder
 # with its assembled flow scripts, and the equivalence of a stage's netlist with its RTL. A file
 # of its own, so that the stamps of releases 1.0 to 1.4 stay as they are. R15_SYNTH_EFFORT gives
-# synthesis an effort; the released layout (run r15-i) is synthesized at the default one, and
-# R15_SYNTH_EFFORT=high rebuilds run r15-h.
-R15_SYNTH_EFFORT ?=
+# synthesis an effort. Release 1.7 is synthesized at high effort: at the default one the commit
+# paths of its set logic missed the clock by 116 to 155 ps by synthesis's estimate, which then
+# relaxed the whole clock (FLOW-042) and left the MAC arrays failing after the clock tree (run
+# r17-a); at high effort they miss by 78 ps, as release 1.6's did at the default. R15_SYNTH_EFFORT=
+# (empty) gives the default effort, with which release 1.6 (run r16-j, commit 8880624) and
+# release 1.5 (run r15-i) were built.
+R15_SYNTH_EFFORT ?= high
 RUN_R15_SYNTH = mkdir -p $(R15_DIR)/reports $(R15_DIR)/logs && cd $(R15_SRC) \
 	&& RESULTS_DIR=$(R15_DIR) REPORTS_DIR=$(R15_DIR)/reports RTL_LIST=rtl/$(DESIGN_NAME).f SDC_FILE=$(R15_SDC) \
 	SYNTH_EFFORT=$(R15_SYNTH_EFFORT) \
