@@ -95,10 +95,10 @@ $(RESULTS_DIR)/%.png: $(RESULTS_DIR)/%.odb $(SCRIPTS_DIR)/layout_image.tcl
 		> $(LOG_DIR)/$*_image.log 2>&1 || { tail -20 $(LOG_DIR)/$*_image.log; exit 1; }
 
 # Hand-off views: abstract, netlists, parasitics, constraints for each mode and corner, timing
-# models and layout, all from the final database of release 1.6, or with RELEASE=1.0 to 1.4 from
+# models and layout, all from the final database of release 1.7, or with RELEASE=1.0 to 1.4 from
 # the final database of that release (release 1.1's is the ECO's), whose functional constraints
 # they take. VIEWS_DB names another database.
-RELEASE ?= 1.6
+RELEASE ?= 1.7
 VIEWS_SDC := $(SDC_FILE)
 ifeq ($(RELEASE),1.0)
 VIEWS_RESULTS := $(RESULTS_DIR)
@@ -552,18 +552,19 @@ r14-equivalence: $(R14_DIR)/$(R14_EQ_STAGE).odb
 # Spare check of a release 1.4 stage's DEF against its spare table and the list in use
 r14_spare_check = python3 scripts/check_spares.py $(R14_DIR)/spare_cells.txt $(R14_DIR)/$(1).def --in-use $(SPARES_IN_USE) $(SPARE_LEFS)
 
-# Release 1.6: the grade's RTL with the patches of releases 1.4 (eco/r14), 1.5 (eco/r15) and 1.6
-# (eco/r16), synthesized at the grade's clock and laid out anew by release 1.3's flow with release
-# 1.5's scripts over it, spare groups included, in the released outline with the same pins. Its
-# sources, stamps and build folder keep release 1.5's names. Release 1.5 itself, without eco/r16,
-# builds at commit 2676482.
+# Release 1.7: the grade's RTL with the patches of releases 1.4 (eco/r14), 1.5 (eco/r15), 1.6
+# (eco/r16) and 1.7 (eco/r17), synthesized at the grade's clock and laid out anew by release 1.3's
+# flow with release 1.5's scripts over it, spare groups included, in the released outline with the
+# same pins. Its sources, stamps and build folder keep release 1.5's names. Release 1.5 builds at
+# commit 2676482 and release 1.6 at commit 8880624.
 R15_NAME := $(DESIGN_NAME)_r15
 R15_BUILD ?= build/$(R15_NAME)
 R15_DIR := $(CURDIR)/$(R15_BUILD)
 R15_SRC := $(R15_DIR)/src
 R15_FLOW := $(R15_DIR)/flow
 R15_STAMP_DIR := $(R15_DIR)/stamps
-R15_PATCHES := $(sort $(wildcard eco/r14/*.patch)) $(sort $(wildcard eco/r15/*.patch)) $(sort $(wildcard eco/r16/*.patch))
+R15_PATCHES := $(sort $(wildcard eco/r14/*.patch)) $(sort $(wildcard eco/r15/*.patch)) $(sort $(wildcard eco/r16/*.patch)) \
+	$(sort $(wildcard eco/r17/*.patch))
 R15_SDC := $(GRADE_SDC)
 
 .PHONY: r15-src r15-synth r15-floorplan r15-place r15-cts r15-route r15-eco r15-final r15-equivalence
@@ -576,7 +577,7 @@ r15-route: $(R15_DIR)/5_route.odb
 r15-eco: $(R15_DIR)/6_eco.odb
 r15-final: $(R15_DIR)/7_final.gds $(R15_DIR)/7_final.png
 
-# Patch a copy of the frozen sources with the patches of releases 1.1, 1.2, 1.4, 1.5 and 1.6
+# Patch a copy of the frozen sources with the patches of releases 1.1, 1.2, 1.4, 1.5, 1.6 and 1.7
 $(R15_STAMP_DIR)/src.sha: $(ECO_PATCHES) $(GRADE_PATCHES) $(R15_PATCHES) $(ECO_FROZEN) FORCE
 	$(call stamp,true)
 
@@ -650,26 +651,26 @@ $(R15_DIR)/%.png: $(R15_DIR)/%.odb $(SCRIPTS_DIR)/layout_image.tcl
 		openroad -threads $(THREADS) -no_splash -no_init -exit $(SCRIPTS_DIR)/layout_image.tcl \
 		> $(R15_DIR)/logs/$*_image.log 2>&1 || { tail -20 $(R15_DIR)/logs/$*_image.log; exit 1; }
 
-# Equivalence of a release 1.6 stage's netlist with its RTL, by default the final one
+# Equivalence of a release 1.7 stage's netlist with its RTL, by default the final one
 R15_EQ_STAGE ?= 7_final
 r15-equivalence: $(R15_DIR)/$(R15_EQ_STAGE).odb
 	$(call run_r15_equivalence,$(R15_EQ_STAGE))
 
-# The pending sets of releases 1.5 and 1.6 add about 4.6 points of the L at synthesis in the fixed
+# The pending sets of releases 1.5 to 1.7 add about 5 points of the L at synthesis in the fixed
 # outline, so the placed and final utilization miss the starting utilization's bands; the floorplan
 # check lists that miss and fails if it ever passes
 R15_LISTED := --listed-miss utilization
 
-# Spare check of a release 1.6 stage's DEF against its spare table and the list in use
+# Spare check of a release 1.7 stage's DEF against its spare table and the list in use
 r15_spare_check = python3 scripts/check_spares.py $(R15_DIR)/spare_cells.txt $(R15_DIR)/$(1).def --in-use $(SPARES_IN_USE) $(SPARE_LEFS)
 
 
-# Released layouts: a rebuild of release 1.0, 1.1, 1.2, 1.3, 1.4 or 1.6 must give its released final
+# Released layouts: a rebuild of release 1.0, 1.1, 1.2, 1.3, 1.4 or 1.7 must give its released final
 # layout byte for byte (and release 1.0's routed layout before its last stage)
 RELEASED_DIGESTS := signoff/released_layouts.md5
 released_check = grep -F ' $(1)' $(RELEASED_DIGESTS) | md5sum --check --strict -
 
-.PHONY: released-check-1.0 released-check-1.1 released-check-1.2 released-check-1.3 released-check-1.4 released-check-1.6 \
+.PHONY: released-check-1.0 released-check-1.1 released-check-1.2 released-check-1.3 released-check-1.4 released-check-1.7 \
 	released-check-routed
 released-check-1.0: $(RESULTS_DIR)/7_final.odb
 	$(call released_check,build/$(DESIGN_NAME)/7_final.def)
@@ -686,20 +687,20 @@ released-check-1.3: $(SPARE_DIR)/7_final.odb
 released-check-1.4: $(R14_DIR)/7_final.odb
 	$(call released_check,build/$(R14_NAME)/7_final.def)
 
-released-check-1.6: $(R15_DIR)/7_final.odb
+released-check-1.7: $(R15_DIR)/7_final.odb
 	$(call released_check,build/$(R15_NAME)/7_final.def)
 
 released-check-routed: $(RESULTS_DIR)/6_eco.odb
 	$(call released_check,build/$(DESIGN_NAME)/6_eco.def)
 
-# Continuous integration covers release 1.6 alone: the tests of the route stage's overflow count
+# Continuous integration covers release 1.7 alone: the tests of the route stage's overflow count
 # and of the spare check, the sign-off command's function checks of its RTL, the power-up case
 # from random states, then its flow through detailed routing and the repair after it with the
 # early and floorplan checks, the sign-off layout and slack checks, the slice and spare checks,
 # the scan shift simulation and the equivalence of the routed netlist, and its final layout with
-# its digest. Releases 1.0 to 1.5 have the faults that later releases mend. The builds of 1.0 to
-# 1.4 stay in this file, release 1.5 builds at commit 2676482, and CI ran each of them up to the
-# commits that the README names.
+# its digest. Releases 1.0 to 1.6 have the faults that later releases mend. The builds of 1.0 to
+# 1.4 stay in this file, release 1.5 builds at commit 2676482 and release 1.6 at commit 8880624,
+# and CI ran each of them up to the commits that the README names.
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 ECO_SIGNOFF_CONFIG := signoff/$(ECO_NAME).toml
 GRADE_SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
@@ -726,16 +727,16 @@ ci-r15:
 	$(call r15_spare_check,6_eco)
 	python3 scripts/scan_shift_sim.py --netlist $(R15_DIR)/6_eco.v --chains $(R15_DIR)/scan_chains.txt --work $(R15_BUILD)/scan_shift --threads 4
 	$(MAKE) r15-equivalence R15_EQ_STAGE=6_eco
-	$(MAKE) released-check-1.6
+	$(MAKE) released-check-1.7
 
 # Sign-off: the sign-off command and the project's own checks on a release's final database.
-# make signoff signs off release 1.6, the released design: it checks its final layout's digest
+# make signoff signs off release 1.7, the released design: it checks its final layout's digest
 # and proves the final netlist against its RTL first. Its frozen check starts from
 # $(R14_FROZEN_START), release 1.1's outline, pins, SRAM macros and M9 straps, which
 # scripts/frozen_start.py wrote from release 1.1's final layout; make frozen-start-check builds
 # release 1.0 and the release 1.1 ECO, checks that layout's digest and writes the file again.
 # make signoff-1.0 to signoff-1.4 sign off the earlier releases as before (release 1.5: make
-# signoff at commit 2676482). Run at most two
+# signoff at commit 2676482, release 1.6: at commit 8880624). Run at most two
 # sign-off runs side by side: a run holds 9 to 15 GB at its peak, and three on 47 GB lost one to
 # the kernel's out-of-memory killer. All sign-off runs take the release bars (--release: record
 # and nothing pending) unless SIGNOFF_FLAGS, ECO_SIGNOFF_FLAGS, GRADE_SIGNOFF_FLAGS,
@@ -749,8 +750,8 @@ GRADE_SIGNOFF_FLAGS ?= --release
 SPARE_SIGNOFF_FLAGS ?= --release
 R14_SIGNOFF_FLAGS ?= --release
 R15_SIGNOFF_FLAGS ?= --release
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.6 frozen-start-check
-signoff: signoff-1.6
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.7 frozen-start-check
+signoff: signoff-1.7
 
 R14_FROZEN_START := signoff/release_1_1_frozen_start.def
 frozen-start-check: $(ECO_DIR)/8_3_eco_final.odb
@@ -798,7 +799,7 @@ signoff-1.4: $(R14_DIR)/7_final.gds $(R14_DIR)/7_final.png $(R14_SRC)/patched.sh
 	$(R14_CHECKS)
 	python3 scripts/check_rail_drop.py $(SIGNOFF_OUT)/$(R14_NAME) --limit VDD=1.59 --limit VSS=1.83
 
-signoff-1.6: $(R15_DIR)/7_final.gds $(R15_DIR)/7_final.png $(R15_SRC)/patched.sha $(R14_FROZEN_START)
+signoff-1.7: $(R15_DIR)/7_final.gds $(R15_DIR)/7_final.png $(R15_SRC)/patched.sha $(R14_FROZEN_START)
 	$(call released_check,build/$(R15_NAME)/7_final.def)
 	$(call run_r15_equivalence,7_final)
 	signoff run $(R15_SIGNOFF_CONFIG) -j 4 $(R15_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(R15_NAME)
@@ -859,7 +860,7 @@ endef
 r14-checks: $(R14_DIR)/7_final.odb $(R14_SRC)/patched.sha
 	$(R14_CHECKS)
 
-# The project's own checks on release 1.6's final database, as for release 1.4, from its own copy
+# The project's own checks on release 1.7's final database, as for release 1.4, from its own copy
 define R15_CHECKS
 python3 scripts/check_floorplan.py $(R15_DIR)/7_final.def --settings $(R15_FLOW)/released_settings.tcl --growth 4 $(R15_LISTED)
 python3 scripts/check_slices.py $(R15_DIR)/slice_sites.txt $(R15_DIR)/7_final.def

@@ -909,3 +909,75 @@ and the RTL was compared with it on the bench after each change.
        sets last.
      - Every bench case; run r16-f (77 ps at synthesis, closed by the
        flow) in the run record.
+
+Release 1.7: the set that a frame maps to
+-----------------------------------------
+
+Release 1.7 closes a case in which release 1.6 passed a frame under a set
+armed before a newer one that the frame was also new for. The detailed
+rules of release 1.6 (leading stages per target, a drop by age alone and a
+commit of the oldest set at any frame new for it) gave the outcome that the
+first paragraph of Commit rules, the rule that a frame maps to the newest
+set that it is new for, and the requirement forbid. The mend judges every
+frame by the set that it maps to, at commits, at the active values and in
+the drop (the interface specification, Commit rules). The model was changed
+to the rule, and the RTL was compared with it on the bench after each
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17-1
+     - m0 with a set A on s1, armed while m0 was busy, and a newer set B on
+       stage 1, armed at s0 frame K: frame G, an s0 frame held by stage 1
+       that started between the two armings, kept A by its age, although
+       A's route never brings it. The s1 frame F, which started after K,
+       then committed A at m0 and passed, where it maps to B and must be
+       dropped.
+     - high
+     - A target commits its oldest set only at a start of frame that maps
+       to it (new for it and for no newer set), and a held frame keeps its
+       set only where the set's route, an older set's route or the active
+       route reaches the stage that holds it.
+     - Release 1.7 segment ``superseded_set`` of ``phase_switch``.
+   * - R17-2
+     - Found while mending R17-1: with the keeping rule alone, a frame on
+       its way that maps to a dropped set could still pass under the active
+       values, which were armed before that set, or commit an older set.
+     - high
+     - The active values keep the ages of their set, and a frame that
+       started before them is not taken under them. The active route and
+       the routes of older sets keep a set for the frames they bring.
+     - Model self-checks ``NewestSet``; the bench segments listed in the
+       test plan, section Release 1.7.
+   * - R17-3
+     - Found while mending R17-1: the downstream stage of a pair takes its
+       frames from the upstream stage's start, so a frame that maps to a
+       newer set of the downstream stage than its oldest would still run
+       through the pair under the downstream stage's old values.
+     - medium
+     - The downstream stage refuses such a frame, and a frame that started
+       before its active values, at each source of the upstream stage,
+       which then neither starts nor commits at it.
+     - See the test plan, section Release 1.7.
+   * - R17-4
+     - The first layout (run r17-a) of the mended RTL: synthesis estimated
+       the commit paths 116 to 155 ps short of the clock at its default
+       effort, relaxed the whole clock and left the MAC arrays failing
+       after the clock tree (-57.6 ps). The new compares had been put in
+       front of the commit chain (the ages of the active values and of the
+       next set muxed from the slots, the refusal through the upstream
+       stage's select).
+     - medium
+     - The ages of the oldest and the next set are registered, the active
+       ages are loaded a cycle after the commit and compared before the
+       load is chosen, the refusal is given per source and folded into the
+       start terms, and release 1.7 is synthesized at high effort (78 ps
+       short, as release 1.6 at the default).
+     - Every bench case; runs r17-a to r17-c in the run record.

@@ -348,7 +348,22 @@ A frame is new for a set when it started on its input in the cycle in which
 the set was armed or later. A frame whose age and the set's age on its input
 have both reached 15 is new for the set. A frame maps to the newest pending
 set that it is new for. The frames that reach a target from its source are
-new for its oldest set from frame N+1 on.
+new for its oldest set from frame N+1 on. The active values keep the ages of
+the set that they were committed from, and a frame is new for them in the
+same way. Values committed while the target is armed at once, and the values
+after a reset, count as armed before every frame.
+
+Except while a target is armed at once (see Arming below), every frame that
+reaches it is therefore taken under the newest values armed at or before the
+frame's own start, or dropped there where the route of those values does not
+bring it:
+
+- A target commits its oldest pending set only at a start of frame that maps
+  to it, that is, one that is new for the set and for no newer pending set.
+- A start of frame from the active source starts a frame (for an output,
+  passes) under the active values only where the frame is new for no
+  pending set and new for the active values.
+- Any other start of frame is dropped at that target.
 
 Frames on their way and the number of sets:
 
@@ -358,25 +373,28 @@ Frames on their way and the number of sets:
   it starts. For a stitched pair, the downstream stage holds the pair's
   frame and the upstream stage holds none. An abort of the stage ends the
   hold after the abort cycle.
-- The leading stages of a target are the stages whose outputs are the
-  source of its shadow route or of one of its pending sets, for a stage k of
-  1 or more also stage k-1 where one of these has the join bit set, and, in
-  turn, every stage that feeds one of them through its active route, its
-  shadow route, a pending set or a join bit. A target is never its own
-  leading stage, and its own active route is not followed, since a frame
-  that comes only that way and is new for a set is dropped. The leading
-  stages of a cycle are found in the cycle before, from its routes and
-  sets and from the routes that its packets write.
-- At the end of every cycle, a target drops each pending set that no frame
-  held by one of its leading stages maps to, unless it is the newest set and
-  the target arms no set in that cycle. A set that no frame can still use
-  thus holds no slot, and a frame that reaches a target after frames of its
-  chain were lost ahead of it (at a busy or disabled stage, say) finds as its
-  oldest set the newest one that was armed at or before its own start.
+- A route of a target reaches the stage that its source select names, for a
+  stage k of 1 or more also stage k-1 where the route has the join bit set,
+  and, in turn, every stage that feeds one of these through its active
+  route, its shadow route, a pending set or a join bit. The stages that feed
+  each stage are found in the cycle before, from its routes and sets and
+  from the routes that its packets write.
+- A frame held by a stage keeps the set that it maps to where the route of
+  that set, of an older pending set or the target's active route reaches the
+  stage. These are the routes that could bring the frame under older values
+  if the set were gone. A target never keeps a set for a frame that it holds
+  itself.
+- At the end of every cycle, a target drops each pending set that no held
+  frame keeps, unless it is the newest set and the target arms no set in
+  that cycle. A set that no frame can still use thus holds no slot. A frame
+  that reaches a target after frames of its chain were lost ahead of it (at
+  a busy or disabled stage, say) finds the set that it maps to as the oldest
+  one, unless a frame that started before it is still on its way to the
+  target.
 - A stage holds at most one frame's start. A stage target, with at most
-  NUM_STAGES - 1 leading stages, therefore keeps at most NUM_STAGES - 1 sets
+  NUM_STAGES - 1 other stages, therefore keeps at most NUM_STAGES - 1 sets
   for frames on their way and one for the frames to come, and an output,
-  with at most NUM_STAGES leading stages, one more. A stage holds up to
+  with at most NUM_STAGES stages ahead, one more. A stage holds up to
   NUM_STAGES pending sets and an output up to NUM_STAGES + 1 (four and five
   for four stages), so every arming finds a slot that is free or that is
   dropped in the same cycle, for NUM_STAGES from 2 to 5.
@@ -413,9 +431,10 @@ Arming:
   new pair's frame running and only arms the stage. For an output, the
   current frame ends and the row count is cleared. A beat that is already in
   the output register still appears.
-- A target commits its oldest pending set, and the commit drops that set.
-  In a cycle in which the target arms a set, every start of frame at an
-  input is new for that set and maps to it, so no older set commits at it.
+- A target commits its oldest pending set at a start of frame that maps to
+  it, and the commit drops that set. In a cycle in which the target arms a
+  set, every start of frame at an input is new for that set and maps to it,
+  so no older set commits at it.
   The target then commits the arming set where its source is an input that
   presents a start of frame in that cycle, or, for stage k of 1 or more,
   where stage k-1 starts a frame from an input (by the rules for joining and
@@ -466,18 +485,20 @@ Frame start and commit for a stage that is not joined (join bit clear in its
 active route, or stage 0):
 
 - Enabled and idle, with no set waiting: a start-of-frame pixel from the
-  active source starts a frame. The beat is row 0, column 0.
+  active source of a frame that is new for the active values starts a frame.
+  The beat is row 0, column 0.
 - With a set waiting whose join bit is clear: a start-of-frame pixel from
   the active source of a frame that is not new for the set still starts a
   frame under the active values, as above. The stage commits the set in the
   first cycle in which it is idle and the set's source presents the start of
-  frame of a frame that is new for it. In that cycle the stage's source
+  frame of a frame that maps to it. In that cycle the stage's source
   select and valid qualification come from the set, so the start-of-frame
   beat is taken as row 0 of the new frame if the set's enable is set. A
   commit with the enable clear leaves the stage disabled and idle. A start
   of frame that is new for the set but comes from another source is
   dropped, and so is one from the active source in a cycle in which the
-  set's source, where it is another, presents a start of frame.
+  set's source, where it is another, presents a start of frame, and one
+  that is new for a newer set.
 - Armed at once (after an abort, or without an arm input): no frame under
   the old values starts any more. The stage commits in the first cycle in
   which it is idle and the source of its shadow route presents a
@@ -505,16 +526,24 @@ Stitching:
   be enabled for the pair to run.
 - Joining, or changing the values of a joined stage: stage k with a set
   waiting whose join bit is set commits in the first cycle in which stage
-  k-1 starts a frame that is new for the set, as a single or upstream
+  k-1 starts a frame that maps to the set, as a single or upstream
   stage, while stage k is idle. The pair's frame then starts with both
   stages on their new values. Such a stage commits only by this rule, never
   at a start of frame of its own source, and starts no frame of its own
   while it waits. While stage k-1 is itself a downstream stage, stage k
   stays armed and idle. A frame of stage k-1 that is not new for the set
   starts under the active roles and values.
+- While stage k is the downstream stage of a pair, the pair's frames are
+  judged by stage k's sets and active values as well. A frame that the
+  upstream stage would start (or commit at) and that is new for stage k's
+  oldest set but maps to a newer one, or that started before stage k's
+  active values were armed, is dropped by both stages, because the upstream
+  stage neither starts nor commits at it. This does not apply while stage k is
+  armed at once, or to a start at an input in a cycle in which stage k arms
+  a set.
 - Splitting: a joined stage with a set waiting whose join bit is clear
   clears its active join bit (and nothing else) in the first cycle in which
-  the upstream stage starts a frame that is new for the set while the joined
+  the upstream stage starts a frame that maps to the set while the joined
   stage is idle. It then commits by the rule for a stage that is not
   joined, at the first start of frame of the set's source. That can be the
   same beat when that source presents a start of frame in that cycle.
@@ -524,15 +553,16 @@ Stitching:
 Outputs:
 
 - Enabled and idle, with no set waiting: a start-of-frame pixel from the
-  active source starts a frame, and the output passes that beat and every
-  later beat of the source until it has passed H TLAST beats. Beats that
-  arrive while the output is idle are dropped.
+  active source of a frame that is new for the active values starts a frame,
+  and the output passes that beat and every later beat of the source until
+  it has passed H TLAST beats. Beats that arrive while the output is idle
+  are dropped.
 - With a set waiting: a frame from the active source that is not new for the
   set still passes under the active values, as above. After the current
   frame has ended, the output commits in the first cycle in which the set's
-  source presents the start of frame of a frame that is new for the set,
-  and passes that beat if the set's enable is set. Starts of frame are
-  dropped as for a stage.
+  source presents the start of frame of a frame that maps to the set, and
+  passes that beat if the set's enable is set. Starts of frame are dropped
+  as for a stage.
 - Armed at once: after the current frame has ended, the output commits in
   the first cycle in which the source of its shadow route presents a
   start-of-frame pixel, and passes that beat if the shadow enable is set.
@@ -553,9 +583,15 @@ A packet finishes in a commit cycle                The commit takes the set as i
                                                    again from the next cycle)
 A packet finishes after its target armed a set     The values go to a new set, armed at the next start of
                                                    frame of the arm input, and commit one frame later
-Frames are lost ahead of a target with sets        The sets that no frame on its way maps to are dropped, and
+Frames are lost ahead of a target with sets        The sets that no frame on its way can use are dropped, and
 waiting                                            the next frame that arrives takes the newest set armed at
                                                    or before its own start
+A frame that started after a newer set was armed   Dropped there, never taken under the older set or the
+reaches a target at its oldest set's source        active values
+Frames reach a target out of the order of their    Each is taken under the newest values armed at or before
+starts                                             its start, or dropped. While an older set waits for a frame
+                                                   still on its way, a frame that maps to a newer set is
+                                                   dropped
 An abort finishes in a cycle in which its target   The start-of-frame beat is dropped, and the target is left
 would take a start of frame                        armed at once
 A stage is configured as upstream and downstream   Impossible: the lower pair wins and the stage above it is

@@ -579,9 +579,9 @@ start, set when the start is in its input register and cleared when its
 output presents the start or when it is aborted. The downstream stage of
 a pair takes the flag and tag of the pair's frame.
 
-Release 1.6 sizes the sets by NUM_STAGES. A set that no frame held by a
-leading stage maps to is dropped at the end of the cycle, unless it is the
-newest one and no set arms, and a stage holds one frame's start at most.
+Release 1.6 sizes the sets by NUM_STAGES. A set that no held frame keeps is
+dropped at the end of the cycle, unless it is the newest one and no set
+arms, and a stage holds one frame's start at most.
 So a stage target keeps at most NUM_STAGES - 1 sets for frames on their way
 and one for the frames to come, and an output one more, however many frames
 were lost ahead of it. The sets are NUM_STAGES per stage and NUM_STAGES + 1
@@ -593,8 +593,23 @@ every slot is taken, each other stage (for an output, each stage) held a
 frame that maps to a set of its own in the cycle before, so no stage took a
 new frame then and the newest set has no frame. The arming then writes the
 newest set's slot, which keeps the write enables of the 238-bit slots on
-registers. The leading stages of each target are found from its routes and
-those of the stages ahead, and registered, a cycle behind the routes.
+registers.
+
+Release 1.7 judges every frame by the set that it maps to. A 4 x 4 matrix
+holds, for each stage, the stages whose frames can reach its output (the
+stage and its feeders in turn), registered a cycle behind the routes. A set
+is kept by a held frame that maps to it where the stage that holds the
+frame is in the matrix row of the set's source, of an older set's source or
+of the active source. Each target registers which slot comes after the
+oldest, in the same way as the oldest, so that a start of frame maps to the
+oldest set when it is new for that set and not for the next one (newer
+sets have lower ages, so a frame new for any of them is new for the next).
+The active values keep two 4-bit ages, loaded a cycle after a commit from
+the committed slot (whose ages go on stepping) so that the commit stays off
+their inputs, and set to 15 after a commit while armed at once. The
+downstream stage of a pair gives the upstream stage a refusal for each of
+its two possible sources, which keeps a pair from starting a frame that the
+downstream stage must drop.
 
 A frame's start leaves a stage 12 cycles after the beat of its pixel (2,
 0), or of the flush row that stands in for it, and that beat comes less
@@ -609,4 +624,5 @@ The sets take 16 x 238 + 10 x 19 = 3,998 bits, with ages 4,206 flops, and
 with the slot order and the held flags raise config_decoder at synthesis
 from 2,799 um2 in release 1.5 (run r15-m) to 3,530 um2 (run r16-h), 1.3
 points of the L. The placed utilization rises to 70%, above the starting
-utilization's band, in the same outline.
+utilization's band, in the same outline. Release 1.7's keeping, mapping and
+active ages raise config_decoder to 3,778 um2 (run r17-a).
