@@ -54,6 +54,21 @@ dict for {span bottoms} $column_bottoms {
     }
 }
 
+# Hold the bottoms of the channels between the SRAM columns to half density as well. Release
+# 1.7's set logic packs the configuration decoder into them, and the horizontal buses along the
+# bottom overflowed the global routes there (31 gcell edges near x = 114 and 190 um, run r17-b).
+set band_top [tcl::mathfunc::min {*}[concat {*}[dict values $column_bottoms]]]
+set spans [lsort -integer -index 0 $columns]
+foreach span [lrange $spans 0 end-1] next [lrange $spans 1 end] {
+    set from [lindex $span 1]
+    set to [lindex $next 0]
+    if {$to <= $from} continue
+    set blockage [odb::dbBlockage_create $block $from 0 $to $band_top]
+    $blockage setMaxDensity 50
+    $blockage setSoft
+    lappend band_blockages $blockage
+}
+
 set strip_blockages {}
 foreach {side pattern} {west {s[01]_axis_*} east {m[01]_axis_*}} {
     set pin_top 0

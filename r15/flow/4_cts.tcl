@@ -225,6 +225,22 @@ balance_port_clocks 4_cts
 
 # Repair slew, load and setup at the slow corner, and hold at both
 repair_all
+
+# Repair sizes registers in place, and one that grows into a clock buffer made FIRM beside it
+# cannot move away from it (run r17-d stopped here). Release those buffers, let legalization move
+# the ones that overlap, and make them FIRM again.
+set firm_clock_buffers {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "FIRM" && ([string match clkbuf_* $name] || [string match sram_clock_buffer* $name])} {
+        lappend firm_clock_buffers $inst
+        $inst setPlacementStatus PLACED
+    }
+}
+detailed_placement
+foreach inst $firm_clock_buffers {
+    $inst setPlacementStatus FIRM
+}
 check_placement -verbose
 global_connect
 
