@@ -1008,3 +1008,164 @@ the four-state run passes, because an unknown gate enable still clocks the
 stage in simulation. The same ten runs fail with the mutant on a copy of the
 RTL of release 1.0 (commit 5ed25c6), and all 65 runs pass on that RTL (run
 flow-r1, make signoff).
+
+Release 1.7: the set that a frame maps to
+-----------------------------------------
+
+The bench of release 1.7 is the patch ``eco/r17/2_bench.patch``, applied
+after ``eco/r17/1_rtl.patch`` and the patches of releases 1.4 to 1.6. The
+model follows the Commit rules of release 1.7. A target commits its oldest
+set only at a start of frame that maps to it, takes a frame under its active
+values only where the frame started at or after their arming, and keeps a
+set for a held frame only where the set's route, an older set's route or
+the active route reaches the stage that holds it (the reach of each stage is
+worked out in the cycle before from every route, set and join bit of the
+stages, with that cycle's packets). While a stage is the downstream stage of
+a pair, the upstream stage neither starts nor commits at a frame that the
+downstream stage must drop.
+
+The segment below is the fault's own input, appended to ``phase_switch``
+after a reset pulse, with the cycle numbers of the scenario counted from
+that reset (the reset occupies segment cycles 0 to 5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 48 22
+
+   * - Case, segment
+     - Cycles
+     - What it drives and checks
+     - Covers
+   * - ``phase_switch``, segment ``superseded_set``
+     - 12,474 to 13,250
+     - Stage 0 on s0 and stage 1 behind it, each with its page 1 packet,
+       and m0 straight from s0, all of height 1. s0 frames of one line of
+       16 pixels start in segment cycles 99, 195, 291, 387, 483 and 579.
+       Packet A (m0 on s1) arms at the s1 frame of cycle 200 while m0
+       passes the frame of cycle 195, packet B (m0 on stage 1) ends inside
+       the frame of cycle 291 and arms at the frame K of cycle 387, and the
+       s1 frame F starts in cycle 392. The check names every m0 frame by
+       its pixels and cycles: m0 gives exactly the s0 frames of cycles 99
+       and 195 straight, then K and the frames of cycles 483 and 579
+       through stages 0 and 1. m0 arms A in cycle 201 and B in cycle 388,
+       drops A in cycle 388 and commits B only when K arrives from stage 1.
+       The s1 frame of cycle 200 arrives 11 cycles before m0 is idle, under
+       the case rule's 20, and that one decision is waived by name.
+     - Commit rules (a frame maps to the newest set; keeping a set). R17-1.
+
+On the release 1.6 RTL the segment fails with 16 mismatches, F's beats in
+cycles 12,868 to 12,883 (m0 passes F under A, segment cycles 394 to 409);
+on the release 1.7 RTL it passes in Verilator and in four states. No other
+case changes, and every beat of ``phase_switch`` before cycle 12,474 is
+unchanged.
+
+The class ``NewestSet`` in ``tests/test_model.py`` checks the three parts
+of the rule in the model: the fault's input at four and at two stages, an
+older set kept by a frame on the active route while a frame that maps to the
+newer set is dropped (at four and two stages), a frame that started before
+the active values were armed and is dropped with no set waiting (built with
+an abort, since ordinary commits keep the frames of one source in order), a
+set dropped in the cycle in which the newer set arms, and a set kept for a
+frame on the active route. All six fail on the release 1.6 model. The class
+``KeepStages`` replaces ``LeadingStages``: a target's own active route now
+keeps its sets, so ``test_own_active_route_counts`` expects stage 3 among
+stage 2's stages where release 1.6 left it out, and
+``test_newer_set_route_left_out`` checks that a newer set's route keeps no
+older set. The model has 83 tests.
+
+Seven more segments drive the other parts of the rule through the RTL, each
+from a reset pulse and with the arming and frame cycles of the model
+self-check that it is built from. Their checks name every m0 frame by the
+sent frame, the stages and the values it went through, and check its pixels,
+its cycles by the latency rule and the set events (arms, commits, drops and
+stage starts). A refusal by a pair leaves no event of its own in the model,
+so the pair segments check for the missing commit and start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 48 22
+
+   * - Case, segment
+     - Cycles
+     - What it drives and checks
+     - Covers
+   * - ``reset_traffic``, segment ``kept_set``
+     - 5,907 to 6,341
+     - Stage 0 on s0 to m0. A (m0 on s1) arms at an s1 frame while m0
+       passes W, X starts on s0, and B (m0 back on stage 0) arms at K,
+       which the busy stage 0 drops. A waits for X, which stage 0 holds and
+       which is dropped at m0, the s1 frame F that starts after B is armed
+       is dropped too, and the next s0 frame commits B. K reaches stage 0
+       19 cycles before it is idle, under the case rule's 20, and that one
+       decision is waived by name.
+     - Commit rules (a frame that maps to a newer set never commits the
+       oldest). R17-1, R17-2.
+   * - ``packet_rules``, segment ``active_route_keep``
+     - 12,484 to 12,858
+     - Stage 3 on s0 to m0 and stage 1 on s1. A (m0 on s1) arms while m0
+       passes W, X starts on s0, and B (m0 on stage 1) arms at the s1 frame
+       E. Stage 3 holds X, which maps to A and reaches m0 only by m0's
+       active route, so A is kept until X has left stage 3. X is dropped
+       at m0 and E commits B.
+     - Commit rules (the active route keeps a set). R17-2.
+   * - ``packet_rules``, segment ``older_route_keep``
+     - 12,858 to 13,452
+     - Stages 0 and 1 chained on s0, stage 3 on s1 and m0 on s1. A (m0 on
+       stage 1) arms at the s0 frame Wa, B (m0 on stage 3) at an s1 frame
+       and C (m0 on stage 3) at another while stage 0 holds the s0 frame X.
+       A's route keeps B for X, X is dropped at m0 after Wa commits A, and
+       the next s1 frame commits C.
+     - Commit rules (an older set's route keeps a set). R17-2.
+   * - ``gaps_rearm``, segment ``older_frame``
+     - 4,750 to 5,105
+     - Stage 0 on s1 with stage 1 behind it, stage 2 on s0 and m0 on s0.
+       S (m0 on stage 2) arms at an s0 frame Y four cycles after the s1
+       frame Z, Y overtakes Z and commits S, and an abort moves stage 2 to
+       stage 1, armed at once, so that stage 2 takes Z. Z reaches m0 from
+       its active source with no set waiting and is dropped, since it
+       started before S was armed.
+     - Commit rules (the ages of the active values), Outputs. R17-2.
+   * - ``gaps_rearm``, segment ``stage_older_frame``
+     - 5,105 to 5,511
+     - As ``older_frame``, with stage 3 (on s0, m0 behind it) moved to
+       stage 2 by S: Z reaches stage 3 from its active source with no set
+       waiting and is dropped there.
+     - Commit rules (the ages of the active values) at a stage. R17-2.
+   * - ``join_split``, segment ``pair_refusal``
+     - 8,453 to 9,402
+     - Stage 0 on s0 ahead of the pair of stages 1 and 2 to m0. A (stage
+       2) arms at X, which stage 0 holds for its 60 pixels, and P (stage 1
+       on s1 with new taps) and B (stage 2) arm at an s1 frame that the
+       busy pair drops. The s1 frame F reaches stage 1 while stage 0 still
+       holds X. F maps to B, so the pair refuses it (stage 1 neither
+       commits P nor starts F), X leaves the pair on A, and the next s1
+       frame leaves it on P and B.
+     - Stitching (the downstream stage's refusal of a frame that maps to a
+       newer set). R17-3.
+   * - ``join_split``, segment ``pair_older_frame``
+     - 9,402 to 10,149
+     - Stage 0 on s1 and the pair of stages 1 (on s0) and 2 to m0. S
+       (stage 2) arms at Y, four cycles after the s1 frame Z, and commits
+       as stage 1 starts Y. An abort moves stage 1 to stage 0, armed at
+       once, so that Z reaches the pair's source. The pair refuses Z, which
+       started before S was armed, and the next s1 frame leaves the pair on
+       S.
+     - Stitching (the downstream stage's refusal of a frame older than its
+       active values). R17-3.
+
+Copies of the RTL with one fault each show what these segments reach (in
+Verilator and in four states, the host cases only). With the active values'
+freshness ignored at stages and outputs, ``older_frame`` fails in cycle
+5,086, ``stage_older_frame`` in cycle 5,499 and ``pair_older_frame`` in
+cycle 10,014. With a set kept only for frames on its own route,
+``kept_set`` fails in cycle 6,207 and ``active_route_keep`` in cycle
+12,784, and without the older sets' routes ``older_route_keep`` fails in
+cycle 13,256. With the pair's refusal forced off, ``pair_refusal`` fails in
+cycle 8,893, where F leaves the pair on P with stage 2's old offset, and
+without its term for frames older than the active values
+``pair_older_frame`` fails in cycle 10,014. The model has 88 tests: besides
+``NewestSet``, the self-checks of an older set's route, of a stage that
+drops a frame older than its active values and of the two pair refusals,
+and one that runs the pair refusal's input on a model that never refuses and
+sees F leave the pair on mixed values. Each fails on a copy of the model
+without the part of the rule that it checks.
