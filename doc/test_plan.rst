@@ -811,7 +811,8 @@ and 2 from becoming the oldest set after a commit is killed (cycles 5,225,
 that is never the newest is killed for slots 0 and 1 by earlier cases
 (``enable_abort`` and ``join_split``); slots 2 and 3 need three or four
 stage-1 sets at once, which one input at the minimum vertical blanking does
-not give, and are reached by no segment.
+not give. Release 1.7's segment ``third_set_waits`` reaches slot 2; slot 3
+is reached by no segment.
 
 Every earlier part of every case keeps its stimulus and expected beats
 byte for byte. On the release 1.5 RTL the three segments of the first
@@ -1163,9 +1164,46 @@ cycle 10,014. With a set kept only for frames on its own route,
 cycle 13,256. With the pair's refusal forced off, ``pair_refusal`` fails in
 cycle 8,893, where F leaves the pair on P with stage 2's old offset, and
 without its term for frames older than the active values
-``pair_older_frame`` fails in cycle 10,014. The model has 88 tests: besides
+``pair_older_frame`` fails in cycle 10,014. The model has 92 tests: besides
 ``NewestSet``, the self-checks of an older set's route, of a stage that
 drops a frame older than its active values and of the two pair refusals,
 and one that runs the pair refusal's input on a model that never refuses and
-sees F leave the pair on mixed values. Each fails on a copy of the model
-without the part of the rule that it checks.
+sees F leave the pair on mixed values, and the class ``SetsAtOnce`` for the
+two segments below. Each fails on a copy of the model without the part of
+the rule that it checks.
+
+Two segments target the mutants that the sign-off command's mutant check
+left alive in the CI run on commit 001bf96 (26 of 30 caught). Each fault
+sits on one slot: stage 3's fourth set kept by every frame held at stage 2
+that is new for it, not only by the frames that map to it (survivor 1), and
+stage 1's third set never counted as the newest (survivor 29). No earlier
+case puts a stage-3 set in its fourth slot or a stage-1 set in its third,
+since sets take the first free slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 48 22
+
+   * - Case, segment
+     - Cycles
+     - What it drives and checks
+     - Covers
+   * - ``enable_abort``, segment ``fourth_set_dropped``
+     - 7,765 to 10,212
+     - A chain from s0 through stages 0, 2 and 3 to m0. Stage 3 arms three
+       sets and then a fourth, A, while the first three still wait. Stage 2
+       later moves to s0 and a newer set B arms at the frame Y. Y, held at
+       stage 2, maps to B, so A is dropped, and Y leaves m0 on B.
+     - Commit rules (a frame keeps only the set that it maps to). R17-1.
+   * - ``reset_traffic``, segment ``third_set_waits``
+     - 6,341 to 7,518
+     - A chain from s0 through stages 0 and 1 to m0. Stage 1 arms three
+       sets; the third lands in slot 2 and waits as the newest set with no
+       frame ahead of it, and the next frame commits it.
+     - Commit rules (the newest set is kept while no set arms).
+
+With either fault put into a copy of the RTL alone, its segment fails
+(``fourth_set_dropped`` in cycle 9,809, where Y on B is missing, and
+``third_set_waits`` in cycle 7,319, where the frame passes stage 1 on the
+first set). Every case passes on the release 1.7 RTL in Verilator and in
+four states, and no case file changes before its new segments.
