@@ -978,6 +978,7 @@ change.
      - The ages of the oldest and the next set are registered, the active
        ages are loaded a cycle after the commit and compared before the
        load is chosen, the refusal is given per source and folded into the
-       start terms, and release 1.7 is synthesized at high effort (78 ps
-       short, as release 1.6 at the default).
-     - Every bench case; runs r17-a to r17-c in the run record.
+       start terms, the next set is found from pairs of earlier sets, and
+       release 1.7 is synthesized at high effort (41 ps short in run r17-e,
+       against release 1.6's 80 ps at the default).
+     - Every bench case; runs r17-a to r17-e in the run record.

@@ -946,3 +946,88 @@ the run record, run:
 .. code-block:: sh
 
    python3 scripts/check_views.py all --run RUN --record runs/views.rst --integration doc/integration.rst
+
+Release 1.7
+-----------
+
+Release 1.7 takes every frame that reaches a stage or an output under the
+newest values armed at or before its own start, or drops it there, and is
+laid out anew at 625 ps in the same outline, with the same pins, pin order
+and M9 straps as release 1.1, and with spare-cell groups as in release 1.3.
+Its sign-off compared it with the release 1.1 layout (0 changes in ports,
+pins, pin order, outline and M9 with its cuts). The figures below are those
+of its final layout (run r17-e, sign-off run r17-e-record); see the README
+for the state of its sign-off.
+
+What changes for software, against release 1.6 (the Stencil filter array
+interface, section Commit rules, has the rules):
+
+- A frame that started after a newer update was armed is never taken under
+  an older one, at any target. Where its newest update routes the target
+  elsewhere, the frame is dropped at that target, even if an older update
+  that waits would route it there. Frames that reach a target out of the
+  order of their starts (over routes of different length, or from both
+  inputs) are therefore each taken under the values of their own start or
+  dropped, never taken under older values.
+- A target takes a frame under its current values only where the frame
+  started at or after those values were armed.
+- A pending update is kept only while a frame that maps to it can still
+  reach the target under its route, an older update's route or the
+  target's current route, so it no longer waits for frames that its route
+  never brings.
+- The upstream stage of a stitched pair drops a frame that the downstream
+  stage must drop, so a pair never mixes the values of two updates.
+- Everything else, aborts and targets armed at once among it, behaves as in
+  release 1.6.
+
+What you change at the parent, as for release 1.6: the netlists, SPEF,
+timing models and GDS, replaced together (``make views``, whose default is
+now release 1.7, writes them into ``build/stencil_array_r15/views/``), and
+the clock latency and port constraints from those views. The tree reaches
+the registers 338.2 ps (SS) and 200.6 ps (FF) after the core_clk pin on the
+mean, and the port registers lie within 24.8 ps (SS) and 12.0 ps (FF) of it
+(limit 30 ps).
+
+The spares are placed as in release 1.3 (137 groups, 56 of them with
+flops); the steps of the section Spares above hold for release 1.7 with its
+own spare table, ``build/stencil_array_r15/spare_cells.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (release 1.7)
+     - SS
+     - FF
+     - Source
+   * - mean arrival at the registers
+     - 338.2 ps
+     - 200.6 ps
+     - r17-e, final stage
+   * - port registers from the mean (limit 30 ps)
+     - within 24.8 ps
+     - within 12.0 ps
+     - r17-e, final stage
+   * - setup inside the block, functional mode
+     - +5.7 ps
+     - n/a
+     - r17-e-record
+   * - hold inside the block, functional mode
+     - +19.2 ps
+     - +5.0 ps
+     - r17-e-record
+   * - clock-gate enables and scan outputs, functional mode
+     - +16.5 and +50.0 ps setup
+     - +151.6 and +19.1 ps hold
+     - r17-e, final stage check
+   * - static drop in the block, VDD / VSS
+     - 1.30% / 1.76% (estimate)
+     - n/a
+     - r17-e-record
+   * - share left to the parent, VDD / VSS
+     - 1.41% / 1.17% (estimate), release 1.1's
+     - n/a
+     - 3% per rail less release 1.1's 1.59% VDD and 1.83% VSS
+   * - power at the workload, TT
+     - 113.9 mW (clock 20.4 mW) (estimate)
+     - n/a
+     - r17-e-record

@@ -14,14 +14,16 @@ grade's constraints and laid out by release 1.5's flow, with
 ``r15/flow/3_place.tcl`` and ``r15/flow/spare_cells.tcl`` changed, in the
 outline, pins, pin order and M9 straps of release 1.1. Its sign-off
 configuration is release 1.5's, ``signoff/stencil_array_r15.toml``, and its
-build folder keeps release 1.5's name. You rebuild it with
+build folder keeps release 1.5's name. At commit 8880624 you rebuild it with
 ``make r15-final`` and write its hand-off views with ``make views``. The
 rules are in the interface specification (Commit rules, Contention
 outcomes), the faults found while building it in the design review (section
 Release 1.6), the cases in the test plan (section Release 1.6) and the
 closure in `Release 1.6: sets that frames can use
 <../runs/commit_r16.rst>`__. Release 1.5 builds and signs off at commit
-2676482.
+2676482. Release 1.7 mends a frame that started after a newer set was
+armed, which release 1.6 could pass under the older set that a frame held
+ahead kept by its age alone (design review, R17-1).
 
 .. figure:: ../runs/layout_r16.png
    :alt: Routed layout of release 1.6, run r16-j
@@ -217,7 +219,9 @@ Open items
   reach the target after all (a later route change, a busy stage) keeps a set
   until it leaves that stage, less than one frame period. Frames that reach
   a target out of the order in which they started (routes changed between
-  two paths of different length) are not covered by the rule.
+  two paths of different length) are not covered by the rule, and a frame
+  that started after a newer set was armed can pass under the older set;
+  release 1.7 mends both.
 - Coverage of the RTL is below 100%: lines 99.7% and branches 99.7%; the uncovered line is the arming into the newest set's slot when every slot is taken, which no case reaches.
 - Power rose by 6.3 mW over release 1.5, most of it in the
   sets' registers, which are clocked in every cycle.

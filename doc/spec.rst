@@ -601,9 +601,11 @@ stage and its feeders in turn), registered a cycle behind the routes. A set
 is kept by a held frame that maps to it where the stage that holds the
 frame is in the matrix row of the set's source, of an older set's source or
 of the active source. Each target registers which slot comes after the
-oldest, in the same way as the oldest, so that a start of frame maps to the
-oldest set when it is new for that set and not for the next one (newer
-sets have lower ages, so a frame new for any of them is new for the next).
+oldest, and the ages of both, so that a start of frame maps to the oldest
+set when it is new for that set and not for the next one (newer sets have
+lower ages, so a frame new for any of them is new for the next). The next
+slot is found as the one with exactly one earlier set, from pairs of
+earlier sets, so that it comes no later than the oldest.
 The active values keep two 4-bit ages, loaded a cycle after a commit from
 the committed slot (whose ages go on stepping) so that the commit stays off
 their inputs, and set to 15 after a commit while armed at once. The
@@ -624,5 +626,6 @@ The sets take 16 x 238 + 10 x 19 = 3,998 bits, with ages 4,206 flops, and
 with the slot order and the held flags raise config_decoder at synthesis
 from 2,799 um2 in release 1.5 (run r15-m) to 3,530 um2 (run r16-h), 1.3
 points of the L. The placed utilization rises to 70%, above the starting
-utilization's band, in the same outline. Release 1.7's keeping, mapping and
-active ages raise config_decoder to 3,778 um2 (run r17-a).
+utilization's band, in the same outline. Release 1.7's keeping, mapping,
+active ages and refusals, synthesized at high effort, raise config_decoder
+to 3,997 um2 (run r17-e), and the placed utilization to 71.1%.

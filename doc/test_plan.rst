@@ -697,8 +697,11 @@ Release 1.6: sets that frames can use
 -------------------------------------
 
 The bench of release 1.6 is the patch ``eco/r16/2_bench.patch``, applied
-after ``eco/r16/1_rtl.patch`` and the patches of releases 1.4 and 1.5. The
-model follows the Commit rules of release 1.6. Each stage records the frame
+after ``eco/r16/1_rtl.patch`` and the patches of releases 1.4 and 1.5.
+Release 1.7 replaces the leading stages of this section by the reach of
+each stage and the keeping rule (section Release 1.7 below), and every
+segment of this section passes on release 1.7 unchanged. The
+model of release 1.6 follows its Commit rules. Each stage records the frame
 whose start it holds, the leading stages of each target are worked out in
 the cycle before from the routes, the sets and that cycle's packets, and at
 the end of each cycle every set that no held frame maps to is dropped
@@ -784,7 +787,7 @@ sets' order:
        height sent inside frame 3 (the set of frame 1 would give 3 rows, and
        every pixel differs), m1 passes the s1 frame, and the last stage and
        m0 drop a set at each arming from frame 1 on.
-     - Commit rules (leading stages: a frame held by a stage that does not
+     - Commit rules (keeping a set: a frame held by a stage that does not
        lead to the target keeps no set)
    * - ``reset_traffic``, segment ``back_to_back``
      - 4,313 to 5,907
@@ -833,7 +836,7 @@ Verilator and in four states.
    * - ``enable_abort``
      - cycle 7,494 (1,075 after), m0 tdata 0749, expected 04e6 (frame 8)
 
-``tests/test_model.py`` has 76 tests, all passing. Of those added or
+``tests/test_model.py`` had 76 tests in release 1.6, all passing. Of those added or
 changed for release 1.6, 17 fail on the release 1.5 model (8 of them because
 a function or attribute that they use is missing there), and the three on
 leading stages with a route written by a packet fail on a copy of the model

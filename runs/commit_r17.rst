@@ -113,3 +113,68 @@ with 0 violations.
 
    Overflowing gcell edges of run r17-e after the repair
    (scripts/congestion_map.py).
+
+Sign-off
+--------
+
+The mutant check of CI run ci-r17-a (on 001bf96) caught 26 of 30, with
+survivors in stage 3's fourth set (a frame at stage 2 keeping every set
+that it is new for) and stage 1's third set (never the newest), slots that
+no case filled, besides the known survivors 13 and 24. Two segments were
+added for them (test plan, section Release 1.7), which kill RTL copies with
+each fault.
+
+Run r17-e-record (``signoff run --record`` on r17-e's final DEF, with the
+bench of commit 97b6635) printed SIGNOFF PASS with 29 checks and wrote
+release 1.7's rows of ``runs/signoff.csv``::
+
+   SIGNOFF PASS stencil_array-r15: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off figures, release 1.6 and 1.7
+   :header-rows: 1
+
+   * - Figure
+     - r16-j-record
+     - r17-e-record
+   * - setup, func, SS
+     - +6.7 ps
+     - +5.7 ps
+   * - hold, func, SS / FF
+     - +17.5 / +6.1 ps
+     - +19.2 / +5.0 ps
+   * - scan shift setup
+     - +5,692 ps
+     - +5,709 ps
+   * - drop VDD / VSS
+     - 1.28% / 1.80%
+     - 1.30% / 1.76%
+   * - power at the workload (clock)
+     - 114.6 mW (21.3)
+     - 113.9 mW (20.4)
+   * - cells at synthesis / final cell area
+     - 93,433 / 16,865 um2
+     - 96,948 / 17,205 um2
+   * - DRC markers in stock rules
+     - 94,726
+     - 94,987
+   * - lines / branches covered
+     - 99.7% / 99.7%
+     - 99.7% / 99.7%
+   * - mutants / control
+     - 27 of 30 / 15 of 20
+     - 28 of 30 / 17 of 20
+
+The worst setup end is in stage 3's adder tree, the worst FF hold end in
+stage 3's set logic (``newer_q`` to the slot order). The project's own
+checks pass on r17-e: floorplan (utilization 71.6%, listed), slices (0 of
+8,264 moved), spares (137 groups, worst register 16.90 um), the scan shift
+simulation on all 12 chains, the four-state netlist case and 65 random
+power-ups. Run views-r17-e (``make views views-check``) passed: 107 pins, 0
+faults, 4 planted faults caught, models within 0.7 ps (SS) and 0.5 ps (FF).
+CI run ci-r17-a on a clean clone of 001bf96 passed in 24.8 minutes and
+rebuilt r17-e's final DEF byte for byte (digest
+02874d40a0eff326be5e8b61e02c7be4).
+
+.. figure:: spares_r17.png
+
+   Spare groups of run r17-e (scripts/spare_map.py).

@@ -1652,3 +1652,83 @@ whose flow they match, and say what differed.
      - passed, 3 of 3
      - SIGNOFF PASS with the release bars (signoff-r16-r15-release, 29 checks, record 20 of 20); digest of r16-j OK; EQUIVALENT; mutants 27 of 30; own checks pass (utilization listed 71.0%, drop 1.28% / 1.80%); 55.3 minutes
      - commit_r16.rst
+   * - r17-a
+     - 71efce6 (working tree: first RTL, default synthesis effort)
+     - route stage, stopped at check_placement
+     - -57.6 (clock tree)
+     - -18,648
+     - +0.4
+     - n/a
+     - n/a
+     - synthesis estimate -138 ps (out of reach); MAC arrays fail after the clock tree; a repaired register overlaps a FIRM clock buffer
+     - commit_r17.rst
+   * - r17-b
+     - c199696 (working tree: no channel bands)
+     - final
+     - +1.1
+     - 0
+     - +5.8
+     - 45 / 34
+     - n/a
+     - 112,333 cells, 17,195 um2, 23.3% SLVT
+     - commit_r17.rst
+   * - r17-c
+     - c199696 (working tree: RTL of r17-b)
+     - final
+     - -3.6
+     - -72.3
+     - +6.4
+     - 5 / 6
+     - n/a
+     - 113,489 cells, 17,265 um2, 20.4% SLVT; fails on the next set's ages
+     - commit_r17.rst
+   * - r17-d
+     - c199696 (working tree: no FIRM release in the clock tree stage)
+     - clock tree, stopped at check_placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - synthesis estimate -41 ps; a repaired register overlaps a FIRM clock buffer
+     - commit_r17.rst
+   * - r17-e
+     - c199696
+     - final
+     - +0.6
+     - 0
+     - +5.0
+     - 62 / 30
+     - n/a
+     - 113,031 cells, 17,205 um2, 20.0% SLVT
+     - commit_r17.rst
+   * - ci-r17-a
+     - 001bf96, clean clone, empty home and build
+     - ``.ci/run``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed in 24.8 minutes; digest of r17-e OK; mutants 26 of 30 (survivors 1, 13, 24, 29)
+     - commit_r17.rst
+   * - views-r17-e
+     - r17-e's build (001bf96)
+     - ``make views views-check``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS: 107 pins, 0 faults, 4 planted faults caught, models within 0.7 ps (SS) and 0.5 ps (FF)
+     - commit_r17.rst
+   * - r17-e-record
+     - r17-e's DEF (001bf96, bench 97b6635)
+     - sign-off, ``--record``, all checks
+     - +5.7
+     - 0
+     - +5.0
+     - n/a
+     - passed, 3 of 3
+     - SIGNOFF PASS, 29 checks; 94,987 markers in 18 stock rules; drop 1.30% / 1.76%; 113.9 mW; mutants 28 of 30 (survivors 13, 24)
+     - commit_r17.rst

@@ -95,15 +95,15 @@ stencil_array-r15,bench_latency_pair,14
 stencil_array-r15,bench_latency_single,12
 stencil_array-r15,bench_latency_two_stages,22
 stencil_array-r15,bench_stage_macs_per_cycle,25
-stencil_array-r15,cell_area_um2,16865.3
+stencil_array-r15,cell_area_um2,17205
 stencil_array-r15,core_area_um2,65840.9
 stencil_array-r15,die_area_um2,65840.9
 stencil_array-r15,excepted_endpoints,0
 stencil_array-r15,exceptions,2
-stencil_array-r15,hold_slack_ns,0.006053
+stencil_array-r15,hold_slack_ns,0.004954
 stencil_array-r15,period_ns,0.625
-stencil_array-r15,power_mw,114.619
-stencil_array-r15,setup_slack_ns,0.006748
-stencil_array-r15,synth_cells,93433
-stencil_array-r15,timed_endpoints,84130
-stencil_array-r15,wire_length_um,892435
+stencil_array-r15,power_mw,113.933
+stencil_array-r15,setup_slack_ns,0.005742
+stencil_array-r15,synth_cells,96948
+stencil_array-r15,timed_endpoints,84858
+stencil_array-r15,wire_length_um,919207
