@@ -55,7 +55,14 @@ Sign-off
 
 Release 1.7 is signed off, by the project's definition, when one
 ``make signoff`` on a clean clone prints SIGNOFF PASS with the release bars
-and its own checks pass. The release run on a clean clone follows this record; its result is stated in the README and in `Release 1.7: the set that a frame maps to <../runs/commit_r17.rst>`__, section Sign-off.
+and its own checks pass. Run flow-r16, on commit 646cf4b with an empty build
+folder, did so (see `Release 1.7: the set that a frame maps to
+<../runs/commit_r17.rst>`__, section Sign-off). Its final DEF matched its
+digest (MD5 02874d40a0eff326be5e8b61e02c7be4, that of run r17-e), the
+equivalence checker proved its final netlist EQUIVALENT to its RTL, the
+frozen check found 0 changes against the committed start, the record check
+compared its 20 figures with release 1.7's rows of ``runs/signoff.csv``, and
+its mutant check caught 28 of 30 (control 17 of 20). It took 58.8 minutes.
 
 The record figures come from run r17-e-record (``signoff run --record`` on
 the final DEF of run r17-e, with the bench of commit 97b6635), which

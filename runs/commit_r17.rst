@@ -178,3 +178,14 @@ rebuilt r17-e's final DEF byte for byte (digest
 .. figure:: spares_r17.png
 
    Spare groups of run r17-e (scripts/spare_map.py).
+
+Run flow-r16, ``make signoff THREADS=8`` on a clean clone of commit 646cf4b
+with an empty build folder, rebuilt r17-e's final DEF byte for byte (digest
+OK), proved it EQUIVALENT, and printed SIGNOFF PASS with the release bars
+(record 20 of 20, 29 checks, mutants 28 of 30, control 17 of 20); the
+project's own checks passed in the same run (floorplan with the listed
+utilization miss of 71.6%, slices, spares, scan shift, the four-state
+netlist case, 65 random power-ups, drop 1.30% VDD and 1.76% VSS). It took
+58.8 minutes. CI run ci-r17-b on a clean clone of 646cf4b passed in 24.1
+minutes, its mutant check catching 28 of 30, with the digest matching.
+Release 1.7 is signed off.

@@ -1732,3 +1732,23 @@ whose flow they match, and say what differed.
      - passed, 3 of 3
      - SIGNOFF PASS, 29 checks; 94,987 markers in 18 stock rules; drop 1.30% / 1.76%; 113.9 mW; mutants 28 of 30 (survivors 13, 24)
      - commit_r17.rst
+   * - ci-r17-b
+     - 646cf4b, clean clone, empty home and build
+     - ``.ci/run``, beside flow-r16
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed in 24.1 minutes; digest of r17-e OK; mutants 28 of 30
+     - commit_r17.rst
+   * - flow-r16
+     - 646cf4b, clean clone, empty build
+     - ``make signoff THREADS=8``: release 1.7's flow, digest, equivalence, sign-off with the release bars, own checks
+     - +5.7
+     - 0
+     - +5.0
+     - 62 / 30
+     - passed, 3 of 3
+     - SIGNOFF PASS with the release bars (signoff-r17-r16-release, 29 checks, record 20 of 20); digest of r17-e OK; EQUIVALENT; mutants 28 of 30; own checks pass (utilization listed 71.6%, drop 1.30% / 1.76%); 58.8 minutes
+     - commit_r17.rst

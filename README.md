@@ -26,10 +26,10 @@ or an output is taken under the newest values armed at or before its start,
 at every target of its chain, or dropped there, laid out anew at 625 ps with
 spare-cell groups. Figures are from its sign-off run r17-e-record on the
 final database of run r17-e (commit c199696's flow, bench of commit
-97b6635), which CI run ci-r17-a rebuilt byte for byte on a clean clone,
-unless the Run column names another. The release run (one `make signoff` on
-a clean clone) follows this record, and the section below says whether it
-passed. Every check, with its notes, is in [Release 1.7](doc/release_1_7.rst).
+97b6635), which CI runs ci-r17-a and ci-r17-b and run flow-r16 rebuilt byte
+for byte on clean clones and flow-r16 signed off, unless the Run column
+names another. Every check, with its notes, is in
+[Release 1.7](doc/release_1_7.rst).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -65,12 +65,19 @@ passed. Every check, with its notes, is in [Release 1.7](doc/release_1_7.rst).
 | 1.4 | the grade's RTL with the arming rules and line counts mended, laid out anew at 625 ps with spare groups, in the same outline with the same pins and straps | signed off; has the chain fault that 1.5 mends (R14-1) | r14-d-record (941c279); flow-r12 (26a2ca3, signoff-r14-r12-release), earlier flow-r11 (0828950) | 3 gcell edges one track over after the repair, 9 before it (r14-d) | [Release 1.4](doc/release_1_4.rst), [runs/arming_r14.rst](runs/arming_r14.rst) |
 | 1.5 | release 1.4's RTL with frame ages and pending sets, so that every target of a chain changes on the chain's next frame, laid out anew at 625 ps with spare groups in the same outline with the same pins and straps | signed off; has the lost-frame faults that 1.6 mends (R16-1 to R16-3) | r15-m-record (51f32ce); flow-r14 (ff3926f, signoff-r15-r14-release); earlier layout r15-l in flow-r13 (788cb1f) | 6 gcell edges one track over after the repair, 9 before it (r15-m); utilization above the starting bands | [Release 1.5](doc/release_1_5.rst), [runs/commit_r15.rst](runs/commit_r15.rst) |
 | 1.6 | release 1.5's RTL with pending sets kept only while a frame on its way can use them, NUM_STAGES sets per stage and NUM_STAGES + 1 per output, laid out anew at 625 ps with spare groups in the same outline with the same pins and straps | signed off; has the fault that 1.7 mends (R17-1) | r16-j-record (15c9e0f, bench 6193f7b); flow-r15 (47830a1, signoff-r16-r15-release) | 1 gcell edge one track over after the repair, 12 before it (r16-j); utilization above the starting bands | [Release 1.6](doc/release_1_6.rst), [runs/commit_r16.rst](runs/commit_r16.rst) |
-| 1.7 | release 1.6's RTL with every frame judged by the set that it maps to (commits, active values, kept sets, pairs), laid out anew at 625 ps with spare groups in the same outline with the same pins and straps | sign-off record passed; release run pending | r17-e-record (c199696's flow, bench 97b6635) | 30 gcell edges over after the repair, 62 before it (r17-e); utilization above the starting bands | [Release 1.7](doc/release_1_7.rst), [runs/commit_r17.rst](runs/commit_r17.rst) |
+| 1.7 | release 1.6's RTL with every frame judged by the set that it maps to (commits, active values, kept sets, pairs), laid out anew at 625 ps with spare groups in the same outline with the same pins and straps | signed off | r17-e-record (c199696's flow, bench 97b6635); flow-r16 (646cf4b, signoff-r17-r16-release) | 30 gcell edges over after the repair, 62 before it (r17-e); utilization above the starting bands | [Release 1.7](doc/release_1_7.rst), [runs/commit_r17.rst](runs/commit_r17.rst) |
 
-Release 1.7's sign-off run r17-e-record printed SIGNOFF PASS (29 checks,
-mutants 28 of 30) and wrote its rows of `runs/signoff.csv`; the release
-run, one `make signoff` on a clean clone with an empty build folder, follows
-it. The frozen check starts from `signoff/release_1_1_frozen_start.def`,
+Run flow-r16, one `make signoff` on a clean clone of commit 646cf4b with an
+empty build folder, signed off release 1.7: it printed SIGNOFF PASS with
+the release bars (`--release`: record 20 of 20, nothing pending; 29 checks,
+mutants 28 of 30), the project's own checks passed in the same run (the
+floorplan check with its listed utilization miss, 71.6%, slices, spares,
+scan shift on all 12 chains, the four-state netlist case, 65 random
+power-ups, drop 1.30% VDD and 1.76% VSS), the equivalence checker proved the
+final netlist EQUIVALENT, and the rebuilt final layout matched run r17-e's
+digest in `signoff/released_layouts.md5`. It took 58.8 minutes. In a clone
+without the lock folder the lock check reads N/A; it passed in
+r17-e-record. The frozen check starts from `signoff/release_1_1_frozen_start.def`,
 release 1.1's outline, pins, SRAM macros and M9 straps as
 `scripts/frozen_start.py` keeps them; `make frozen-start-check` writes it
 again byte for byte from a rebuilt release 1.1 (run fs-check, at commit
@@ -126,8 +133,8 @@ only when `signoff run --release` prints SIGNOFF PASS for it in one clean
 | `make synth` ... `make final`, `make eco-final`, `make grade-final`, `make spare-final` | the layouts of releases 1.0, 1.1 (the ECO on 1.0), 1.2 and 1.3 |
 | `make released-check-1.0` ... `released-check-1.4`, `released-check-1.7` | the rebuilt final layouts against their digests in `signoff/released_layouts.md5` |
 
-`make signoff` took 55.3 minutes for release 1.6 in flow-r15 (about 50 of
-them in the sign-off run). Run nothing large beside a sign-off run: a run holds 9 to 15
+`make signoff` took 58.8 minutes in flow-r16 (about 52 of them in the
+sign-off run). Run nothing large beside a sign-off run: a run holds 9 to 15
 GB at its peak, and three side by side on 47 GB lost one to the
 out-of-memory killer in flow-r7.
 
@@ -144,8 +151,9 @@ grid, routing, slack), the slice and spare checks, the scan shift simulation
 and the equivalence of the routed netlist, and its final layout with its
 digest. On a clean clone of commit 001bf96 with an empty home and build
 folder it passed in 24.8 minutes (run ci-r17-a), its mutant check catching
-26 of 30 before the two segments of commit 97b6635 (28 of 30 in
-r17-e-record); the digest of r17-e matched.
+26 of 30 before the two segments of commit 97b6635; on commit 646cf4b it
+passed in 24.1 minutes (run ci-r17-b), catching 28 of 30. The digest of
+r17-e matched in both.
 
 Earlier, CI covered releases 1.0 to 1.3 in three branches (commit 2dd00a6,
 33 minutes at its landing), release 1.4 alone (commit 4f577c4), release
