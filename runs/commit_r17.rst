@@ -77,7 +77,7 @@ the next set and of the active values were muxed from the slots before
 their compares, and the refusal of a pair went through the upstream
 stage's select. Synthesis at its default effort estimated the clock missed
 by 116 to 155 ps over five trial netlists, found it out of reach and
-relaxed the whole clock (FLOW-042), so run r17-a failed after the clock
+relaxed the whole clock, so run r17-a failed after the clock
 tree in the MAC arrays and adder trees, not in the set logic::
 
    u_mac_array.gen_tap[*].coef_q[*]  u_mac_array.gen_tap[*].partial_q[*]  3  -57.6  48
@@ -87,7 +87,7 @@ own, written with the slot order, the active ages are loaded a cycle after
 the commit from the committed slot and compared against both the kept and
 the loaded ages before the load chooses, and the refusal is given for each
 source and folded into the upstream stage's start terms. At high effort
-synthesis estimated 78 ps (FLOW-044), as release 1.6's netlist at the
+synthesis estimated 78 ps, within reach, as release 1.6's netlist at the
 default, and r17-b closed. Its global routes overflowed in the bottom
 channels near x = 114 and 190 um, where the configuration decoder packs;
 r17-c holds those channels to half density during global placement, like
